@@ -1,0 +1,267 @@
+Nidd-TOPO plan
+==============
+
+Nidd-TOPO is the topological clustering block of a radiation-tolerant trigger processor. Ninety-six of these chips share the events of the detector, each taking every 96th bunch crossing, so one block sees one event every 288 cycles of its 120.24 MHz core clock (three times the 40.08 MHz bunch-crossing rate). An event is 1,024 tower energies on a grid of 32 eta rows by 32 phi columns, phi wrapping around. We weigh each tower by a stored reciprocal noise, rank the 32 most significant seeds, grow the seeds in rank order through a programmable neighbour table on four growth engines, and send one record per cluster, starting exactly 560 cycles after the event's first word. This document is the specification of the block as a design. What is seen at the ports and in the registers is in the interface chapter, and the tool flow in ``tools/README.rst``.
+
+Nidd-TOPO is one flat level, ``nidd_topo``, with 15 SRAM macros and about 32,000 cells, so flat timing is the sign-off timing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Event control (``topo_event_ctrl``)
+     - Checks starts and word validity, keeps the 288-cycle spacing and the event parity, and times every later phase from the event's cycle 0
+   * - Ingest (``topo_ingest``)
+     - Reads one noise word per input word, forms four significances with four 16 by 16 multipliers, classes the towers and sends one bank word per tower to its claim bank
+   * - Seed queue (``topo_seed_queue``)
+     - Keeps the 32 best seed candidates sorted, taking four a cycle
+   * - Seed issue (``topo_seed_issue``)
+     - Gives seeds in rank order to free engines and counts those left at the window's end
+   * - Growth engines (``topo_engine``, ENGINES of them)
+     - Each pops towers from its FIFO, fetches their neighbour lists and issues two claims a cycle, keeping the sums of its clusters
+   * - Crossbar (``topo_crossbar``)
+     - Connects the engines' 2 x ENGINES request slots to the eight banks by a fixed rotation, registered both ways
+   * - Claim banks (``topo_claim_bank``, 8)
+     - Read, decide and write each claim, with bypass, and merge the ingest writes
+   * - Steal drain (``topo_steal_drain``)
+     - Takes two steal corrections a cycle to the cluster table and to the engines
+   * - Adjacency (``topo_adjacency``)
+     - Serves neighbour lists from two interleaved macros by a fixed rotation
+   * - Cluster table (``topo_cluster_table``)
+     - Two copies of 32 entries: seed, sums, count and flags
+   * - Record unit (``topo_record``)
+     - Compacts the non-empty ranks, divides the weighted sums and sends the records
+   * - AHB slave and registers (``topo_ahb_slave``, ``topo_regs``)
+     - AHB-Lite front end on ``hclk`` and the core-side registers, counters and table access, joined by a handshake
+   * - TAP and memory BIST (``topo_tap``, ``topo_mbist``)
+     - IEEE 1149.1 TAP on ``tck`` and a March C- controller on ``core_clk``, with a collar in each SRAM wrapper
+
+Towers and banks
+----------------
+
+Tower t = 4k + j is lane j of input word k, at eta = t[9:5] and phi = t[4:0]. Its claim bank is (2 eta + phi) mod 8 and its word in that bank is {p, eta, phi[4:3]}, where p is the event parity. Each bank therefore holds 128 towers of each of the two events in flight. One input word writes four different banks.
+
+On the default lattice the six neighbours of a tower in bank b lie in banks b+1, b+2, b+3, b-1, b-2 and b-3 (modulo 8), never in b or b+4. For example tower 0x025 (eta 1, phi 5) is in bank 7, and its neighbours (1,6), (2,5), (2,6), (1,4), (0,5) and (0,4) are in banks 0, 1, 2, 6, 5 and 4.
+
+A bank word holds the energy (bits 15:0), the class (17:16, 0 none, 1 growth, 2 seed candidate), the owner rank (22:18) and the visited bit (23).
+
+Event timeline
+--------------
+
+Cycle 0 is the cycle in which the event's first word is on the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycles
+     - What happens
+   * - 0 to 255
+     - Words on the pins
+   * - 6 to 261
+     - Ingest appends the bank words of word k to the banks' ingest buffers at the end of cycle k+6, and offers the seed candidates of word k to the seed queue in the same cycle
+   * - 262
+     - The seed list is final and is copied into seed issue and into cluster table copy p
+   * - 264 to 519
+     - Growth window, growth cycles g = 0 to 255 (G = 264)
+   * - 520 to 543
+     - Claims in flight complete, engines send their sums, corrections drain
+   * - 547
+     - Cluster table copy p is final
+   * - 560 to 560+N-1
+     - N records (N at most 32)
+   * - 288
+     - The next event may start. Its window begins at 552 and uses the other halves
+
+G is set by the ingest writes. The previous event's window ends at its cycle 519, which is this event's cycle 231 or earlier, and its last claim writes land by cycle 235. From then on every bank's write port is free for ingest. A bank's ingest buffer holds at most 8 words then, and it receives at most two words in any three cycles, so in the 27 cycles from 236 to 262 it drains completely, the last word (appended at the end of cycle 261) landing by the end of cycle 262. G = 264 leaves one cycle of margin, and an assertion checks that every ingest buffer is empty at G.
+
+The record timing is set by the drain. The last claim is issued at g = 255 (cycle 519) and decided in cycle 523. Each bank's steal buffer holds at most 5 corrections (below), so 40 at most wait after the window, and two a cycle drain them by cycle 543. Engines send their last sums when their last response has arrived (cycle 525 or so). The table takes every send and correction by cycle 547, the record unit reads it from cycle 548, and its dividers have the results ready for cycle 560.
+
+The double buffering follows from these times. A bank half is last read by its event at cycle 523 and rewritten by the event two later from cycle 582. A table copy is read from 548 to 591 and loaded again by the event two later at cycle 838.
+
+Ingest
+------
+
+Word k is registered at the pins in cycle k. The noise word k is read in cycle k+1, the four products E x R are formed in two pipeline stages, the classes in the next, and the bank words travel to the banks in cycle k+6, across the block from the notch's inner corner to the long leg. The seed queue takes the candidates of word k in cycle k+6 as well. It keeps its 32 entries sorted by significance and then by tower address, so rank 0 is the most significant candidate.
+
+Growth
+------
+
+The growth is exact to the cycle, because truncated records depend on it. The Python reference model (``model/nidd_model.py``) follows this section literally.
+
+Rotation
+~~~~~~~~
+
+In growth cycle g, bank b serves request slot s = (b - 2g) mod M, where M is 8 for up to four engines and 10 for five, if s < 2 x ENGINES. Slot s belongs to engine s div 2. With four engines, engine e owns banks 2e + 2g and 2e + 2g + 1 (modulo 8), so two engines never meet on a bank and each engine sees every bank once in four cycles. With three engines two banks go unused each cycle, and with five each engine rests one cycle in five. Adjacency macro m serves engine (g + m) mod max(ENGINES, 4) in growth cycle g, if that number is below ENGINES.
+
+Claim pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - c
+     - The engine puts the claim (tower, rank, parity) into the request register of the slot that owns the bank
+   * - c+1
+     - Crossbar: the bank takes the request of the slot that owned it in cycle c
+   * - c+2
+     - The bank reads the word on port A
+   * - c+3
+     - The read data is registered at the macro's pins
+   * - c+4
+     - Decision, port B write, response register, steal correction into the steal buffer
+   * - c+5
+     - Crossbar returns the response to its slot
+   * - c+6
+     - The engine acts on the response
+
+The round trip is six cycles. The decision of cycle c+4 must see the writes decided in cycles c+2 and c+3 on the same word: the first one lands on the same edge as the read, which returns undefined data, and the second after it. Both are bypassed from the bank's last two decisions, the more recent first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 24 26
+
+   * - Word
+     - Result
+     - Port B write
+     - Correction
+   * - Class 0
+     - Refused
+     - None
+     - None
+   * - Not visited
+     - Won
+     - Visited, owner = rank
+     - None
+   * - Visited, owner = rank
+     - Refused
+     - None
+     - None
+   * - Visited, owner ranked below
+     - Won, steal
+     - Owner = rank
+     - Old owner, energy, tower
+   * - Visited, owner ranked above
+     - Refused
+     - None
+     - None
+
+Port B carries the claim write of the cycle if there is one, and otherwise the head of the ingest buffer. In a growth cycle a bank whose ingest buffer holds 3 words or more, or whose steal buffer holds 2 corrections or more, is skipped by the rotation. A skip decided in cycle c frees port B in cycle c+4, so the buffers are bounded: claims issued in the four cycles before the skip can still write or steal, which gives at most 3 + 4 = 7 ingest words (capacity 8) and 2 + 3 = 5 corrections (capacity 6).
+
+Two corrections a cycle leave the steal buffers, taken from the non-empty buffers in bank order starting at bank g mod 8. Each goes to the cluster table, which subtracts the tower from the old owner, and to every engine as a stop notice, seen in the next cycle.
+
+Engines
+~~~~~~~
+
+An engine works on at most two clusters at once: the current one, and the previous one while its last claims are in flight. Each has a rank, its seed, a stopped flag, a seed-pending flag, its sums (energy, energy x eta, energy x dphi, count), the number of claims in flight and a truncated flag. dphi is the tower's phi relative to the seed's, wrapped into -16 to 15. Behind the FIFO (capacity 256) the engine keeps two towers ready with their neighbour lists or being read, and four expansion slots, each holding one tower's neighbours still to be claimed. The plan began with three slots. The reference model gave 0.81 of peak under the power virus with three, 0.85 with four and 0.86 to 0.88 with four slots and the speculative seed expansion below, so we took the last.
+
+In every growth cycle the engine does the following, all from the registered state and taking effect at the cycle's end.
+
+1. A stop notice for one of its ranks stops that cluster. Its slots are emptied, its entries in the ready queue and the FIFO are thrown away when they come to the front, and its won towers are no longer pushed. Its claims in flight complete.
+2. Each response (slot 0's first) decrements its cluster's claims in flight. A won tower adds to the sums and, within the window and if the cluster is not stopped, is pushed into the FIFO. A push into a full FIFO is dropped and flags the cluster truncated. A refused seed claim stops the cluster and marks it seed-lost, so it gives no record.
+3. Within the window, each slot issues one claim to its owned bank unless that bank is skipped. A seed claim waiting for that bank goes first, and otherwise the oldest expansion slot with a neighbour in that bank issues its lowest such neighbour. A cluster's expansion claims wait until the cycle after its seed claim was issued, so the seed's response is always the cluster's first. No claim is issued in a cycle whose FIFO backlog count (below) is 4 or more.
+4. A slot whose last neighbour was claimed is freed, and its tower counts as expanded.
+5. The head of the ready queue moves into the lowest free slot, with every neighbour other than the tower itself pending. A head of a stopped cluster is thrown away, and a head with no neighbour counts as expanded at once.
+6. A FIFO head of a stopped cluster is thrown away. Otherwise, if fewer than two towers are ready or being read and the adjacency macro of the head's parity serves this engine in this cycle, the head is popped and its neighbour list read. It is ready two cycles later.
+7. A cluster with nothing left to expand and no claims in flight is done, and its sums go to the cluster table.
+8. An engine with a free cluster set, whose current cluster is past its seed claim and has nothing left to expand, is free and can take the next seed. The seed tower is pushed into the FIFO as it is taken, so its neighbour list is read while the seed claim is in flight. This speculative expansion saves about ten cycles at the start of every cluster. If the seed claim is refused, the neighbours won meanwhile stay with the seed-lost rank until the owner of the seed takes them, which in an event that finishes in the window it always does.
+
+The FIFO is a 256 by 16 two-port macro behind a small register stage, and it behaves as an ideal queue: a tower pushed at the end of one cycle can be popped in the next, at up to two pushes and one pop a cycle. Because the macro takes one write a cycle, the engine keeps a backlog count, backlog(g+1) = max(0, backlog(g) + pushes(g) - 1), and stops claiming while it is 4 or more.
+
+At the end of growth cycle 255 every cluster that still has a seed claim waiting, towers to expand or claims in flight is flagged truncated, and its expansion state is emptied. Responses still arriving add to the sums, and each cluster is sent once its last response is in.
+
+Seed issue gives at most one seed a cycle, the next rank to the lowest-numbered free engine, within the window. Seeds not given by its end are counted in UNISSUED.
+
+Throughput
+~~~~~~~~~~
+
+An engine issues two claims a cycle at most, and a tower on the default lattice needs six, so the peak is min(2 x ENGINES, 8) x 256 / 6 towers per window, 341 with four engines. The sustained figure falls short of it because each engine's first expansion waits for its seed claim's round trip, because the rotation leaves slots unused where no pending tower has a neighbour in the owned bank, and because skipped banks lose their slot. The goal is 85% of peak under the power virus, measured by the EXPANDED counter.
+
+Cluster table and records
+-------------------------
+
+Each copy holds, per rank, the seed tower, the energy sum (26 bits), the eta sum (31 bits), the signed dphi sum (31 bits), the count (11 bits) and the truncated and lost flags, about 115 bits. The two copies are about 7,400 flip-flops, the largest share of the block's registers. An engine's send adds its cluster's sums, and a correction subtracts the tower's energy, energy x eta and energy x dphi (against the old owner's seed) and sets the lost flag. Both only add, so their order does not matter.
+
+The record unit compacts the ranks with a count above 0 and feeds two pipelined dividers, one for eta and one for phi. Phi is divided as an unsigned number by adding 16 x S to the dphi sum first, which moves the quotient into 0 to 496 and gives floor division for negative sums.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 8.316 ns
+     - Everything but the two below
+   * - ``hclk``
+     - 20 ns
+     - AHB front end
+   * - ``tck``
+     - 50 ns
+     - TAP
+
+The clocks are asynchronous to each other. Every crossing goes through a two-flop synchronizer wrapper (``topo_sync``) or a handshake whose data is held stable, and each has a maximum-delay bound in the constraints. Each reset is used directly in its own domain, and copies sent to other domains are synchronized, except in test mode, where they come straight from the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - As above
+   * - ``shift``
+     - 1
+     - 1
+     - All three at 40 ns (25 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - Functional periods
+   * - ``mbist``
+     - 0
+     - 0
+     - Functional periods, with the BIST enable register held at 1
+
+Scan is full, in ten chains stitched by location, each inside one clock domain: chains 0 to 7 on ``core_clk``, 8 on ``hclk`` and 9 on ``tck``. Every register bank with an enable sits behind ``topo_clock_gate``, a wrapper around ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Count
+     - Macro
+     - Use
+   * - 8
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - Claim banks, two events of 128 towers each
+   * - ENGINES
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - Growth FIFOs
+   * - 2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Adjacency, interleaved on t[0]
+   * - 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Noise table
+
+Every macro sits behind a wrapper that ties A_DLY and B_DLY to 1, keeps the BIST clock on the functional clock net, registers the read data at the pins and holds the BIST collar. At the slow corner the 512-word macros give data 6.3 to 6.6 ns after the clock and the others 5.1 to 5.4 ns, so no logic sits between a macro output and its register.
