@@ -1,0 +1,432 @@
+Control interface
+=================
+
+The control side of Nidd-TOPO is a 32-bit AHB-Lite slave on ``hclk``, a register
+file on ``core_clk``, an IEEE 1149.1 TAP on ``tck`` and a March controller that
+tests every SRAM of the block from the TAP. The three clocks are asynchronous to
+each other. Every AHB access crosses into the core domain through one
+request and acknowledge handshake, and every BIST command crosses from the TAP
+through a second one of the same kind.
+
+AHB access
+----------
+
+The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses.
+IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ or SEQ access that is
+taken holds ``ahb_hreadyout`` low until the core domain has answered, then ends
+with OKAY or with the usual two-cycle ERROR. An access that is not 32 bits wide,
+is misaligned, hits no register or table, or arrives while the core is in reset
+ends with ERROR without reaching the core.
+
+The handshake costs a few ``hclk`` cycles per access. In the unit testbench a
+register write took 5 wait states, a register read 5 to 7, and a table read 7
+with a table unit that answers in 3 core cycles. An access refused on the AHB
+side ends after 2 wait states.
+
+The slave drives ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` straight
+from flops. The address-phase signals go into flops at the end of the address
+phase, and ``ahb_hwdata`` into the held request register. Only ``ahb_hsel``,
+``ahb_htrans[1]`` and ``ahb_hready`` pass through a small decode in front of
+the ``ahb_hreadyout`` flop, because AHB-Lite asks for the first data-phase
+cycle to be decided from the address phase. The 9 ns input budget leaves about
+10 ns for that decode.
+
+Register map
+------------
+
+Addresses are byte addresses. Every register is 32 bits wide, and bits not
+listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4E540001
+     - "NT" and version 1
+   * - 0x0004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 enable, bit 1 clear_counters (write 1, reads 0), bit 2 tables_loaded (write 1, reads 0)
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0x00000001
+     - bit 0 idle, bit 1 tables_valid, bit 2 bist_busy, bit 3 bist_done, bit 4 bist_fail, bit 5 core_busy
+   * - 0x000C
+     - SEED_THR
+     - RW
+     - 0x0000FFFF
+     - seed threshold in bits 15:0
+   * - 0x0010
+     - GROW_THR
+     - RW
+     - 0x0000FFFF
+     - growth threshold in bits 15:0
+   * - 0x0014
+     - CONFIG
+     - RO
+     - ENGINES
+     - number of growth engines in bits 2:0
+   * - 0x0020
+     - EVENTS
+     - RO
+     - 0
+     - events that finished ingest without error
+   * - 0x0024
+     - DROPPED
+     - RO
+     - 0
+     - dropped events
+   * - 0x0028
+     - RECORDS
+     - RO
+     - 0
+     - records sent
+   * - 0x002C
+     - TRUNCATED
+     - RO
+     - 0
+     - records sent with the truncated bit
+   * - 0x0030
+     - EXPANDED
+     - RO
+     - 0
+     - towers expanded in the last window (not accumulated)
+   * - 0x0034
+     - UNISSUED
+     - RO
+     - 0
+     - seeds not issued, accumulated
+   * - 0x1000 to 0x17FF
+     - noise table
+     - RW
+     - none
+     - word i (0 to 255) at 0x1000 + 8i (bits 31:0) and 0x1004 + 8i (bits 63:32)
+   * - 0x2000 to 0x3FFF
+     - adjacency table
+     - RW
+     - none
+     - word t (0 to 1023) at 0x2000 + 8t (bits 31:0) and 0x2004 + 8t (bits 63:32)
+
+STATUS.idle is set when enable is clear, no accepted event is still in ingest,
+growth, drain or record output (``core_busy`` low), and no BIST run is going on.
+bist_fail is set when any SRAM failed the last run. The counters wrap at 2^32.
+Writes to read-only registers end with ERROR.
+
+Table words
+-----------
+
+A 64-bit table word is moved as two halves. A write to the low half only loads a
+staging register on the AHB side. A write to the high half sends the high half
+and the staged low half to the memory as one word. A read of the low half reads
+the whole word from the memory, returns bits 31:0 and keeps bits 63:32 in a
+holding register. A read of the high half returns the holding register and does
+not touch the memory.
+
+For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes
+0x00000456 to 0x1028 and then 0x00000123 to 0x102C. To read it back, it reads
+0x1028 (0x00000456) and then 0x102C (0x00000123). The staging and holding
+registers are shared by both tables, so a high-half access always belongs to the
+low-half access before it. A low half staged and never committed does nothing.
+
+Rules and collisions
+--------------------
+
+Table accesses (both halves, reads and writes), threshold writes and
+CTRL.tables_loaded are taken only while STATUS.idle is set. Otherwise the access
+ends with ERROR and changes nothing, including the staging register. Setting
+CTRL.enable ends with ERROR, and enable stays 0, while tables_valid is 0 or a
+BIST run is busy. Clearing enable is always taken. The block then accepts no new
+event and finishes every accepted one, and STATUS.idle rises when it is done.
+
+A CTRL write is judged on the state before it. Setting enable together with
+tables_loaded needs tables_valid to be set already, and clearing enable together
+with tables_loaded ends with ERROR, because the block was not idle.
+An access that ends with ERROR changes nothing at all, so clear_counters in a
+refused CTRL write does not clear.
+
+tables_valid is cleared by core reset and by every BIST run, because BIST
+overwrites every memory. Software reloads both tables and then writes
+CTRL.tables_loaded.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - clear_counters and a counter event in the same core cycle
+     - the clear wins and that event is lost
+   * - a BIST start and a table access or CTRL write decided in the same core cycle
+     - the AHB access is performed, the start is refused (MBIST_STATUS.refused)
+   * - a BIST start after an AHB access was decided
+     - the start is taken if the block is still idle; a later table access, threshold write or enable ends with ERROR
+   * - an enable write or table access while a run is busy
+     - ERROR
+   * - EXPANDED update and clear_counters
+     - the clear wins
+
+Resets
+------
+
+Each of ``core_rst_n``, ``hresetn`` and ``trst_n`` is asserted asynchronously and
+released synchronously to its own clock by the chip, and each is used directly
+in its own domain. Only copies sent to another domain go through a
+synchronizer. In test mode the copy of ``core_rst_n`` used by the AHB side comes
+straight from the pin.
+
+The handshake registers that carry the address, write flag and data have no
+reset, so they never change under a request that the other side may already
+have seen. Each side, after its own reset, waits until its synchronizers have
+refilled before it trusts what it sees of the other side.
+
+.. list-table:: One domain in reset
+   :header-rows: 1
+
+   * - Reset
+     - What happens
+   * - ``core_rst_n``
+     - Registers, counters, tables_valid and any BIST run are reset, and BIST_EN falls at once. New AHB accesses end with ERROR while the AHB side sees the reset through its synchronizer. An access already waiting ends with ERROR, either when the AHB side sees the reset or because the core, after its reset, answers a request that is already raised with an error and does not perform it. A table request to the datapath is dropped. A BIST command still raised when the core leaves reset is refused.
+   * - ``hresetn``
+     - The AHB side returns to idle with ``ahb_hreadyout`` high. An access cut by the reset may or may not have been performed in the core. Before it raises the next request, the AHB side waits until the core has finished and answered the old one, holding ``ahb_hreadyout`` low. An access in the first cycle after release is taken.
+   * - ``trst_n``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST command whose request has already reached the core runs, and one still waiting in the TAP is lost. TMS is followed from the first rising edge after release.
+
+A write cut by a core reset can end with ERROR after the core performed it. For
+a register this makes no difference, because the reset restores the register.
+For a table word it means the word may or may not have been written, and the
+tables have to be reloaded after any core reset anyway. No reset makes a side
+perform one access twice or leaves the two sides a step apart.
+
+An access whose address phase ends in the first two ``hclk`` cycles after
+``core_rst_n`` rises can end with ERROR or complete, depending on where the
+release falls against ``hclk``. Later accesses complete.
+
+JTAG TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to
+IDCODE and captures 0001. TDO changes on the falling edge of ``tck`` and is
+driven only in Shift-IR and Shift-DR. Elsewhere it is driven low, because the
+port has no tri-state. Data registers shift least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Length
+     - Contents
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x00000001, a placeholder that chip integration replaces
+   * - 1000
+     - MBIST_CTRL
+     - 2
+     - bit 0 start, bit 1 abort, acted on at Update-DR, captures 0
+   * - 1001
+     - MBIST_STATUS
+     - 19
+     - bits 15:0 fail, bit 16 busy, bit 17 done, bit 18 refused
+   * - 1111 and every other code
+     - BYPASS
+     - 1
+     - captures 0
+
+The instruction and the MBIST_CTRL command are taken on the rising edge that
+leaves Update-IR or Update-DR, half a cycle after the falling edge that 1149.1
+names. Nothing outside the block can tell the difference, because the next
+Capture is at least two edges later. A command written while the previous one is
+still crossing to the core waits and is sent after it. A command with both bits
+set aborts a running test, and is refused when no test is running.
+
+Memory BIST
+-----------
+
+The controller runs March C- over every SRAM at once, first with an all-zero
+and then with an all-one background:
+
+.. code-block:: text
+
+   up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; down r0
+
+The sequence walks 512 addresses. Each wrapper ignores the addresses beyond its
+own depth, so the 256-word macros run the same elements over their own range.
+Single-port macros read and write on port A, and two-port macros write on port A
+and read on port B. Reads and writes of one element take separate cycles, so a
+run takes 10,240 operation cycles plus 10 cycles for entry and exit, about
+85 us at 120.24 MHz (87 us measured over JTAG in the unit testbench, polling
+included).
+
+BIST_EN comes from one register (``bist_enable_q`` in ``topo_mbist``), on which
+the ``mbist`` mode's case analysis is set. It changes only with two cycles on
+either side in which no macro operation takes place, one more than the
+datasheet asks.
+
+Each wrapper compares its registered read data with the expected value when the
+controller marks a read for comparison and keeps a sticky fail bit. The bit is
+cleared as BIST_EN rises at the start of a run.
+
+.. list-table:: Fail bits
+   :header-rows: 1
+
+   * - Bits
+     - Memory
+   * - 7 to 0
+     - claim bank 0 to 7
+   * - 12 to 8
+     - growth FIFO of engine 0 to 4 (0 when the engine is not built)
+   * - 14 and 13
+     - the two adjacency macros
+   * - 15
+     - noise table
+
+A start is refused, and refused is set in MBIST_STATUS, when the block is not
+idle (enable set, an event in flight or a table access going on) or a run is
+already busy. An accepted start clears refused and done. done is set when a run
+completes, and an aborted run ends without done. A core reset aborts the run.
+
+A BIST session from software runs as follows. Clear CTRL.enable and wait for
+STATUS.idle. Load MBIST_CTRL with start, then read MBIST_STATUS until busy is
+clear and check done, refused and fail. Reload both tables and write
+CTRL.tables_loaded before enabling the block again.
+
+SRAM wrappers
+-------------
+
+Every macro sits in a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1 and every bit
+mask to all ones, and puts the BIST clocks on the functional clock net. Read
+data comes from a register that takes the macro output with no logic in between.
+An address taken at the end of cycle c gives its data on ``rdata`` in cycle
+c + 2. The register loads every cycle, and because the macro holds its output
+between reads, ``rdata`` keeps the last word read while the port does not read.
+A write on the same port does not change it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Macro
+     - Ports
+   * - ``topo_sram_2p_256x32``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - ``clk``, ``a_en``, ``a_write``, ``a_addr[7:0]``, ``a_wdata[31:0]``, ``a_rdata[31:0]``, the same for port b, ``bist``, ``bist_fail``
+   * - ``topo_sram_2p_256x16``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - as above with 16-bit data
+   * - ``topo_sram_1p_512x64``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``clk``, ``en``, ``write``, ``addr[8:0]``, ``wdata[63:0]``, ``rdata[63:0]``, ``bist``, ``bist_fail``
+   * - ``topo_sram_1p_256x64``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - as above with ``addr[7:0]``
+
+The macros have no conflict handling. A read and a write of one word on the same
+edge return undefined data, and the unit that owns the macro has to avoid or
+bypass that case.
+
+Clock gates and crossings
+-------------------------
+
+The threshold registers, the counters, the table request and answer registers,
+the AHB address, request, staging and holding registers, and the TAP data
+register are clocked through ``topo_clock_gate`` (``sg13g2_slgcp_1`` with
+``scan_en`` on its test enable). The gates of registers with a reset are also
+opened while that reset is asserted, so that a simulation that starts in reset
+still loads the reset values.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ``hclk``
+     - ``core_clk``
+     - ``host_req``
+     - two-flop synchronizer
+   * - ``hclk``
+     - ``core_clk``
+     - ``host_addr``, ``host_write``, ``host_wdata``, ``host_stage``
+     - held while ``host_req`` is high
+   * - ``core_clk``
+     - ``hclk``
+     - ``host_ack``, ``host_busy``, ``core_rst_n``
+     - two-flop synchronizer
+   * - ``core_clk``
+     - ``hclk``
+     - ``host_error``, ``host_rdata``
+     - held from a cycle before ``host_ack`` rises until the request falls
+   * - ``tck``
+     - ``core_clk``
+     - ``cmd_req``
+     - two-flop synchronizer
+   * - ``tck``
+     - ``core_clk``
+     - ``cmd_start``, ``cmd_abort``
+     - held while ``cmd_req`` is high
+   * - ``core_clk``
+     - ``tck``
+     - ``cmd_ack``, ``status_refused``, ``status_done``, ``status_busy``, ``status_fail``
+     - two-flop synchronizer, each bit from its own flop
+
+The held signals need a ``set_max_delay`` no longer than one period of the
+faster clock of the pair (8.316 ns), so they settle before the receiving side
+sees the synchronized qualifier. The status bits reach the TAP through separate
+synchronizers. The fail bits are final several core cycles before done rises,
+so a status read that shows done also shows the final fail bits.
+
+Verification
+------------
+
+Three unit testbenches and one fault simulation cover these units. Each runs in
+Verilator and in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Covers
+   * - ``tb_ahb_regs``
+     - register map, bad size, alignment and address, IDLE and BUSY transfers, pipelined transfers, table halves, idle rules, counters with clear, core reset pulses swept over table and register writes, core reset held and released, ``hresetn`` during an access and swept, an access in the first cycle after each reset
+   * - ``tb_sram_wrappers``
+     - read latency and hold of every wrapper, both ports of the two-port macros
+   * - ``tb_tap_mbist``
+     - IDCODE from the first edge after ``trst_n``, IR capture, BYPASS and unused codes, TDO edge and drive, a full run on one wrapper of each kind with the compare count, refusals, abort, core reset during a run, a command across core reset, ``trst_n`` during a shift and during a command
+   * - ``tb_mbist_fault``
+     - a run against a 256x64 model with one stuck bit cell (stuck at one, then at zero) and a good 256x32 bank, and a clean run in between
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state simulator
+   * - ``tb_ahb_regs``
+     - pass
+     - pass
+   * - ``tb_sram_wrappers``
+     - pass
+     - pass
+   * - ``tb_tap_mbist``
+     - pass
+     - pass
+   * - ``tb_mbist_fault``
+     - pass, fail bit 15 set with the fault and clear without
+     - pass, the same
+
+In the sweep of a 3 ns core reset pulse over a table write, 138 of 300 positions
+ended with ERROR and 162 with OKAY, every OKAY write was performed exactly once
+and no access was performed twice. The benches were also seen to fail on
+deliberately broken copies of the RTL (no error answer after core reset, no wait
+for the core after ``hresetn``, compare one cycle early, no depth mask on a
+256-word macro, TDO on the rising edge, counter clear losing to an event).

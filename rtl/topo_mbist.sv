@@ -1,0 +1,294 @@
+// March C- controller on core_clk for every SRAM of the block at once. A run
+// walks 512 addresses per element with an all-zero and then an all-one
+// background; each wrapper masks the addresses beyond its own depth, writes on
+// port A and reads on port B where it has two ports, and keeps its own sticky
+// fail bit. Commands come from the TAP by a four-phase handshake, and a start
+// is refused unless the block is idle.
+module topo_mbist (
+  input  logic                core_clk,
+  input  logic                core_rst_n,
+
+  // Command from the TAP
+  input  logic                cmd_req,
+  input  logic                cmd_start,
+  input  logic                cmd_abort,
+  output logic                cmd_ack,
+
+  // Status, read by the TAP and the register file
+  output logic                status_refused,
+  output logic                status_done,
+  output logic                status_busy,
+  output logic [15:0]         status_fail,
+  output logic                status_fail_any,
+  output logic                run_start,
+
+  input  logic                block_idle,
+
+  // Memories
+  output nidd_pkg::bist_req_t bist,
+  input  logic [15:0]         bist_fail
+);
+
+  typedef enum logic [2:0] {
+    M_IDLE,
+    M_ENTER,
+    M_RUN,
+    M_FLUSH,
+    M_LEAVE
+  } state_t;
+
+  state_t state_q;
+
+  // Command synchronizer and refill after core reset
+  logic       req_sync;
+  logic [1:0] settle_q;
+  logic       settled;
+  logic       fresh_q;
+
+  topo_sync #(.WIDTH(1)) u_req_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (cmd_req),
+    .q     (req_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      settle_q <= '0;
+    else
+      settle_q <= {settle_q[0], 1'b1};
+  end
+
+  assign settled = settle_q[1];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      fresh_q <= 1'b1;
+    else if (settled && !req_sync)
+      fresh_q <= 1'b0;
+  end
+
+  // Command decode
+  logic command;
+  logic accept;
+  logic refuse;
+  logic abort;
+
+  assign command = settled && req_sync && !cmd_ack;
+  assign abort   = command && !fresh_q && cmd_abort && (state_q != M_IDLE);
+  assign accept  = command && !fresh_q && !cmd_abort && cmd_start && (state_q == M_IDLE) && block_idle;
+  assign refuse  = command && cmd_start && !accept && !abort;
+
+  assign run_start = accept;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      cmd_ack <= 1'b0;
+    else if (command)
+      cmd_ack <= 1'b1;
+    else if (!req_sync)
+      cmd_ack <= 1'b0;
+  end
+
+  // March sequence
+  // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0,
+  // 5 down r0, with 0 and 1 meaning the background and its inverse.
+  logic [2:0] element_q;
+  logic [8:0] address_q;
+  logic       second_q;
+  logic       background_q;
+  logic [2:0] wait_q;
+
+  logic       two_ops;
+  logic       going_down;
+  logic       op_read;
+  logic       op_value;
+  logic       last_address;
+  logic       last_op;
+
+  assign two_ops      = (element_q != 3'd0) && (element_q != 3'd5);
+  assign going_down   = (element_q >= 3'd3);
+  assign op_read      = (element_q != 3'd0) && !second_q;
+  assign last_address = going_down ? (address_q == 9'd0) : (address_q == 9'd511);
+  assign last_op      = (element_q == 3'd5) && last_address && background_q;
+
+  always_comb begin
+    case (element_q)
+      3'd0:    op_value = 1'b0;
+      3'd1:    op_value = second_q;
+      3'd2:    op_value = !second_q;
+      3'd3:    op_value = second_q;
+      3'd4:    op_value = !second_q;
+      default: op_value = 1'b0;
+    endcase
+  end
+
+  logic abort_seen_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      abort_seen_q <= 1'b0;
+    else if (accept)
+      abort_seen_q <= 1'b0;
+    else if (abort)
+      abort_seen_q <= 1'b1;
+  end
+
+  // BIST_EN changes only with two idle cycles on either side.
+  logic        bist_enable_q;
+  logic        men_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [8:0]  addr_q;
+  logic        data_q;
+  logic [1:0]  compare_q;
+  logic [1:0]  expect_q;
+  logic        done_q;
+  logic        refused_q;
+  logic        busy_q;
+  logic [15:0] fail_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state_q       <= M_IDLE;
+      bist_enable_q <= 1'b0;
+      men_q         <= 1'b0;
+      wen_q         <= 1'b0;
+      ren_q         <= 1'b0;
+      element_q     <= '0;
+      address_q     <= '0;
+      second_q      <= 1'b0;
+      background_q  <= 1'b0;
+      wait_q        <= '0;
+      done_q        <= 1'b0;
+      refused_q     <= 1'b0;
+      busy_q        <= 1'b0;
+    end else begin
+      if (refuse)
+        refused_q <= 1'b1;
+
+      case (state_q)
+        M_IDLE: begin
+          if (accept) begin
+            state_q       <= M_ENTER;
+            bist_enable_q <= 1'b1;
+            busy_q        <= 1'b1;
+            done_q        <= 1'b0;
+            refused_q     <= 1'b0;
+            element_q     <= '0;
+            address_q     <= '0;
+            second_q      <= 1'b0;
+            background_q  <= 1'b0;
+            wait_q        <= 3'd1;
+          end
+        end
+
+        M_ENTER: begin
+          if (abort) begin
+            state_q <= M_FLUSH;
+            wait_q  <= 3'd4;
+          end else if (wait_q == '0) begin
+            state_q <= M_RUN;
+          end else begin
+            wait_q <= wait_q - 3'd1;
+          end
+        end
+
+        M_RUN: begin
+          men_q <= 1'b1;
+          wen_q <= !op_read;
+          ren_q <= op_read;
+
+          if (abort || last_op) begin
+            state_q <= M_FLUSH;
+            wait_q  <= 3'd4;
+          end else if (two_ops && !second_q) begin
+            second_q <= 1'b1;
+          end else begin
+            second_q <= 1'b0;
+            if (!last_address) begin
+              address_q <= going_down ? address_q - 9'd1 : address_q + 9'd1;
+            end else if (element_q == 3'd5) begin
+              element_q    <= '0;
+              address_q    <= '0;
+              background_q <= 1'b1;
+            end else begin
+              element_q <= element_q + 3'd1;
+              address_q <= (element_q >= 3'd2) ? 9'd511 : 9'd0;
+            end
+          end
+        end
+
+        M_FLUSH: begin
+          men_q <= 1'b0;
+          wen_q <= 1'b0;
+          ren_q <= 1'b0;
+          if (wait_q == '0) begin
+            state_q       <= M_LEAVE;
+            bist_enable_q <= 1'b0;
+            wait_q        <= 3'd1;
+          end else begin
+            wait_q <= wait_q - 3'd1;
+          end
+        end
+
+        default: begin
+          if (wait_q == '0) begin
+            state_q <= M_IDLE;
+            busy_q  <= 1'b0;
+            done_q  <= !abort_seen_q;
+          end else begin
+            wait_q <= wait_q - 3'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Address, data and compare pipeline
+  // The compare flag and expected value are delayed by two cycles, so they
+  // meet the read data in the wrappers' output registers.
+  always_ff @(posedge core_clk) begin
+    addr_q <= address_q;
+    data_q <= op_value ^ background_q;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      compare_q <= '0;
+      expect_q  <= '0;
+    end else begin
+      compare_q <= {compare_q[0], ren_q};
+      expect_q  <= {expect_q[0], data_q};
+    end
+  end
+
+  assign bist.en   = bist_enable_q;
+  assign bist.men  = men_q;
+  assign bist.wen  = wen_q;
+  assign bist.ren  = ren_q;
+  assign bist.addr = addr_q;
+  assign bist.din  = {64{data_q}};
+  assign bist.cmp  = compare_q[1];
+  assign bist.exp  = {64{expect_q[1]}};
+
+  // Status
+  // The wrappers' fail bits have no reset and are cleared only as BIST_EN
+  // rises, so we copy them only from then on. Every status bit leaves from a
+  // flop because the TAP side synchronizes them.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      fail_q <= '0;
+    else if (accept)
+      fail_q <= '0;
+    else if (state_q == M_RUN || state_q == M_FLUSH || state_q == M_LEAVE)
+      fail_q <= bist_fail;
+  end
+
+  assign status_fail     = fail_q;
+  assign status_fail_any = |fail_q;
+  assign status_busy     = busy_q;
+  assign status_done     = done_q;
+  assign status_refused  = refused_q;
+
+endmodule
