@@ -1,0 +1,214 @@
+Floorplan
+=========
+
+The block is an L: a 1.6:1 rectangle whose upper-right quarter belongs to the chip's link receiver. The long leg along the bottom holds the claim banks, the growth engines and their memories, where the crossbar traffic is. The short leg on the left holds ingest at the notch's inner corner, next to the tower input, and the cluster tables and record unit along the left edge, next to the cluster output. Every position below is derived by the flow scripts from the outline, and every macro is found by its master name, so the figures follow the netlist.
+
+Outline
+-------
+
+The outline is sized for 52% utilization of the core, counting standard cells and macros against the L-shaped core area. Cells are counted as placed, that is with every flop already replaced by its scan twin, so the utilization seen at the floorplan is the target itself. With die width W and height H = W / 1.6, the core is the die less one row (3.78 um) at the top and bottom and ten sites (4.8 um) at the sides, so its area is
+
+   A = (W - 9.6) (H/2 - 7.56) + (W/2 - 9.6) (H/2)
+
+and we take the smallest H that is a whole number of row pairs and gives A at least (cells + macros) / 0.52. Keeping H an even number of rows puts the notch corner, and every core edge, on the row and site grid. W is a whole number of site pairs, so W/2 is on the site grid too.
+
+.. list-table:: Outline from the first synthesis of the RTL
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Plan estimate
+     - First synthesis
+   * - Standard cells, with scan flops (um2)
+     - 1,050,000
+     - 2,492,545
+   * - Macros (um2)
+     - 1,393,601
+     - 1,393,601
+   * - Core area (um2)
+     - 4,700,000
+     - 7,504,895
+   * - Die (um)
+     - 3,170 x 1,980
+     - 4,015.68 x 2,509.92
+   * - Notch corner (um)
+     - (1,585, 990)
+     - (2,007.84, 1,254.96)
+   * - Utilization at the floorplan
+     - 52%
+     - 51.8%
+
+First synthesis gave 132,000 cells and 23,166 flops, more than twice the planned cell area, so the outline grew by a quarter in each direction. If a netlist is small enough that the macro rows no longer fit at 52%, the floorplan script grows the outline to the smallest one that holds them and warns, and the floorplan check then fails on utilization.
+
+The die is a polygon of six corners, made by ``initialize_floorplan`` with a polygon die and a polygon core. The rows are cut at the notch, so no cell can be placed there, and the DEF carries the true outline for chip integration. We chose this over a rectangle with placement and routing blockages over the notch, which would leave the notch inside the block's abstract and its pins off the block's edge. Note that signoff reads the die and core areas as the bounding boxes of the polygons, so its ``die_area_um2`` and ``core_area_um2`` include the notch and its ``utilisation_pct`` reads about three quarters of ours (39% for 52% at the floorplan). Its check that cells lie inside the die uses the box as well, so the floorplan check below tests the polygon.
+
+Regions and macros
+------------------
+
+All macros keep their pins on the bottom edge of their own outline, and no macro is rotated. A macro placed R0 faces its pins down and one placed MX faces them up. Facing pairs are separated by channels of at least 100 um, which hold the logic that reads and writes both macros. Every other macro edge is at least 40 um from the next macro. Spare room beyond these minimums is shared out by weight, two shares to each bank channel and four to the crossbar gap, because those hold the densest logic.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Region
+     - Macros
+     - Logic
+   * - Long leg, left
+     - 8 claim banks, two columns of two facing pairs (lower MX, upper R0)
+     - bank logic and the crossbar's bank side in the two channels
+   * - Long leg, middle
+     - none (crossbar gap)
+     - crossbar and engines
+   * - Long leg, right
+     - 4 growth FIFOs as two facing pairs level with the bank pairs, then the 2 adjacency macros as one facing pair
+     - engines in the FIFO channels, adjacency service, AHB, TAP and BIST along the bottom
+   * - Short leg, lower right
+     - noise table, R0, 100 um in from the notch edge
+     - ingest, multipliers and seed queue below it, at the notch corner
+   * - Short leg, left
+     - none
+     - cluster tables, dividers and record unit, next to the output pins
+
+The FIFO pairs sit at the same heights as the bank pairs, so each engine channel lines up with a bank channel and claims run straight across on Metal3 and Metal5. The adjacency pair is centred between the two engine channels. Signals cannot cross a macro vertically (Metal5 is horizontal and TopMetal1 carries the grid), so the gaps between columns carry the vertical routes.
+
+.. list-table:: Macro positions from the first synthesis (lower-left corners, um)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macros
+     - x
+     - y
+     - Orientation
+   * - Claim banks 0 to 3
+     - 177.60
+     - 98.28, 442.26, 672.84, 1,020.60
+     - MX, R0, MX, R0
+   * - Claim banks 4 to 7
+     - 1,053.60
+     - as banks 0 to 3
+     - as banks 0 to 3
+   * - Growth FIFOs of engines 0 to 3
+     - 2,328.00
+     - as banks 0 to 3
+     - as banks 0 to 3
+   * - Adjacency 0 and 1
+     - 3,053.28
+     - 332.64, 733.32
+     - MX, R0
+   * - Noise table
+     - 1,118.40
+     - 1,364.58
+     - R0
+
+With these figures the bank channels are 208 um high, the gap between pairs 94 um, the gap between the bank columns 173 um, the crossbar gap 572 um and the gap between FIFOs and adjacency 306 um. Positions are snapped to the site grid in x and the row grid in y.
+
+Keep-outs
+---------
+
+Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, and the left mouths of the bank channels. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Edge
+     - Layer and order
+   * - ``twr_valid``, ``twr_sop``, ``twr_data[63:32]``
+     - notch, vertical inner edge, from 10 um above the corner upwards
+     - Metal3
+   * - ``twr_data[31:0]``
+     - notch, horizontal inner edge, from 10 um right of the corner
+     - Metal2
+   * - ``clu_*``
+     - left edge, centred on the short leg
+     - Metal3
+   * - ``jtag_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - bottom, left of the middle
+     - Metal2
+   * - clocks and resets
+     - bottom, at the middle
+     - Metal2
+   * - ``ahb_*``
+     - bottom, under the bus controller at seven eighths of the width
+     - Metal2
+
+Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um apart on Metal2, 2.1 um on Metal3). Signals route on Metal2 to Metal5 and Metal1 is used only inside cells.
+
+Power grid
+----------
+
+The grid is built in two passes of pdngen. The first lays the Metal1 rails, TopMetal1 straps 6 um wide at a 40 um pitch (one VDD and one VSS strap per pitch) with every rail tied straight up to them, and a grid over each SRAM. The second adds Metal5 straps 2 um wide. Metal5 runs parallel to the rails, and pdngen refuses a core grid whose rails are crossed only by parallel straps, which is why it comes as a second pass over the grid already built. Each Metal5 strap lies exactly over a rail of its own net (VSS rails are on odd multiples of the row height, VDD rails on even ones), a VSS and a VDD strap seven rows apart, repeating every 16 rows (60.48 um). A strap over a rail of the other net would block that rail's vias.
+
+The Metal5 straps leave out the crossbar gap between the bank columns and the FIFOs, which reaches up to the notch corner. The crossbar's signals use those tracks, and the rails there are still tied to TopMetal1 directly. Hot spots at the corner are to be cleared with TopMetal1 first.
+
+Each SRAM's supply pins run upright on Metal4 (VDD! in the lower third, VDDARRAY! above it, mirrored for MX). Metal5 straps 2 um wide at a 15 um pitch cross the whole macro, so both pin groups get several straps, and join TopMetal1 above. VDDARRAY! is joined to VDD. TopMetal2 is left to the chip.
+
+The chip feeds each rail at five points: the bottom-left, bottom-right and top-left corners, the notch's inner corner and the middle of the bottom edge. The floorplan script moves each point onto the nearest TopMetal1 strap of the net (at most one strap pitch away) and writes them to ``build/floorplan/power_sources.toml``, a ``[power]`` table with ``sources.VDD`` and ``sources.VSS`` that the sign-off configuration reads, with a copy as a table in ``power_sources.tsv``.
+
+.. list-table:: Feed points from the first synthesis (TopMetal1, um)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Place
+     - VDD
+     - VSS
+   * - Bottom left
+     - (34.80, 4.56)
+     - (14.80, 4.15)
+   * - Bottom right
+     - (3,994.80, 4.56)
+     - (3,974.80, 4.15)
+   * - Top left
+     - (34.80, 2,505.36)
+     - (14.80, 2,505.77)
+   * - Notch corner
+     - (1,994.80, 1,251.18)
+     - (2,014.80, 1,251.18)
+   * - Bottom middle
+     - (1,994.80, 4.56)
+     - (2,014.80, 4.15)
+
+IHP needs no tap cells, so none are placed.
+
+Scan
+----
+
+The floorplan script replaces every flop by its scan twin (``sg13g2_dfrbpq_1`` by ``sg13g2_sdfrbpq_1``, and the same for the other drive strengths and for ``sg13g2_dfrbp``) before the grid is built, and ties each scan enable to ``scan_en``. After a first global placement the chains are stitched by location. Each flop's clock is traced back through buffers, inverters and clock gates to its port, and the flops of one clock are ordered along a snake through bands 20 um high and cut into chains of equal length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Flops per chain (first synthesis)
+     - Ports
+   * - 0 to 7
+     - ``core_clk``
+     - 2,857 or 2,858
+     - ``scan_in[0..7]``, ``scan_out[0..7]``
+   * - 8
+     - ``hclk``
+     - 210
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``tck``
+     - 93
+     - ``scan_in[9]``, ``scan_out[9]``
+
+Flops on the falling edge lead their chain, so that no bit is lost in shift. A chain never ends on the first stage of a synchronizer (a flop whose data comes from another clock), because its output would reach a port. The scan outputs, tied low in the RTL, are rewired to the last flop of each chain and the tie buffers are removed. Placement puts a buffer on ``scan_en`` and repair grows it into a tree of fanout 8 at most. The chain order is written to ``build/place/scan_chains.tsv``, one flop a line with its chain, position, clock, edge and ports, for the shift simulation.
+
+Placement
+---------
+
+After stitching, global placement runs again, timing-driven and routability-driven at the real clock, followed by port buffers, electrical repair and detailed placement. Timing is reported at the slow corner in functional mode with the constraints' 5% derates and 0.25 ns setup uncertainty. The first synthesis placed with a worst setup slack of -5.38 ns (total -1,291 ns) and a worst hold slack of -0.48 ns, before any timing repair. An earlier run with the noise table further from the notch gave -4.72 ns, so placement alone moves the figure by more than half a nanosecond. The worst paths end in the seed queue's insertion network, which is deep in logic and whose nets of 0.1 to 0.3 pF are left to timing repair. Several SRAM read-data nets also carry 0.2 pF, so their first registers are placed far from the macros.
+
+Checks
+------
+
+``flow/scripts/check_floorplan.py`` holds the placed DEF, the floorplan DEF, the chain order and the flow's settings to this chapter: utilization at the floorplan within 1.5 points of 52%, the macro counts, R0 or MX only, fixed and inside the outline, the channel widths, no cell within the halo or outside the polygon, blockages at the channel mouths, pin edges and layers, signal layers up to Metal5 and no TopMetal2, every flop a scan flop, balanced chains per clock, every chain connected from its ``scan_in`` to its ``scan_out`` and no chain ending on a synchronizer. Any missing file or section fails it. With ``--faults tests/cases/floorplan_faults`` it also plants each fault described there (a turned bank, a cell in a halo, a cluster pin on the bottom edge, a short chain, a chain ending on a synchronizer, signals on TopMetal1, an outline sized for a larger netlist) and passes only if each makes its check fail.

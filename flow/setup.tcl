@@ -1,0 +1,92 @@
+# Libraries, technology and parasitics shared by every layout stage
+
+set design nidd_topo
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+set build_dir [setting BUILD_DIR $root_dir/build]
+set netlist [setting NETLIST $build_dir/synth/$design.v]
+set sdc_file [setting SDC_FILE $root_dir/constraints/$design.sdc]
+
+# The machine is shared, so the thread count is fixed rather than taken from nproc.
+set threads [setting THREADS 4]
+if {$threads > 8} { set threads 8 }
+set_thread_count $threads
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+set memories {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# The platform folder carries some of the single-port macros; signoff reads those copies first, so we do too.
+proc kit_view {memory kind suffix} {
+  foreach folder [list $::platform_dir $::sram_dir] {
+    set path $folder/$kind/$memory$suffix
+    if {[file exists $path]} { return $path }
+  }
+  error "no $kind view of $memory"
+}
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach memory $memories {
+  read_lef [kit_view $memory lef .lef]
+}
+
+define_corners slow fast
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach memory $memories {
+  read_liberty -corner slow [kit_view $memory lib _slow_1p08V_125C.lib]
+  read_liberty -corner fast [kit_view $memory lib _fast_1p32V_m55C.lib]
+}
+
+# Cells kept out of synthesis are kept out of repair too
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Layers
+set signal_layers Metal2-Metal5
+set pin_layers {Metal2 Metal3 Metal4}
+set supply_layers {Metal1 Metal5 TopMetal1}
+
+proc set_layers {} {
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Parasitics
+source $platform_dir/setRC.tcl
+
+# Stage hooks for the router's own commands, kept with the tool files
+proc run_hook {stage} {
+  set hook $::root_dir/tools/hooks/$stage.tcl
+  if {[file exists $hook]} { source $hook }
+}
+
+proc load_design {stage} {
+  read_db $::build_dir/$stage/$::design.odb
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_layers
+}
+
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$::design.odb
+  write_def $::build_dir/$stage/$::design.def
+  write_verilog $::build_dir/$stage/$::design.v
+}
