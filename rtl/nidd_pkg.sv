@@ -43,7 +43,7 @@ package nidd_pkg;
   parameter int STEAL_BLOCK_LEVEL = 2;
   parameter int FIFO_DEPTH = 256;
   parameter int BACKLOG_LIMIT = 4;
-  parameter int EXPANSION_SLOTS = 3;
+  parameter int EXPANSION_SLOTS = 4;
   parameter int NEIGHBOURS = 6;
 
   // Bank word fields
@@ -95,7 +95,6 @@ package nidd_pkg;
   parameter int SEED_LOAD_CYCLE = 262;
   parameter int TABLE_FINAL_CYCLE = 547;
   parameter int TABLE_COPY_CYCLE = 549;
-  parameter int RECORD_START_CYCLE = 552;
   parameter int RECORD_OUT_CYCLE = 560;
   parameter int BUSY_LAST_CYCLE = 592;
 
@@ -108,6 +107,7 @@ package nidd_pkg;
   parameter int DPHI_SUM_WIDTH = 31;
   parameter int COUNT_WIDTH = 11;
   parameter int SEND_DEPTH = 2;
+  parameter int CORRECTION_DEPTH = 4;
 
   // Records
   parameter int RECORD_ENERGY_WIDTH = 22;
@@ -115,6 +115,10 @@ package nidd_pkg;
   parameter int QUOTIENT_WIDTH = 9;
   parameter int DIVIDEND_WIDTH = 36;
   parameter int DIVIDER_STAGES = 5;
+
+  // The walk reads a rank in the start cycle, the dividends take one cycle,
+  // the dividers theirs, and the output register one more.
+  parameter int RECORD_START_CYCLE = RECORD_OUT_CYCLE - DIVIDER_STAGES - 3;
 
   // Cluster sums as added into the table
   typedef struct packed {
@@ -124,6 +128,7 @@ package nidd_pkg;
     logic [COUNT_WIDTH-1:0]      count;
     logic                        truncated;
     logic                        lost;
+    logic                        seed_lost;
   } cluster_sums_t;
 
 endpackage
