@@ -1,0 +1,107 @@
+Constraints
+===========
+
+The block is timed in four modes, each with its own SDC file in ``constraints/``
+(``func.sdc``, ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). A mode file
+only names its mode and reads ``nidd_topo.sdc``, which holds everything else,
+arranged by clock and interface. Read on its own, ``nidd_topo.sdc`` gives the
+functional mode. The same files serve synthesis, layout and sign-off, before and
+after the clock tree is built.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other and are named after their ports.
+
+======== ================ ============ ===============================
+Clock    Functional (ns)  Shift (ns)   Domain
+======== ================ ============ ===============================
+core_clk 8.316            40           everything but the two below
+hclk     20               40           AHB-Lite front end
+tck      50               40           TAP
+======== ================ ============ ===============================
+
+Every clock gets 0.25 ns of setup uncertainty and 0.05 ns of hold uncertainty in
+every mode. On-chip variation is a 5% derate, early and late, on cell and net
+delays. Once ``clock_tree_built`` is set, the clocks are propagated.
+
+Modes
+-----
+
+``test_mode`` and ``scan_en`` are static within a mode and are held by case
+analysis. In memory BIST the output of the March controller's enable register
+(``u_mbist.bist_enable_q``) is also held at 1, so the paths from the controller
+into the BIST ports of the macros are the ones timed.
+
+======= ========= ======= =========================================
+Mode    test_mode scan_en Purpose
+======= ========= ======= =========================================
+func    0         0       normal operation
+shift   1         1       scan shift, every clock at 25 MHz
+capture 1         0       at-speed capture at the functional periods
+mbist   0         0       March test of the 15 macros
+======= ========= ======= =========================================
+
+Ports
+-----
+
+Port delays are counted from the mean clock arrival at the port registers, so
+they stay right once the tree is built. The block has no pads. We model every
+input as driven by a ``sg13g2_buf_4`` at the chip level, every clock by a
+``sg13g2_buf_8``, and every output as loaded with 15 fF (a register pin and
+about 100 um of wire).
+
+============================ ========= ========== ========== =====================================
+Ports                        Clock     Max (ns)   Min (ns)   Reason
+============================ ========= ========== ========== =====================================
+twr_*                        core_clk  3.0        0.0        tower input budget
+clu_*                        core_clk  4.2        0.0        cluster output budget
+ahb_* in and out             hclk      9.0        0.0        AHB budget, each way
+core_rst_n                   core_clk  3.0        0.0        released like the tower words
+hresetn                      hclk      9.0        0.0        an AHB signal like the others
+trst_n                       tck       10.0       0.0        released on the rising edge of TCK
+jtag_tms, jtag_tdi           tck fall  10.0       0.0        host drives them on the falling edge
+jtag_tdo                     tck       10.0       0.0        host samples on the rising edge
+scan_in, scan_out            chain     40%        0.0        16 ns of a 40 ns shift cycle
+============================ ========= ========== ========== =====================================
+
+The JTAG pins follow IEEE 1149.1. The host changes TMS and TDI after the falling
+edge of TCK and the TAP samples them on the rising edge, while the TAP launches
+TDO on the falling edge and the host samples it on the next rising edge. Each
+side therefore has half a period of 25 ns, and we give the host and the chip
+wiring 10 ns of it. For example, TDO leaves its register at 25 ns and must be at
+the pin by 40 ns.
+
+The resets are asserted asynchronously and released by the chip, synchronously
+to their own clocks, from its own reset synchronizers. Each reset therefore has
+an input delay against its clock, so recovery and removal are checked at every
+register in every mode. We give each the window of the interface that it
+belongs to.
+
+Scan chains 0 to 7 shift on ``core_clk``, chain 8 on ``hclk`` and chain 9 on
+``tck``. Their ports get 40% of their clock's period on each side, which is
+16 ns in shift. The same share applies in the other modes, where the ports
+still have paths but carry nothing.
+
+Clock domain crossings
+----------------------
+
+Every crossing goes through a two-flop synchronizer or a request and
+acknowledge handshake whose data is held from request to acknowledge. The
+receiver reads the data at least one of its own periods after the first
+synchronizer stage can see the request. We therefore bound every path of a
+crossing to one period of the receiving clock with
+``set_max_delay -ignore_clock_latency``, which keeps the data ahead of its
+request, and cut hold with ``set_false_path -hold``. There is no blanket false
+path and no clock group.
+
+============ ============ ========== ===========================================
+From         To           Bound (ns) Carries
+============ ============ ========== ===========================================
+core_clk     hclk         20.0       acknowledge, read data, core reset state
+hclk         core_clk     8.316      request, address and write data
+core_clk     tck          50.0       BIST status and results
+tck          core_clk     8.316      BIST start and settings
+============ ============ ========== ===========================================
+
+The bounds stay at the functional periods in shift, where they are easily met.
