@@ -8,6 +8,8 @@ each other. Every AHB access crosses into the core domain through one
 request and acknowledge handshake, and every BIST command crosses from the TAP
 through a second one of the same kind.
 
+The register map, the table words, the collision rules, the reset behaviour and the TAP instructions are given in the interface chapter. This chapter describes how the control units implement them.
+
 AHB access
 ----------
 
@@ -31,215 +33,10 @@ the ``ahb_hreadyout`` flop, because AHB-Lite asks for the first data-phase
 cycle to be decided from the address phase. The 9 ns input budget leaves about
 10 ns for that decode.
 
-Register map
-------------
-
-Addresses are byte addresses. Every register is 32 bits wide, and bits not
-listed read 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Contents
-   * - 0x0000
-     - ID
-     - RO
-     - 0x4E540001
-     - "NT" and version 1
-   * - 0x0004
-     - CTRL
-     - RW
-     - 0
-     - bit 0 enable, bit 1 clear_counters (write 1, reads 0), bit 2 tables_loaded (write 1, reads 0)
-   * - 0x0008
-     - STATUS
-     - RO
-     - 0x00000001
-     - bit 0 idle, bit 1 tables_valid, bit 2 bist_busy, bit 3 bist_done, bit 4 bist_fail, bit 5 core_busy
-   * - 0x000C
-     - SEED_THR
-     - RW
-     - 0x0000FFFF
-     - seed threshold in bits 15:0
-   * - 0x0010
-     - GROW_THR
-     - RW
-     - 0x0000FFFF
-     - growth threshold in bits 15:0
-   * - 0x0014
-     - CONFIG
-     - RO
-     - ENGINES
-     - number of growth engines in bits 2:0
-   * - 0x0020
-     - EVENTS
-     - RO
-     - 0
-     - events that finished ingest without error
-   * - 0x0024
-     - DROPPED
-     - RO
-     - 0
-     - dropped events
-   * - 0x0028
-     - RECORDS
-     - RO
-     - 0
-     - records sent
-   * - 0x002C
-     - TRUNCATED
-     - RO
-     - 0
-     - records sent with the truncated bit
-   * - 0x0030
-     - EXPANDED
-     - RO
-     - 0
-     - towers expanded in the last window (not accumulated)
-   * - 0x0034
-     - UNISSUED
-     - RO
-     - 0
-     - seeds not issued, accumulated
-   * - 0x1000 to 0x17FF
-     - noise table
-     - RW
-     - none
-     - word i (0 to 255) at 0x1000 + 8i (bits 31:0) and 0x1004 + 8i (bits 63:32)
-   * - 0x2000 to 0x3FFF
-     - adjacency table
-     - RW
-     - none
-     - word t (0 to 1023) at 0x2000 + 8t (bits 31:0) and 0x2004 + 8t (bits 63:32)
-
-STATUS.idle is set when enable is clear, no accepted event is still in ingest,
-growth, drain or record output (``core_busy`` low), and no BIST run is going on.
-bist_fail is set when any SRAM failed the last run. The counters wrap at 2^32.
-Writes to read-only registers end with ERROR.
-
-Table words
------------
-
-A 64-bit table word is moved as two halves. A write to the low half only loads a
-staging register on the AHB side. A write to the high half sends the high half
-and the staged low half to the memory as one word. A read of the low half reads
-the whole word from the memory, returns bits 31:0 and keeps bits 63:32 in a
-holding register. A read of the high half returns the holding register and does
-not touch the memory.
-
-For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes
-0x00000456 to 0x1028 and then 0x00000123 to 0x102C. To read it back, it reads
-0x1028 (0x00000456) and then 0x102C (0x00000123). The staging and holding
-registers are shared by both tables, so a high-half access always belongs to the
-low-half access before it. A low half staged and never committed does nothing.
-
-Rules and collisions
---------------------
-
-Table accesses (both halves, reads and writes), threshold writes and
-CTRL.tables_loaded are taken only while STATUS.idle is set. Otherwise the access
-ends with ERROR and changes nothing, including the staging register. Setting
-CTRL.enable ends with ERROR, and enable stays 0, while tables_valid is 0 or a
-BIST run is busy. Clearing enable is always taken. The block then accepts no new
-event and finishes every accepted one, and STATUS.idle rises when it is done.
-
-A CTRL write is judged on the state before it. Setting enable together with
-tables_loaded needs tables_valid to be set already, and clearing enable together
-with tables_loaded ends with ERROR, because the block was not idle.
-An access that ends with ERROR changes nothing at all, so clear_counters in a
-refused CTRL write does not clear.
-
-tables_valid is cleared by core reset and by every BIST run, because BIST
-overwrites every memory. Software reloads both tables and then writes
-CTRL.tables_loaded.
-
-.. list-table:: Requests that meet
-   :header-rows: 1
-
-   * - Requests
-     - Outcome
-   * - clear_counters and a counter event in the same core cycle
-     - the clear wins and that event is lost
-   * - a BIST start and a table access or CTRL write decided in the same core cycle
-     - the AHB access is performed, the start is refused (MBIST_STATUS.refused)
-   * - a BIST start after an AHB access was decided
-     - the start is taken if the block is still idle; a later table access, threshold write or enable ends with ERROR
-   * - an enable write or table access while a run is busy
-     - ERROR
-   * - EXPANDED update and clear_counters
-     - the clear wins
-
-Resets
-------
-
-Each of ``core_rst_n``, ``hresetn`` and ``trst_n`` is asserted asynchronously and
-released synchronously to its own clock by the chip, and each is used directly
-in its own domain. Only copies sent to another domain go through a
-synchronizer. In test mode the copy of ``core_rst_n`` used by the AHB side comes
-straight from the pin.
-
-The handshake registers that carry the address, write flag and data have no
-reset, so they never change under a request that the other side may already
-have seen. Each side, after its own reset, waits until its synchronizers have
-refilled before it trusts what it sees of the other side.
-
-.. list-table:: One domain in reset
-   :header-rows: 1
-
-   * - Reset
-     - What happens
-   * - ``core_rst_n``
-     - Registers, counters, tables_valid and any BIST run are reset, and BIST_EN falls at once. New AHB accesses end with ERROR while the AHB side sees the reset through its synchronizer. An access already waiting ends with ERROR, either when the AHB side sees the reset or because the core, after its reset, answers a request that is already raised with an error and does not perform it. A table request to the datapath is dropped. A BIST command still raised when the core leaves reset is refused.
-   * - ``hresetn``
-     - The AHB side returns to idle with ``ahb_hreadyout`` high. An access cut by the reset may or may not have been performed in the core. Before it raises the next request, the AHB side waits until the core has finished and answered the old one, holding ``ahb_hreadyout`` low. An access in the first cycle after release is taken.
-   * - ``trst_n``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST command whose request has already reached the core runs, and one still waiting in the TAP is lost. TMS is followed from the first rising edge after release.
-
-A write cut by a core reset can end with ERROR after the core performed it. For
-a register this makes no difference, because the reset restores the register.
-For a table word it means the word may or may not have been written, and the
-tables have to be reloaded after any core reset anyway. No reset makes a side
-perform one access twice or leaves the two sides a step apart.
-
-An access whose address phase ends in the first two ``hclk`` cycles after
-``core_rst_n`` rises can end with ERROR or complete, depending on where the
-release falls against ``hclk``. Later accesses complete.
-
 JTAG TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to
-IDCODE and captures 0001. TDO changes on the falling edge of ``tck`` and is
-driven only in Shift-IR and Shift-DR. Elsewhere it is driven low, because the
-port has no tri-state. Data registers shift least significant bit first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Length
-     - Contents
-   * - 0001
-     - IDCODE
-     - 32
-     - 0x00000001, a placeholder that chip integration replaces
-   * - 1000
-     - MBIST_CTRL
-     - 2
-     - bit 0 start, bit 1 abort, acted on at Update-DR, captures 0
-   * - 1001
-     - MBIST_STATUS
-     - 19
-     - bits 15:0 fail, bit 16 busy, bit 17 done, bit 18 refused
-   * - 1111 and every other code
-     - BYPASS
-     - 1
-     - captures 0
+The TAP follows IEEE 1149.1. Data registers shift least significant bit first.
 
 The instruction and the MBIST_CTRL command are taken on the rising edge that
 leaves Update-IR or Update-DR, half a cycle after the falling edge that 1149.1

@@ -116,7 +116,7 @@ Ports
      - per chain
      - Scan chains 0 to 7 on ``core_clk``, 8 on ``hclk``, 9 on ``tck``
 
-Every functional input is taken by a register right behind its pin, and every functional output comes from a register. The three clocks are asynchronous to each other.
+Every functional input is taken by a register right behind its pin, and every functional output comes from a register. The AHB inputs ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are the exception: AHB-Lite decides the first data-phase cycle from the address phase, so they pass through a small decode in front of the ``ahb_hreadyout`` register. ``ahb_htrans[0]`` is not read, because SEQ and NONSEQ, and IDLE and BUSY, are treated alike. The three clocks are asynchronous to each other.
 
 Towers and events
 -----------------
@@ -271,7 +271,9 @@ The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ah
 
 The counters are 32 bits wide and wrap. STATUS.idle is 1 when the enable is clear, no accepted event is still being ingested, grown or sent, and no BIST runs. STATUS.core_busy is 1 from cycle 0 of an accepted event through its cycle 592.
 
-A 64-bit table word is written as two halves. A write to the low half only loads a holding register. A write to the high half then commits the whole word to the memory. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32, which a read of the high half then returns.
+A 64-bit table word is written as two halves. A write to the low half only loads a staging register. A write to the high half then commits the whole word to the memory. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32 in a holding register, which a read of the high half then returns without touching the memory. The staging and holding registers are shared by both tables, so a high-half access always belongs to the low-half access before it, and a low half staged and never committed does nothing. For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes 0x00000456 to 0x1028 and then 0x00000123 to 0x102C.
+
+Software brings the block up as follows: write SEED_THR and GROW_THR, write both tables, write CTRL.tables_loaded, then CTRL.enable. A CTRL write is judged on the state before it, so enable and tables_loaded cannot be set by the same write.
 
 A neighbour slot that holds the tower's own address is unused. The default lattice used by the test cases lists, for tower (eta, phi), the neighbours (eta, phi+1), (eta+1, phi), (eta+1, phi+1), (eta, phi-1), (eta-1, phi) and (eta-1, phi-1), with phi modulo 32 and the slot unused where eta leaves 0 to 31. The order of the slots sets the order of the claims and so matters only for truncated clusters.
 
@@ -290,10 +292,16 @@ Requests that meet
      - ERROR response, the enable stays 0
    * - CTRL.enable cleared while an event runs
      - Taken. The running event finishes and sends its records, and no new start is taken
-   * - Counter increment in the same cycle as clear_counters
+   * - Counter increment or EXPANDED update in the same cycle as clear_counters
      - The clear wins and the increment is lost
-   * - BIST start while STATUS.idle is 0
+   * - A CTRL write that ends with ERROR
+     - Changes nothing, so a clear_counters in it does not clear
+   * - BIST start while STATUS.idle is 0 or a run is busy
      - Refused: MBIST_STATUS.refused is set and no run starts
+   * - BIST start and a table access or CTRL write decided in the same core cycle
+     - The AHB access is performed and the start is refused
+   * - Table access, threshold write or enable while a BIST run is busy
+     - ERROR
    * - Two claims on one tower
      - Decided in the order they reach the tower's bank. The higher rank ends as the owner in either order
    * - Claim write and ingest write on one bank's write port in one cycle
@@ -311,16 +319,16 @@ Each reset is asserted asynchronously and released by the chip synchronously to 
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every event in flight is lost without records, tower words are ignored, counters clear, the enable and tables_valid clear, so both tables must be reloaded. A BIST run is aborted. An AHB access that is in flight ends with ERROR, and new accesses end with ERROR while the reset is seen on the ``hclk`` side
+     - Every event in flight is lost without records, tower words are ignored, counters clear, the enable and tables_valid clear, so both tables must be reloaded. A BIST run is aborted. New AHB accesses end with ERROR while the reset is seen on the ``hclk`` side. An access already waiting ends with ERROR, either when the ``hclk`` side sees the reset or because the core side, after its reset, answers a request that it finds raised with an error without performing it. A write cut this way may have been performed before the reset, which for a register makes no difference (the reset restores it) and for a table word is covered by the reload. An access whose address phase ends in the first two ``hclk`` cycles after the release may end with ERROR or complete
    * - ``hresetn``
-     - The AHB front end returns to idle. Core registers, counters, tables and events are untouched. A core access that was in flight completes inside the core, and the front end waits for its acknowledge to fall before it starts the next access, holding ``ahb_hreadyout`` low meanwhile
+     - The AHB front end returns to idle with ``ahb_hreadyout`` high. Core registers, counters, tables and events are untouched. An access cut by the reset may or may not have been performed in the core. Before it raises the next request, the front end waits until the core has answered the old one, holding ``ahb_hreadyout`` low meanwhile. An access in the first cycle after release is taken
    * - ``trst_n``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run in the core continues, and its result stays readable
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and follows TMS from the first rising edge after release. A BIST run in the core continues, and its result stays readable. A BIST command that has already reached the core runs, and one still waiting in the TAP is lost
 
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDCODE and captures 0001. Data registers shift least significant bit first. A command with both MBIST_CTRL bits set aborts a running test and is refused when none runs.
 
 .. list-table::
    :header-rows: 1
@@ -347,4 +355,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1
      -
 
-The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.
+The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``, in about 85 us. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, and an aborted run ends without done. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.
