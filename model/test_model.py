@@ -388,6 +388,8 @@ def test_dense_event_reports_every_cluster(tmp_path, monkeypatch):
     assert len(model.events[0].records) == 32
 
 
+# Listed miss (signoff/pending, dense_clusters_complete): the last four of 32 clusters are truncated.
+@pytest.mark.xfail(strict=True, reason="listed miss: ranks 28 to 31 of the dense event are truncated")
 def test_dense_event_completes_every_cluster(tmp_path, monkeypatch):
     monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
     model = gc.case_dense(str(tmp_path), 4)

@@ -1,2 +1,4 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,utilization_pct,record
 m01_virus_slots,2026-12-22,,model,,,,,,,,,m01_virus_slots.rst
+s01_first_synthesis,2026-12-22,,synthesis,-1.494,-954.6,,,,132179,2155321,,s01_first_synthesis.rst
+p01_first_placement,2026-12-22,,placement,-5.38,-1291,-0.48,,,132179,2492545,51.8,s01_first_synthesis.rst
