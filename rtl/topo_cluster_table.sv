@@ -61,8 +61,13 @@ module topo_cluster_table (
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_send
     table_op_t  incoming;
-    table_op_t  slot_q [SEND_DEPTH];
-    logic       send_clk;
+    table_op_t  head_q;
+    table_op_t  tail_q;
+    logic       head_clk;
+    logic       tail_clk;
+    logic       head_shift;
+    logic       head_load;
+    logic       tail_load;
     logic [1:0] fill_after_pop;
 
     assign incoming.rank           = send_rank[e];
@@ -75,20 +80,31 @@ module topo_cluster_table (
     assign incoming.sums.seed_lost = send_seed_lost[e];
     assign fill_after_pop          = send_fill_q[e] - 2'(send_pop[e]);
 
-    topo_clock_gate u_send_gate (
+    // Head and tail slots (SEND_DEPTH is 2), each behind its own gate
+    assign head_shift = send_pop[e] && send_fill_q[e] == 2'd2;
+    assign head_load  = send_valid[e] && fill_after_pop == 2'd0;
+    assign tail_load  = send_valid[e] && fill_after_pop == 2'd1;
+
+    topo_clock_gate u_head_gate (
       .clk       (clk),
-      .enable    (send_valid[e] || send_pop[e]),
+      .enable    (head_shift || head_load),
       .scan_en   (scan_en),
-      .gated_clk (send_clk)
+      .gated_clk (head_clk)
     );
 
-    always_ff @(posedge send_clk) begin
-      if (send_pop[e] && send_fill_q[e] == 2'd2)
-        slot_q[0] <= slot_q[1];
-      if (send_valid[e] && fill_after_pop == 2'd0)
-        slot_q[0] <= incoming;
-      if (send_valid[e] && fill_after_pop == 2'd1)
-        slot_q[1] <= incoming;
+    topo_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (tail_load),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_q <= head_shift ? tail_q : incoming;
+    end
+
+    always_ff @(posedge tail_clk) begin
+      tail_q <= incoming;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +114,7 @@ module topo_cluster_table (
         send_fill_q[e] <= fill_after_pop + 2'(send_valid[e]);
     end
 
-    assign send_head[e] = slot_q[0];
+    assign send_head[e] = head_q;
   end
 
   // ---------------------------------------------------------------
@@ -204,7 +220,7 @@ module topo_cluster_table (
   logic [1:0][4:0]     next_rank;
   cluster_sums_t [1:0] next_delta;
   logic [1:0]          port_valid;
-  logic [1:0][4:0]     port_rank;
+  logic [1:0][RANKS/2-1:0] port_entry;
   cluster_sums_t [1:0] port_delta;
   cluster_sums_t [1:0] port_result;
   logic [1:0]          prefer_send;
@@ -215,7 +231,6 @@ module topo_cluster_table (
     logic [2:0]  fill_q;
     logic [2:0]  fill_after_pop;
     logic [1:0]  writes;
-    logic        queue_clk;
     correction_t first_in;
     logic        first_enter;
     logic        second_enter;
@@ -226,22 +241,42 @@ module topo_cluster_table (
     assign writes       = 2'(first_enter) + 2'(second_enter);
     assign fill_after_pop = fill_q - 3'(queue_pop[h]);
 
-    topo_clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (writes != '0 || queue_pop[h]),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk)
-    );
+    // Slots, each behind its own gate; a pop moves every slot up by one
+    for (genvar slot = 0; slot < CORRECTION_DEPTH; slot++) begin : g_slot
+      logic        shift;
+      logic        take_first;
+      logic        take_second;
+      logic        slot_clk;
+      correction_t below;
+      correction_t entry_q;
 
-    always_ff @(posedge queue_clk) begin
-      for (int slot = 0; slot < CORRECTION_DEPTH; slot++) begin
-        if (queue_pop[h] && slot + 1 < CORRECTION_DEPTH)
-          slot_q[slot] <= slot_q[slot+1];
-        if ((first_enter || second_enter) && 3'(slot) == fill_after_pop)
-          slot_q[slot] <= first_in;
-        if (first_enter && second_enter && 3'(slot) == fill_after_pop + 3'd1)
-          slot_q[slot] <= corr_entry[1];
+      assign shift       = queue_pop[h] && slot + 1 < CORRECTION_DEPTH;
+      assign take_first  = (first_enter || second_enter) && 3'(slot) == fill_after_pop;
+      assign take_second = first_enter && second_enter && 3'(slot) == fill_after_pop + 3'd1;
+
+      if (slot + 1 < CORRECTION_DEPTH) begin : g_below
+        assign below = slot_q[slot+1];
+      end else begin : g_last
+        assign below = slot_q[slot];
       end
+
+      topo_clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (shift || take_first || take_second),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (take_second)
+          entry_q <= corr_entry[1];
+        else if (take_first)
+          entry_q <= first_in;
+        else
+          entry_q <= below;
+      end
+
+      assign slot_q[slot] = entry_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -308,10 +343,11 @@ module topo_cluster_table (
 
     // Operation register
     // The choice between a correction and a send is made a cycle ahead, so the
-    // port's read select comes straight from a register.
-    logic          op_valid_q;
-    logic [4:0]    op_rank_q;
-    cluster_sums_t op_delta_q;
+    // port's read select comes straight from a register, decoded to one entry
+    // of the half.
+    logic               op_valid_q;
+    logic [RANKS/2-1:0] op_entry_q;
+    cluster_sums_t      op_delta_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
@@ -321,19 +357,22 @@ module topo_cluster_table (
     end
 
     always_ff @(posedge clk) begin
-      op_rank_q  <= next_rank[h];
+      op_entry_q <= (RANKS/2)'(1) << next_rank[h][4:1];
       op_delta_q <= next_delta[h];
     end
 
     assign port_valid[h] = op_valid_q;
-    assign port_rank[h]  = op_rank_q;
+    assign port_entry[h] = op_entry_q;
     assign port_delta[h] = op_delta_q;
 
     // Read, add; the bus is zero while the seeds are loaded
     cluster_sums_t current;
 
     always_comb begin
-      current = work_sums_q[{port_rank[h][4:1], 1'(h)}];
+      current = '0;
+      for (int entry = 0; entry < RANKS / 2; entry++)
+        if (port_entry[h][entry])
+          current = current | work_sums_q[2 * entry + h];
       if (load) begin
         port_result[h] = '0;
       end else begin
@@ -367,7 +406,7 @@ module topo_cluster_table (
     logic          seed_clk;
     logic          sums_enable;
 
-    assign sums_enable = load || (port_valid[H] && port_rank[H] == 5'(rank));
+    assign sums_enable = load || (port_valid[H] && port_entry[H][rank / 2]);
 
     topo_clock_gate u_sums_gate (
       .clk       (clk),

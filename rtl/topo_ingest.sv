@@ -154,7 +154,7 @@ module topo_ingest (
   end
 
   // Significance and class
-  logic [3:0][31:0] product;
+  logic [3:0][23:0] product;
   logic [3:0][15:0] sig_d;
   logic [3:0][1:0]  class_d;
   logic [3:0][15:0] sig_s4_q;
@@ -162,13 +162,13 @@ module topo_ingest (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     topo_multiplier u_multiplier (
-      .clk     (clk),
-      .a       (data_s2_q[16*lane +: 16]),
-      .b       (noise_rdata[16*lane +: 16]),
-      .product (product[lane])
+      .clk          (clk),
+      .a            (data_s2_q[16*lane +: 16]),
+      .b            (noise_rdata[16*lane +: 16]),
+      .product_high (product[lane])
     );
 
-    assign sig_d[lane] = (product[lane][31:24] != 8'd0) ? 16'hFFFF : product[lane][23:8];
+    assign sig_d[lane] = (product[lane][23:16] != 8'd0) ? 16'hFFFF : product[lane][15:0];
 
     always_comb begin
       if (sig_d[lane] >= cfg_seed_thr)

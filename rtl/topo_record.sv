@@ -1,8 +1,9 @@
 // Record unit. From the record start we walk the record copy in rank order,
 // skipping ranks with a count of 0, read one rank a cycle, form the two
-// dividends, divide eta and phi in two pipelined dividers and format the
-// record. The latency from the start to the output register is fixed, so the
-// first record leaves exactly in cycle 560 and the others follow back to back.
+// dividends, divide eta and phi by the energy sum in one pipelined divider
+// and format the record. The latency from the start to the output register
+// is fixed, so the first record leaves exactly in cycle 560 and the others
+// follow back to back.
 module topo_record (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -37,15 +38,13 @@ module topo_record (
 
   assign remaining = start ? record_mask : remaining_q;
 
+  assign pick = remaining & (~remaining + 32'd1);
+
   always_comb begin
-    pick      = '0;
     read_rank = '0;
-    for (int rank = RANKS - 1; rank >= 0; rank--) begin
-      if (remaining[rank]) begin
-        pick      = 32'(1) << rank;
-        read_rank = 5'(rank);
-      end
-    end
+    for (int rank = 0; rank < RANKS; rank++)
+      if (pick[rank])
+        read_rank = read_rank | 5'(rank);
   end
 
   assign pick_valid = (start || walking_q) && (remaining != '0);
@@ -100,31 +99,26 @@ module topo_record (
   assign phi_dividend_d = {1'b0, dphi_shifted, 4'b0} + DIVIDEND_WIDTH'(energy >> 1);
 
   // Fields that do not need the dividers
+  // The energy fields are formed after the dividers, from the divisor that
+  // travels with the quotients.
   typedef struct packed {
-    logic                           energy_zero;
-    logic [RECORD_ENERGY_WIDTH-1:0] energy;
-    logic                           saturated;
-    logic [9:0]                     seed;
-    logic [9:0]                     count;
-    logic                           truncated;
-    logic                           lost;
+    logic [9:0] seed;
+    logic [9:0] count;
+    logic       truncated;
+    logic       lost;
   } record_side_t;
 
-  record_side_t              side_d;
-  logic [2:0]                control_d;
-  logic [DIVIDEND_WIDTH-1:0] eta_dividend_q;
-  logic [DIVIDEND_WIDTH-1:0] phi_dividend_q;
-  logic [ENERGY_SUM_WIDTH-1:0] divisor_q;
+  record_side_t                   side_d;
+  logic [2:0]                     control_d;
+  logic [1:0][DIVIDEND_WIDTH-1:0] dividend_q;
+  logic [ENERGY_SUM_WIDTH-1:0]    divisor_q;
 
   always_comb begin
-    control_d          = {read_valid_q, read_first_q, read_last_q};
-    side_d.energy_zero = (energy == '0);
-    side_d.saturated   = (energy[ENERGY_SUM_WIDTH-1:RECORD_ENERGY_WIDTH] != '0);
-    side_d.energy      = side_d.saturated ? '1 : energy[RECORD_ENERGY_WIDTH-1:0];
-    side_d.seed        = read_seed_q;
-    side_d.count       = (read_sums_q.count > COUNT_WIDTH'(RECORD_COUNT_MAX)) ? 10'(RECORD_COUNT_MAX) : read_sums_q.count[9:0];
-    side_d.truncated   = read_sums_q.truncated;
-    side_d.lost        = read_sums_q.lost;
+    control_d        = {read_valid_q, read_first_q, read_last_q};
+    side_d.seed      = read_seed_q;
+    side_d.count     = (read_sums_q.count > COUNT_WIDTH'(RECORD_COUNT_MAX)) ? 10'(RECORD_COUNT_MAX) : read_sums_q.count[9:0];
+    side_d.truncated = read_sums_q.truncated;
+    side_d.lost      = read_sums_q.lost;
   end
 
   record_side_t side_q    [DIVIDER_STAGES+1];
@@ -145,63 +139,59 @@ module topo_record (
     side_q[0] <= side_d;
     for (int stage = 1; stage <= DIVIDER_STAGES; stage++)
       side_q[stage] <= side_q[stage-1];
-    eta_dividend_q <= eta_dividend_d;
-    phi_dividend_q <= phi_dividend_d;
-    divisor_q      <= energy;
+    dividend_q[0] <= eta_dividend_d;
+    dividend_q[1] <= phi_dividend_d;
+    divisor_q     <= energy;
   end
 
-  // Dividers
-  logic [QUOTIENT_WIDTH-1:0] eta_quotient;
-  logic [QUOTIENT_WIDTH-1:0] phi_quotient;
+  // Dividers, eta in lane 0 and phi in lane 1
+  logic [1:0][QUOTIENT_WIDTH-1:0] quotient;
+  logic [ENERGY_SUM_WIDTH-1:0]    divisor_out;
 
   topo_divider #(
+    .NUMERATORS        (2),
     .NUMERATOR_WIDTH   (DIVIDEND_WIDTH),
     .DENOMINATOR_WIDTH (ENERGY_SUM_WIDTH),
     .QUOTIENT_WIDTH    (QUOTIENT_WIDTH),
     .STAGES            (DIVIDER_STAGES)
-  ) u_eta_divider (
-    .clk         (clk),
-    .numerator   (eta_dividend_q),
-    .denominator (divisor_q),
-    .quotient    (eta_quotient)
-  );
-
-  topo_divider #(
-    .NUMERATOR_WIDTH   (DIVIDEND_WIDTH),
-    .DENOMINATOR_WIDTH (ENERGY_SUM_WIDTH),
-    .QUOTIENT_WIDTH    (QUOTIENT_WIDTH),
-    .STAGES            (DIVIDER_STAGES)
-  ) u_phi_divider (
-    .clk         (clk),
-    .numerator   (phi_dividend_q),
-    .denominator (divisor_q),
-    .quotient    (phi_quotient)
+  ) u_divider (
+    .clk             (clk),
+    .numerator       (dividend_q),
+    .denominator     (divisor_q),
+    .quotient        (quotient),
+    .denominator_out (divisor_out)
   );
 
   // Format
-  record_side_t side_out;
-  logic         out_valid;
-  logic         out_first;
-  logic         out_last;
-  logic [8:0]   seed_eta_fixed;
-  logic [8:0]   seed_phi_fixed;
-  logic [8:0]   eta_field;
-  logic [8:0]   phi_field;
+  record_side_t                   side_out;
+  logic                           out_valid;
+  logic                           out_first;
+  logic                           out_last;
+  logic                           energy_zero;
+  logic                           saturated;
+  logic [RECORD_ENERGY_WIDTH-1:0] energy_field;
+  logic [8:0]                     seed_eta_fixed;
+  logic [8:0]                     seed_phi_fixed;
+  logic [8:0]                     eta_field;
+  logic [8:0]                     phi_field;
 
   assign side_out       = side_q[DIVIDER_STAGES];
   assign out_valid      = control_q[DIVIDER_STAGES][2];
   assign out_first      = control_q[DIVIDER_STAGES][1];
   assign out_last       = control_q[DIVIDER_STAGES][0];
+  assign energy_zero    = (divisor_out == '0);
+  assign saturated      = (divisor_out[ENERGY_SUM_WIDTH-1:RECORD_ENERGY_WIDTH] != '0);
+  assign energy_field   = saturated ? '1 : divisor_out[RECORD_ENERGY_WIDTH-1:0];
   assign seed_eta_fixed = {side_out.seed[9:5], 4'b0};
   assign seed_phi_fixed = {side_out.seed[4:0], 4'b0};
-  assign eta_field      = side_out.energy_zero ? seed_eta_fixed : eta_quotient;
-  assign phi_field      = side_out.energy_zero ? seed_phi_fixed : (seed_phi_fixed + phi_quotient - 9'd256);
+  assign eta_field      = energy_zero ? seed_eta_fixed : quotient[0];
+  assign phi_field      = energy_zero ? seed_phi_fixed : (seed_phi_fixed + quotient[1] - 9'd256);
 
   assign record_valid = out_valid;
   assign record_first = out_valid && out_first;
   assign record_last  = out_valid && out_last;
-  assign record_data  = out_valid ? {side_out.energy, eta_field, phi_field, side_out.seed, side_out.count,
-                                          side_out.truncated, side_out.saturated, side_out.lost, 1'b0} : '0;
+  assign record_data  = out_valid ? {energy_field, eta_field, phi_field, side_out.seed, side_out.count,
+                                          side_out.truncated, saturated, side_out.lost, 1'b0} : '0;
 
   assign cnt_record    = out_valid;
   assign cnt_truncated = out_valid && side_out.truncated;

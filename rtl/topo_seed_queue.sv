@@ -28,22 +28,27 @@ module topo_seed_queue (
   logic [SLOTS-1:0][9:0]  tower_q;
 
   // Comparisons
-  // Invalid offers count as below every entry, so they move nothing.
+  // Invalid offers count as below every entry, so they move nothing. The
+  // offers are sorted, so an entry's results over the offers form a
+  // thermometer code, and an entry moves down by s exactly when it is below
+  // offer s - 1 and above offer s.
   logic [SLOTS-1:0][LANES-1:0] entry_above;
-  logic [SLOTS-1:0][2:0]       entry_shift;
+  logic [SLOTS-1:0][LANES:0]   entry_move;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      entry_shift[i] = '0;
-      for (int j = 0; j < LANES; j++) begin
+      for (int j = 0; j < LANES; j++)
         entry_above[i][j] = valid_q[i] && (!offer_valid[j] || sig_q[i] >= offer_sig[j]);
-        if (valid_q[i] && !entry_above[i][j])
-          entry_shift[i] = entry_shift[i] + 3'd1;
-      end
+      entry_move[i][0] = entry_above[i][0];
+      for (int shift = 1; shift < LANES; shift++)
+        entry_move[i][shift] = valid_q[i] && !entry_above[i][shift-1] && entry_above[i][shift];
+      entry_move[i][LANES] = valid_q[i] && !entry_above[i][LANES-1];
     end
   end
 
   // New contents, one source at most per slot
+  // A slot whose entry stays put is not clocked, so its own entry is not
+  // among its sources.
   logic [SLOTS-1:0]       valid_d;
   logic [SLOTS-1:0][15:0] sig_d;
   logic [SLOTS-1:0][9:0]  tower_d;
@@ -54,9 +59,9 @@ module topo_seed_queue (
       sig_d[n]   = '0;
       tower_d[n] = '0;
 
-      for (int shift = 0; shift <= LANES; shift++) begin
+      for (int shift = 1; shift <= LANES; shift++) begin
         if (n >= shift) begin
-          if (valid_q[n-shift] && entry_shift[n-shift] == 3'(shift)) begin
+          if (entry_move[n-shift][shift]) begin
             valid_d[n] = 1'b1;
             sig_d[n]   = sig_d[n] | sig_q[n-shift];
             tower_d[n] = tower_d[n] | tower_q[n-shift];
@@ -64,12 +69,18 @@ module topo_seed_queue (
         end
       end
 
+      if (entry_move[n][0])
+        valid_d[n] = 1'b1;
+
+      // The offers of one cycle come from one input word, so their towers
+      // differ in the lane bits only and the word bits need no choice.
       for (int j = 0; j < LANES; j++) begin
         if (n >= j && offer_valid[j]) begin
           if ((n == j || entry_above[n-j-1][j]) && !entry_above[n-j][j]) begin
-            valid_d[n] = 1'b1;
-            sig_d[n]   = sig_d[n] | offer_sig[j];
-            tower_d[n] = tower_d[n] | offer_tower[j];
+            valid_d[n]      = 1'b1;
+            sig_d[n]        = sig_d[n] | offer_sig[j];
+            tower_d[n][1:0] = tower_d[n][1:0] | offer_tower[j][1:0];
+            tower_d[n][9:2] = tower_d[n][9:2] | offer_tower[0][9:2];
           end
         end
       end
@@ -85,18 +96,27 @@ module topo_seed_queue (
       valid_q <= valid_d;
   end
 
-  logic data_clk;
+  // Slot registers, each behind its own gate, opened when the best offer
+  // ranks above the slot's entry
+  for (genvar n = 0; n < SLOTS; n++) begin : g_slot
+    logic        slot_clk;
+    logic [15:0] sig_slot_q;
+    logic [9:0]  tower_slot_q;
 
-  topo_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (offer_valid[0]),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
+    topo_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (offer_valid[0] && !entry_above[n][0]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
 
-  always_ff @(posedge data_clk) begin
-    sig_q   <= sig_d;
-    tower_q <= tower_d;
+    always_ff @(posedge slot_clk) begin
+      sig_slot_q   <= sig_d[n];
+      tower_slot_q <= tower_d[n];
+    end
+
+    assign sig_q[n]   = sig_slot_q;
+    assign tower_q[n] = tower_slot_q;
   end
 
   // Outputs
@@ -122,6 +142,10 @@ module topo_seed_queue (
         assert (!offer_valid[j] || (offer_valid[j-1] &&
                 {offer_sig[j-1], ~offer_tower[j-1]} > {offer_sig[j], ~offer_tower[j]}))
           else $error("seed_queue: offers %0d and %0d not sorted", j - 1, j);
+      end
+      for (int j = 1; j < LANES; j++) begin
+        assert (!offer_valid[j] || offer_tower[j][9:2] == offer_tower[0][9:2])
+          else $error("seed_queue: offers %0d and 0 come from different words", j);
       end
       for (int i = 0; i < SLOTS; i++)
         for (int j = 0; j < LANES; j++)

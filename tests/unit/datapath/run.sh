@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 
-out=build/datapath/unit
+out=${UNIT_OUT:-build/datapath/unit}
 hook=${SIMULATE_HOOK:-$root/tools/simulate.sh}
 mkdir -p "$out"
 
@@ -26,7 +26,7 @@ sources[tb_cluster_table]="rtl/topo_clock_gate.sv rtl/topo_cluster_table.sv"
 sources[tb_cases]="$(ls rtl/*.sv | grep -v -e '^rtl/nidd_pkg.sv$' | tr '\n' ' ')"
 
 # Model cases for the whole core
-cases=${CASES:-"basic malformed seam dense adjacent truncation"}
+cases=${CASES:-"basic virus lowhalf dense adjacent truncation malformed seam sweep"}
 
 benches="${*:-tb_seed_queue tb_divider tb_record tb_event_ctrl tb_cluster_table tb_cases}"
 passed=0

@@ -5,22 +5,26 @@ module tb_divider;
   logic [35:0] numerator = '0;
   logic [25:0] denominator = '0;
   logic [8:0]  quotient;
+  logic [25:0] denominator_out;
 
   topo_divider #(
+    .NUMERATORS        (1),
     .NUMERATOR_WIDTH   (36),
     .DENOMINATOR_WIDTH (26),
     .QUOTIENT_WIDTH    (9),
     .STAGES            (5)
   ) dut (
-    .clk         (clk),
-    .numerator   (numerator),
-    .denominator (denominator),
-    .quotient    (quotient)
+    .clk             (clk),
+    .numerator       (numerator),
+    .denominator     (denominator),
+    .quotient        (quotient),
+    .denominator_out (denominator_out)
   );
 
   always #5 clk = !clk;
 
   longint expected [$];
+  longint divisors [$];
   int     errors = 0;
   int     checked = 0;
 
@@ -30,7 +34,13 @@ module tb_divider;
     @(negedge clk);
     if (expected.size() == 5) begin
       longint want;
-      want = expected.pop_front();
+      longint divisor;
+      want    = expected.pop_front();
+      divisor = divisors.pop_front();
+      if (longint'(denominator_out) != divisor) begin
+        $display("FAIL denominator out %0d, expected %0d", denominator_out, divisor);
+        errors++;
+      end
       if (want >= 0) begin
         checked++;
         if (longint'(quotient) != want) begin
@@ -42,6 +52,7 @@ module tb_divider;
     numerator   = 36'(top);
     denominator = 26'(bottom);
     expected.push_back(bottom == 0 ? -1 : top / bottom);
+    divisors.push_back(longint'({38'b0, 26'(bottom)}));
   endtask
 
   initial begin

@@ -11,3 +11,7 @@ lint_off -rule SYNCASYNCNET
 // Scan chains are stitched after placement
 lint_off -rule UNUSEDSIGNAL -file "*nidd_topo.sv" -match "*scan_in*"
 lint_off -rule ASCRANGE -file "*rtl/*" -match "*[0:31]*"
+// Quotient bits below a divider stage's own are zero and are not registered
+lint_off -rule UNUSEDSIGNAL -file "*rtl/topo_divider.sv" -match "*quotient_d*"
+// The product's low byte is not part of the significance
+lint_off -rule UNUSEDSIGNAL -file "*rtl/topo_multiplier.sv" -match "*low_product*"
