@@ -86,9 +86,7 @@
       "+test=malformed",
       "+test=seam",
       "+test=core_reset",
-      "+test=bus_reset",
-      "+test=tap_bist",
-      "+test=collisions"
+      "+test=control"
     ]
   },
   "spec": "doc/interface.rst",
