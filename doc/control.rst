@@ -14,24 +14,80 @@ AHB access
 ----------
 
 The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses.
-IDLE and BUSY transfers get a zero-wait OKAY. Every NONSEQ or SEQ access that is
-taken holds ``ahb_hreadyout`` low until the core domain has answered, then ends
-with OKAY or with the usual two-cycle ERROR. An access that is not 32 bits wide,
-is misaligned, hits no register or table, or arrives while the core is in reset
-ends with ERROR without reaching the core.
+IDLE and BUSY transfers get a zero-wait OKAY. A low-half table write only loads
+the staging register, which sits on the ``hclk`` side, so we decode it straight
+from the address phase and complete it with a zero-wait OKAY. The data is taken
+at the end of the data phase, and the next address phase may already sit beside
+it. Every other NONSEQ or SEQ access that is taken holds ``ahb_hreadyout`` low
+until the core domain has answered, then ends with OKAY or with the usual
+two-cycle ERROR. An access that is not 32 bits wide, is misaligned, hits no
+register or table, or finds the core in reset ends with ERROR without reaching
+the core.
 
-The handshake costs a few ``hclk`` cycles per access. In the unit testbench a
-register write took 5 wait states, a register read 5 to 7, and a table read 7
+The handshake costs a few ``hclk`` cycles per access. The core raises
+``host_ack`` on the same edge that loads the answer, so each access spends one
+core cycle less than it used to. In the unit testbench a register write took 5
+wait states, a register read 6, a high-half table write 6 and a table read 7
 with a table unit that answers in 3 core cycles. An access refused on the AHB
-side ends after 2 wait states.
+side ends after 2 wait states. Most of what is left is the return to zero of the
+four-phase handshake: the next request can only rise once the front end has seen
+the previous acknowledge fall.
+
+.. list-table:: Table load in the top-level testbench (2,560 table writes, ``+test=basic``)
+   :header-rows: 1
+
+   * - Design
+     - Load time
+     - Per table write
+     - Whole run
+   * - Every half through the handshake
+     - 404.1 us (48,588 core cycles)
+     - 7.9 ``hclk`` cycles
+     - 51,314 core cycles
+   * - Zero-wait low half, acknowledge with the answer
+     - 213.6 us (25,690 core cycles)
+     - 4.2 ``hclk`` cycles
+     - 28,385 core cycles
+
+Core reset
+----------
+
+A core reset can be far shorter than an ``hclk`` period, and the two-flop
+synchronizer of ``core_rst_n`` on the ``hclk`` side may never see it. So the
+core keeps its own record: ``reset_pending_q`` in ``topo_regs`` is set by the
+reset (its reset value is 1) and stays set until the front end has answered.
+While it is set the core performs no request. The answer is a four-phase
+exchange:
+
+#. The reset sets ``host_reset_pending``.
+#. The front end sees it through its synchronizer, ends the access in flight with
+   ERROR, drops ``host_req`` and raises ``host_reset_answer``.
+#. The core sees the answer with the request low and clears the flag.
+#. The front end sees the flag fall and drops the answer.
+
+Accesses taken while the exchange runs wait with ``ahb_hreadyout`` low and are
+sent when it is over. Both synchronizers lag by two ``hclk`` cycles, so a reset
+that the front end sees less than two cycles after an address phase may have come
+before it. Such an access is not cut, and if its request is already up, the
+request is dropped and sent again after the exchange. The core cannot have
+performed it, because the flag was already set. In the same way an access that
+sees the core held in reset is refused only from its third cycle, which lets an
+access in the first cycle after the release go on.
+
+The front end cannot see a reset that comes after it has taken the
+acknowledge. A reset in the last two wait cycles of an access, or in its final
+cycle, therefore leaves it with OKAY, and the register it wrote is restored by
+the reset. This is inherent to any synchronized answer.
 
 The slave drives ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` straight
 from flops. The address-phase signals go into flops at the end of the address
-phase, and ``ahb_hwdata`` into the held request register. Only ``ahb_hsel``,
-``ahb_htrans[1]`` and ``ahb_hready`` pass through a small decode in front of
-the ``ahb_hreadyout`` flop, because AHB-Lite asks for the first data-phase
-cycle to be decided from the address phase. The 9 ns input budget leaves about
-10 ns for that decode.
+phase, and ``ahb_hwdata`` into the held request register or the staging
+register. ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` pass through a
+small decode in front of the ``ahb_hreadyout`` flop, because AHB-Lite asks for
+the first data-phase cycle to be decided from the address phase. The same decode
+also reads ``ahb_hwrite``, ``ahb_hsize`` and the upper and lowest bits of
+``ahb_haddr`` to spot a low-half table write. The 9 ns input budget leaves about
+10 ns for it.
 
 JTAG TAP
 --------
@@ -157,7 +213,11 @@ still loads the reset values.
      - held while ``host_req`` is high
    * - ``core_clk``
      - ``hclk``
-     - ``host_ack``, ``host_busy``, ``core_rst_n``
+     - ``host_ack``, ``host_busy``, ``core_rst_n``, ``host_reset_pending``
+     - two-flop synchronizer
+   * - ``hclk``
+     - ``core_clk``
+     - ``host_reset_answer``
      - two-flop synchronizer
    * - ``core_clk``
      - ``hclk``
@@ -194,7 +254,7 @@ Verilator and in the four-state simulator.
    * - Testbench
      - Covers
    * - ``tb_ahb_regs``
-     - register map, bad size, alignment and address, IDLE and BUSY transfers, pipelined transfers, table halves, idle rules, counters with clear, core reset pulses swept over table and register writes, core reset held and released, ``hresetn`` during an access and swept, an access in the first cycle after each reset
+     - register map, bad size, alignment and address, IDLE and BUSY transfers, pipelined transfers, table halves, zero-wait low halves (pipelined, while enabled and during core reset), idle rules, counters with clear, core reset pulses swept over table and register writes, a one-core-cycle reset swept over register and table writes and reads, core reset held and released, ``hresetn`` during an access and swept, an access in the first cycle after each reset
    * - ``tb_sram_wrappers``
      - read latency and hold of every wrapper, both ports of the two-port macros
    * - ``tb_tap_mbist``
@@ -221,9 +281,43 @@ Verilator and in the four-state simulator.
      - pass, fail bit 15 set with the fault and clear without
      - pass, the same
 
-In the sweep of a 3 ns core reset pulse over a table write, 138 of 300 positions
-ended with ERROR and 162 with OKAY, every OKAY write was performed exactly once
-and no access was performed twice. The benches were also seen to fail on
-deliberately broken copies of the RTL (no error answer after core reset, no wait
-for the core after ``hresetn``, compare one cycle early, no depth mask on a
-256-word macro, TDO on the rising edge, counter clear losing to an event).
+In the sweep of a 3 ns core reset pulse over a table write, 111 of 300 positions
+ended with ERROR and 189 with OKAY, every OKAY write was performed exactly once
+and no access was performed twice.
+
+The second sweep moves a reset pulse of one core cycle (8.316 ns) in steps of
+0.9 ns from the end of the address phase to the end of the access. At every
+position the access must end with ERROR, or with OKAY only when the pulse starts
+less than two ``hclk`` cycles (41 ns) before ``ahb_hreadyout`` rises. Nothing
+may be performed after the pulse, nothing twice, and the next accesses must
+complete normally.
+
+.. list-table:: One-cycle core reset sweep
+   :header-rows: 1
+
+   * - Access
+     - Positions in flight
+     - ERROR
+     - OKAY in the last two cycles
+   * - register write
+     - 112
+     - 67
+     - 45
+   * - register read
+     - 112
+     - 63
+     - 49
+   * - table high-half write
+     - 178
+     - 110
+     - 68
+   * - table low-half read
+     - 165
+     - 105
+     - 60
+
+The benches were also seen to fail on deliberately broken copies of the RTL (a
+core that performs requests while its reset flag
+is set, no wait for the core after ``hresetn``, compare one cycle early, no depth
+mask on a 256-word macro, TDO on the rising edge, counter clear losing to an
+event).

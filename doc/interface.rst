@@ -116,7 +116,7 @@ Ports
      - per chain
      - Scan chains 0 to 7 on ``core_clk``, 8 on ``hclk``, 9 on ``tck``
 
-Every functional input is taken by a register right behind its pin, and every functional output comes from a register. The AHB inputs ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are the exception: AHB-Lite decides the first data-phase cycle from the address phase, so they pass through a small decode in front of the ``ahb_hreadyout`` register. ``ahb_htrans[0]`` is not read, because SEQ and NONSEQ, and IDLE and BUSY, are treated alike. The three clocks are asynchronous to each other.
+Every functional input is taken by a register right behind its pin, and every functional output comes from a register. The AHB address-phase inputs are the exception: AHB-Lite decides the first data-phase cycle from the address phase, so ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_hsize`` and ``ahb_haddr`` pass through a small decode in front of the ``ahb_hreadyout`` register (a low-half table write completes with no wait state). ``ahb_htrans[0]`` is not read, because SEQ and NONSEQ, and IDLE and BUSY, are treated alike. The three clocks are asynchronous to each other.
 
 Towers and events
 -----------------
@@ -187,7 +187,7 @@ The sums are exact (26, 31 and 31 bits inside). If S is 0, which can only happen
 Registers
 ---------
 
-The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are taken. Any other size, and any address not listed, ends with a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Every accepted access waits for the core side, so a register access takes about six ``hclk`` cycles.
+The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are taken. Any other size, and any address not listed, ends with a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY, and so does a low-half table write. Every other accepted access waits for the core side, so a register access takes five to seven ``hclk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +271,7 @@ The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ah
 
 The counters are 32 bits wide and wrap. STATUS.idle is 1 when the enable is clear, no accepted event is still being ingested, grown or sent, and no BIST runs. STATUS.core_busy is 1 from cycle 0 of an accepted event through its cycle 592.
 
-A 64-bit table word is written as two halves. A write to the low half only loads a staging register. A write to the high half then commits the whole word to the memory. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32 in a holding register, which a read of the high half then returns without touching the memory. The staging and holding registers are shared by both tables, so a high-half access always belongs to the low-half access before it, and a low half staged and never committed does nothing. For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes 0x00000456 to 0x1028 and then 0x00000123 to 0x102C.
+A 64-bit table word is written as two halves. A write to the low half only loads a staging register in the AHB front end, so it completes with OKAY and no wait state whatever the state of the block, even while the core is in reset or a BIST run is busy. A write to the high half then commits the whole word to the memory, and only this commit is checked against STATUS.idle. A refused commit leaves the staged half in place, and the next commit uses it. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32 in a holding register, which a read of the high half then returns without touching the memory. The staging and holding registers are shared by both tables, so a high-half access always belongs to the low-half access before it, and a low half staged and never committed does nothing. For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes 0x00000456 to 0x1028 and then 0x00000123 to 0x102C.
 
 Software brings the block up as follows: write SEED_THR and GROW_THR, write both tables, write CTRL.tables_loaded, then CTRL.enable. A CTRL write is judged on the state before it, so enable and tables_loaded cannot be set by the same write.
 
@@ -286,8 +286,10 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Table access, threshold write or CTRL.tables_loaded while STATUS.idle is 0
+   * - Table read, high-half table write, threshold write or CTRL.tables_loaded while STATUS.idle is 0
      - ERROR response, nothing changes
+   * - Low-half table write while STATUS.idle is 0, while a BIST run is busy or while the core is in reset
+     - OKAY with no wait state. Only the staging register is loaded, and a later commit uses it
    * - CTRL.enable set to 1 while tables_valid is 0 or a BIST run is busy
      - ERROR response, the enable stays 0
    * - CTRL.enable cleared while an event runs
@@ -300,7 +302,7 @@ Requests that meet
      - Refused: MBIST_STATUS.refused is set and no run starts
    * - BIST start and a table access or CTRL write decided in the same core cycle
      - The AHB access is performed and the start is refused
-   * - Table access, threshold write or enable while a BIST run is busy
+   * - Table read, high-half table write, threshold write or enable while a BIST run is busy
      - ERROR
    * - Two claims on one tower
      - Decided in the order they reach the tower's bank. The higher rank ends as the owner in either order
@@ -319,7 +321,7 @@ Each reset is asserted asynchronously and released by the chip synchronously to 
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Every event in flight is lost without records, tower words are ignored, counters clear, the enable and tables_valid clear, so both tables must be reloaded. A BIST run is aborted. New AHB accesses end with ERROR while the reset is seen on the ``hclk`` side. An access already waiting ends with ERROR, either when the ``hclk`` side sees the reset or because the core side, after its reset, answers a request that it finds raised with an error without performing it. A write cut this way may have been performed before the reset, which for a register makes no difference (the reset restores it) and for a table word is covered by the reload. An access whose address phase ends in the first two ``hclk`` cycles after the release may end with ERROR or complete
+     - Every event in flight is lost without records, tower words are ignored, counters clear, the enable and tables_valid clear, so both tables must be reloaded. A BIST run is aborted. A low-half table write still completes, because the staging register is on the ``hclk`` side. Every other access that finds the reset still asserted in its third ``hclk`` cycle ends with ERROR. However short the reset, it leaves a flag set in the core until the ``hclk`` side has answered it, and no access is performed while the flag is set. An access in flight when the ``hclk`` side sees the flag, two to three ``hclk`` cycles after the reset is asserted, ends with ERROR and is never performed after the reset. It may have been performed before the reset, which for a register makes no difference (the reset restores it) and for a table word is covered by the reload. Because of that delay, a reset asserted less than two ``hclk`` cycles before ``ahb_hreadyout`` rises, or in the last cycle of the access, can leave an access with OKAY although it was performed before the reset and the reset has undone it. An access whose address phase ends within two ``hclk`` cycles after the reset is asserted may also end with ERROR. Accesses taken after the ``hclk`` side has seen the flag wait, with ``ahb_hreadyout`` low, until the answer is complete (about 60 to 110 ns after the release) and then proceed normally, so an access in the first cycle after the release is taken. A second reset that falls inside this answer is treated as part of the first, so an access waiting for it is performed after both
    * - ``hresetn``
      - The AHB front end returns to idle with ``ahb_hreadyout`` high. Core registers, counters, tables and events are untouched. An access cut by the reset may or may not have been performed in the core. Before it raises the next request, the front end waits until the core has answered the old one, holding ``ahb_hreadyout`` low meanwhile. An access in the first cycle after release is taken
    * - ``trst_n``

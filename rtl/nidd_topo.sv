@@ -341,6 +341,8 @@ module nidd_topo (
   logic        host_error;
   logic        host_busy;
   logic [63:0] host_rdata;
+  logic        host_reset_pending;
+  logic        host_reset_answer;
 
   // The front end registers its own inputs and outputs, as the bus protocol
   // needs the address phase and the answer on the same edges as the pins.
@@ -368,7 +370,9 @@ module nidd_topo (
     .host_ack   (host_ack),
     .host_error (host_error),
     .host_busy  (host_busy),
-    .host_rdata (host_rdata)
+    .host_rdata (host_rdata),
+    .host_reset_pending (host_reset_pending),
+    .host_reset_answer  (host_reset_answer)
   );
 
   logic        bist_busy;
@@ -392,6 +396,8 @@ module nidd_topo (
     .host_error         (host_error),
     .host_busy          (host_busy),
     .host_rdata         (host_rdata),
+    .host_reset_pending (host_reset_pending),
+    .host_reset_answer  (host_reset_answer),
     .cfg_enable         (cfg_enable),
     .cfg_seed_thr       (cfg_seed_thr),
     .cfg_grow_thr       (cfg_grow_thr),

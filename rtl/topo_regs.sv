@@ -1,8 +1,9 @@
 // Core-side register file. It answers the requests of the AHB front end,
 // holds configuration, status and the event counters, and sequences table
-// reads and writes to the units that own the memories. After a core reset a
-// request that is already raised is answered with an error and not performed,
-// so the two sides of the handshake can never drift a step apart.
+// reads and writes to the units that own the memories. A core reset sets a
+// flag that only the AHB side's answer clears, and no request is performed
+// while it is set, so a request raised before the reset is never performed
+// after it.
 module topo_regs (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -18,6 +19,10 @@ module topo_regs (
   output logic        host_error,
   output logic        host_busy,
   output logic [63:0] host_rdata,
+
+  // Core reset exchange
+  output logic        host_reset_pending,
+  input  logic        host_reset_answer,
 
   // Configuration
   output logic        cfg_enable,
@@ -57,7 +62,6 @@ module topo_regs (
   typedef enum logic [1:0] {
     C_IDLE,
     C_TABLE,
-    C_ANSWER,
     C_HOLD
   } state_t;
 
@@ -65,15 +69,15 @@ module topo_regs (
 
   // Request synchronizer and refill after core reset
   logic       req_sync;
+  logic       answer_sync;
   logic [1:0] settle_q;
   logic       settled;
-  logic       fresh_q;
 
-  topo_sync #(.WIDTH(1)) u_req_sync (
+  topo_sync #(.WIDTH(2)) u_req_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (host_req),
-    .q     (req_sync)
+    .d     ({host_req, host_reset_answer}),
+    .q     ({req_sync, answer_sync})
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -85,13 +89,19 @@ module topo_regs (
 
   assign settled = settle_q[1];
 
-  // A request seen high before it was once seen low may predate the reset.
+  // Reset flag
+  // It is set for as long as the reset is asserted and stays set until the
+  // AHB side has answered with its request low, however short the reset was.
+  logic reset_pending_q;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
-      fresh_q <= 1'b1;
-    else if (settled && !req_sync)
-      fresh_q <= 1'b0;
+      reset_pending_q <= 1'b1;
+    else if (settled && answer_sync && !req_sync)
+      reset_pending_q <= 1'b0;
   end
+
+  assign host_reset_pending = reset_pending_q;
 
   // Status
   logic tables_valid_q;
@@ -108,7 +118,7 @@ module topo_regs (
   logic       is_high_half;
   logic [3:0] register_index;
 
-  assign decide         = (state_q == C_IDLE) && settled && req_sync && !fresh_q;
+  assign decide         = (state_q == C_IDLE) && settled && req_sync && !reset_pending_q;
   assign is_register    = (host_addr[13:4] == '0);
   assign register_index = host_addr[3:0];
   assign is_noise       = (host_addr[13:9] == 5'b00010);
@@ -365,13 +375,13 @@ module topo_regs (
   end
 
   // Answer
-  // The answer data is loaded a cycle before host_ack rises and stays put
-  // until the request falls, so the AHB side can take it with the acknowledge.
+  // The answer data is loaded on the edge that raises host_ack and stays put
+  // until the request falls. The AHB side reads it two hclk edges after it
+  // samples the acknowledge, well inside the bound on the held data.
   logic answer_gclk;
   logic load_answer;
 
-  assign load_answer = (decide && !table_start) || (state_q == C_TABLE && tbl_ack) ||
-                       (state_q == C_IDLE && settled && req_sync && fresh_q);
+  assign load_answer = (decide && !table_start) || (state_q == C_TABLE && tbl_ack);
 
   topo_clock_gate u_answer_gate (
     .clk       (core_clk),
@@ -384,9 +394,6 @@ module topo_regs (
     if (state_q == C_TABLE) begin
       host_error <= 1'b0;
       host_rdata <= tbl_rdata;
-    end else if (fresh_q) begin
-      host_error <= 1'b1;
-      host_rdata <= '0;
     end else begin
       host_error <= access_error;
       host_rdata <= {32'b0, read_value};
@@ -401,20 +408,18 @@ module topo_regs (
     end else begin
       case (state_q)
         C_IDLE: begin
-          if (settled && req_sync) begin
+          if (decide) begin
             host_busy <= 1'b1;
-            state_q   <= (decide && table_start) ? C_TABLE : C_ANSWER;
+            host_ack  <= !table_start;
+            state_q   <= table_start ? C_TABLE : C_HOLD;
           end
         end
 
         C_TABLE: begin
-          if (tbl_ack)
-            state_q <= C_ANSWER;
-        end
-
-        C_ANSWER: begin
-          host_ack <= 1'b1;
-          state_q  <= C_HOLD;
+          if (tbl_ack) begin
+            host_ack <= 1'b1;
+            state_q  <= C_HOLD;
+          end
         end
 
         default: begin

@@ -33,6 +33,8 @@ module tb_ahb_regs;
   logic        host_error;
   logic        host_busy;
   logic [63:0] host_rdata;
+  logic        host_reset_pending;
+  logic        host_reset_answer;
 
   // Core side
   logic        cfg_enable;
@@ -84,7 +86,9 @@ module tb_ahb_regs;
     .host_ack   (host_ack),
     .host_error (host_error),
     .host_busy  (host_busy),
-    .host_rdata (host_rdata)
+    .host_rdata (host_rdata),
+    .host_reset_pending (host_reset_pending),
+    .host_reset_answer  (host_reset_answer)
   );
 
   topo_regs u_regs (
@@ -100,6 +104,8 @@ module tb_ahb_regs;
     .host_error         (host_error),
     .host_busy          (host_busy),
     .host_rdata         (host_rdata),
+    .host_reset_pending (host_reset_pending),
+    .host_reset_answer  (host_reset_answer),
     .cfg_enable         (cfg_enable),
     .cfg_seed_thr       (cfg_seed_thr),
     .cfg_grow_thr       (cfg_grow_thr),
@@ -146,6 +152,8 @@ module tb_ahb_regs;
   int          table_writes = 0;
   int          table_reads = 0;
   int          table_delay = 3;
+  realtime     last_table_write = 0;
+  realtime     last_table_read = 0;
 
   initial begin
     forever begin
@@ -162,15 +170,19 @@ module tb_ahb_regs;
           if (!tbl_req) dropped = 1;
         end
         if (!dropped && tbl_req) begin
+          // The unit performs on the edge where it still sees the request
+          automatic realtime performed_at = $realtime;
           #0.5;
           if (was_write) begin
             if (was_noise) noise_table[index[7:0]] = data;
             else adjacency_table[index] = data;
             table_writes++;
+            last_table_write = performed_at;
             tbl_rdata = 'x;
           end else begin
             tbl_rdata = was_noise ? noise_table[index[7:0]] : adjacency_table[index];
             table_reads++;
+            last_table_read = performed_at;
           end
           tbl_ack = 1'b1;
           @(posedge core_clk);
@@ -213,6 +225,9 @@ module tb_ahb_regs;
   } transfer_t;
 
   transfer_t queue [$];
+  event      take_event;
+  realtime   take_time = 0;
+  realtime   ready_time = 0;
 
   task automatic drive_address(input transfer_t t);
     hsel   = 1'b1;
@@ -236,6 +251,8 @@ module tb_ahb_regs;
     drive_address(queue[0]);
     do @(negedge hclk); while (!hreadyout);
     @(posedge hclk);
+    take_time = $realtime;
+    -> take_event;
     for (int i = 0; i < count; i++) begin
       bit saw_error_wait = 0;
       bit saw_ok_wait_after_error = 0;
@@ -247,7 +264,10 @@ module tb_ahb_regs;
       queue[i].protocol_ok = 1;
       forever begin
         @(negedge hclk);
-        if (hreadyout) break;
+        if (hreadyout) begin
+          ready_time = $realtime - 10.0;
+          break;
+        end
         queue[i].wait_cycles++;
         if (hresp) saw_error_wait = 1;
         else if (saw_error_wait) saw_ok_wait_after_error = 1;
@@ -516,7 +536,7 @@ module tb_ahb_regs;
     expect_read(A_CTRL, 32'h1, 1'b0, "CTRL enable reads back");
 
     writes_before = table_writes;
-    expect_write(noise_addr(2, 0), 32'hBAD0_BAD0, 1'b1, "low half while enabled");
+    expect_write(noise_addr(2, 0), 32'hBAD0_BAD0, 1'b0, "low half while enabled only stages");
     expect_write(noise_addr(2, 1), 32'hBAD1_BAD1, 1'b1, "high half while enabled");
     expect_read(noise_addr(5, 0), 0, 1'b1, "table read while enabled");
     expect_read(noise_addr(5, 1), 0, 1'b1, "high-half read while enabled");
@@ -538,9 +558,9 @@ module tb_ahb_regs;
     expect_read(A_STATUS, 32'h0000_0003, 1'b0, "STATUS idle again");
     check(bist_idle, "a BIST start is idle again");
 
-    // The low half refused while enabled did not replace the staged one
+    // The refused commit left the low half staged while enabled unused
     expect_write(noise_addr(2, 1), 32'h0000_0002, 1'b0, "high half after disable");
-    check(noise_table[2] == 64'h0000_0002_7777_0000, "a refused low half leaves the staging register");
+    check(noise_table[2] == 64'h0000_0002_BAD0_BAD0, "the commit after a refused one takes the staged half");
 
     // Flags from BIST
     bist_done = 1'b1;
@@ -838,9 +858,167 @@ module tb_ahb_regs;
     check(bad == 0, "hresetn never repeats a write");
   endtask
 
+
+  // Low-half table writes complete at once, whatever the core is doing
+  task automatic test_low_half_zero_wait();
+    int writes_before = table_writes;
+    logic resp;
+    queue.delete();
+    queue.push_back(make(1'b1, noise_addr(40, 0), 32'h4040_0001));
+    queue.push_back(make(1'b1, noise_addr(40, 1), 32'h4040_0002));
+    queue.push_back(make(1'b1, adjacency_addr(41, 0), 32'h4141_0001));
+    queue.push_back(make(1'b1, adjacency_addr(41, 0), 32'h4141_0011));
+    queue.push_back(make(1'b1, adjacency_addr(41, 1), 32'h4141_0002));
+    queue.push_back(make(1'b0, A_ID));
+    run_queue();
+    foreach (queue[i])
+      check(queue[i].protocol_ok && !queue[i].resp, "pipelined table halves complete OKAY");
+    check(queue[0].wait_cycles == 0 && queue[2].wait_cycles == 0 && queue[3].wait_cycles == 0,
+          "a low-half write has no wait state");
+    check(noise_table[40] == 64'h4040_0002_4040_0001, "noise word from back-to-back halves");
+    check(adjacency_table[41] == 64'h4141_0002_4141_0011, "the last staged low half is committed");
+    check(table_writes == writes_before + 2, "only the high halves reach the table");
+    $display("wait states: table low-half write %0d, high-half write %0d",
+             queue[0].wait_cycles, queue[1].wait_cycles);
+
+    // A low half with a bad size still ends with ERROR
+    queue.delete();
+    queue.push_back(make(1'b1, noise_addr(42, 0), 32'h4242_4242, 3'd1));
+    run_queue();
+    check(queue[0].protocol_ok && queue[0].resp, "a halfword low-half write ends with ERROR");
+
+    // During a held core reset the low half is staged and the high half refused
+    core_rst_n = 1'b0;
+    repeat (3) @(posedge hclk);
+    queue.delete();
+    queue.push_back(make(1'b1, noise_addr(43, 0), 32'h4343_0001));
+    run_queue();
+    check(queue[0].protocol_ok && !queue[0].resp && queue[0].wait_cycles == 0,
+          "a low-half write during core reset completes at once");
+    expect_write(noise_addr(43, 1), 32'h4343_0002, 1'b1, "high half during core reset");
+    @(posedge core_clk);
+    #0.5;
+    core_rst_n = 1'b1;
+    expect_write(noise_addr(43, 1), 32'h4343_0002, 1'b0, "high half after core reset");
+    check(noise_table[43] == 64'h4343_0002_4343_0001, "the half staged during core reset is committed");
+  endtask
+
+  // One pulse of one core cycle on core_rst_n, offset ns after the address
+  // phase of a single access ends. Kinds: 0 register write, 1 register read,
+  // 2 table high-half write, 3 table low-half read.
+  int sweep_bad = 0;
+
+  task automatic pulse_sweep_step(input int kind, input real offset, input int step,
+                                  output bit in_flight, output bit error, output bit late_okay);
+    realtime pulse_time;
+    int writes_before;
+    int reads_before;
+    logic [15:0] addr;
+    logic [31:0] value;
+    bit write;
+    bit bad;
+
+    // Known state before the access
+    if (kind == 1) begin
+      expect_write(A_GROW, 32'h0000_3000 + step, 1'b0, "register before the read");
+    end
+    if (kind == 3) begin
+      expect_write(adjacency_addr(90, 0), 32'h9000_0000 + step, 1'b0, "table word before the read");
+      expect_write(adjacency_addr(90, 1), 32'h9100_0000 + step, 1'b0, "table word before the read");
+    end
+    repeat (2) @(posedge hclk);
+
+    case (kind)
+      0: begin addr = A_GROW; write = 1; value = 32'h0000_5000 + step; end
+      1: begin addr = A_GROW; write = 0; value = 32'h0000_3000 + step; end
+      2: begin addr = adjacency_addr(91, 1); write = 1; value = 32'h5100_0000 + step; end
+      default: begin addr = adjacency_addr(90, 0); write = 0; value = 32'h9000_0000 + step; end
+    endcase
+
+    writes_before = table_writes;
+    reads_before = table_reads;
+    queue.delete();
+    queue.push_back(make(write, addr, value));
+    fork
+      run_queue();
+      begin
+        @(take_event);
+        #(offset);
+        pulse_time = $realtime;
+        core_rst_n = 1'b0;
+        #8.316;
+        core_rst_n = 1'b1;
+      end
+    join
+    error = queue[0].resp;
+    in_flight = pulse_time < ready_time + 20.0;
+    late_okay = 0;
+    bad = !queue[0].protocol_ok;
+
+    // An OKAY is possible only where the front end has already taken the
+    // answer, two hclk edges before HREADYOUT rises.
+    if (in_flight && !error) begin
+      late_okay = 1;
+      if (pulse_time < ready_time - 41.0) bad = 1;
+    end
+
+    // Nothing is performed after the reset
+    if (in_flight) begin
+      case (kind)
+        0: if (cfg_grow_thr != 16'hFFFF) bad = 1;
+        1: if (!error && queue[0].rdata != value) bad = 1;
+        2: if (table_writes > writes_before && last_table_write >= pulse_time) bad = 1;
+        default: begin
+          if (table_reads > reads_before && last_table_read >= pulse_time) bad = 1;
+          if (!error && queue[0].rdata != value) bad = 1;
+        end
+      endcase
+    end
+    if (table_writes > writes_before + 1 || table_reads > reads_before + 1) bad = 1;
+    if (bad) begin
+      sweep_bad++;
+      $display("FAIL pulse sweep kind %0d offset %0.1f ns: %s, pulse %0.1f ns before HREADYOUT, writes %0d reads %0d",
+               kind, offset, error ? "ERROR" : "OKAY", ready_time - pulse_time,
+               table_writes - writes_before, table_reads - reads_before);
+    end
+
+    // The next accesses complete normally
+    expect_write(A_GROW, 32'h0000_6000 + step, 1'b0, "register write after a pulse");
+    expect_read(A_GROW, 32'h0000_6000 + step, 1'b0, "register read after a pulse");
+    if (kind >= 2) begin
+      writes_before = table_writes;
+      expect_write(adjacency_addr(92, 0), 32'h9200_0000 + step, 1'b0, "table low half after a pulse");
+      expect_write(adjacency_addr(92, 1), 32'h9300_0000 + step, 1'b0, "table high half after a pulse");
+      check(adjacency_table[92] == {32'h9300_0000 + step, 32'h9200_0000 + step}, "table word after a pulse");
+      check(table_writes == writes_before + 1, "one table write after a pulse");
+    end
+  endtask
+
+  task automatic test_core_pulse_sweep();
+    string names [4] = '{"register write", "register read", "table write", "table read"};
+    for (int kind = 0; kind < 4; kind++) begin
+      int errors = 0;
+      int late = 0;
+      int step = 0;
+      bit in_flight = 1;
+      bit error;
+      bit late_okay;
+      while (in_flight) begin
+        pulse_sweep_step(kind, 0.9 * step, step, in_flight, error, late_okay);
+        if (in_flight && error) errors++;
+        if (late_okay) late++;
+        step++;
+      end
+      $display("one-cycle core reset over a %s: %0d positions in flight, %0d ERROR, %0d OKAY in the last two cycles",
+               names[kind], step - 1, errors, late);
+      check(errors > 0, {"pulses during a ", names[kind], " end it with ERROR"});
+    end
+    check(sweep_bad == 0, "every access in flight at a core reset pulse ends as specified");
+  endtask
+
   // Watchdog
   initial begin
-    #20ms;
+    #60ms;
     $display("FAIL watchdog");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -861,6 +1039,8 @@ module tb_ahb_regs;
     test_core_reset_access_waiting();
     test_hreset_first_cycle();
     test_hreset_sweep();
+    test_low_half_zero_wait();
+    test_core_pulse_sweep();
     $display("tb_ahb_regs: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("tb_ahb_regs failed");
