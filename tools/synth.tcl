@@ -41,9 +41,7 @@ foreach macro $macros { read_lef $pdk/sg13g2_sram/lef/$macro.lef }
 # cells
 # Enable latches other than the scan-aware gate, the signal holder and the double-strength reset
 # flop are kept out, as in the kit's own flow. sg13g2_slgcp_1 is barred by its library and is
-# freed here, because every clock gate wrapper instantiates it with its test enable on scan_en.
-# No further gates are inferred: an inferred gate gets its SCE pin tied low, so the registers
-# behind it would stop shifting in scan mode.
+# freed here for the clock gate wrappers and for the gates inferred below.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 unset_dont_use sg13g2_slgcp_1
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
@@ -64,10 +62,18 @@ read_rtl -top nidd_topo {*}$include_options $rtl_files
 link_design nidd_topo
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# clock gating
+# Register enables become sg13g2_slgcp_1 gates in place of hold multiplexers. An inferred gate
+# comes with its SCE pin tied low, and the scan step moves every such pin onto scan_en, so the
+# registers behind it still shift.
+set_clock_gating -cells sg13g2_slgcp_1
+
 synthesize -stages $out_dir/stages
 
 # results
+# The equivalence proof needs the hints on gated registers, which include the stages.
 write_netlist $out_dir/nidd_topo.v
+write_hints $out_dir/hints
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
