@@ -43,6 +43,22 @@ proc swap_scan_flops {} {
     incr swapped
   }
   puts "scan: $swapped flops swapped for their scan twins"
+
+  # Clock gates that synthesis inferred have their test enable tied low
+  set moved 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set pin [$inst findITerm SCE]
+    set old [$pin getNet]
+    if {$old eq $enable} continue
+    $pin disconnect
+    $pin connect $enable
+    if {$old ne "NULL"} { drop_dead_driver $old }
+    incr moved
+  }
+  puts "scan: test enable of $moved of $gates clock gates moved to scan_en"
 }
 
 # Clock tracing
@@ -187,4 +203,34 @@ proc stitch_scan_chains {order_file} {
     }
   }
   close $out
+}
+
+# Every clock gate must open in shift, so its SCE pin has to follow scan_en through buffers and
+# pairs of inverters alone.
+proc check_gate_test_enables {} {
+  set enable [port_net scan_en]
+  set gates 0
+  set stray {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne $enable} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq ""} break
+      set master [[$driver getMaster] getName]
+      if {[string match sg13g2_inv_* $master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net ne $enable || $inverted} { lappend stray [$inst getName] }
+  }
+  if {[llength $stray]} {
+    error "scan: [llength $stray] of $gates clock gates have a test enable off scan_en, such as [lrange $stray 0 4]"
+  }
+  puts "scan: every one of $gates clock gates has its test enable on scan_en"
 }

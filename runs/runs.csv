@@ -2,3 +2,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,utilizat
 m01_virus_slots,2026-12-22,,model,,,,,,,,,m01_virus_slots.rst
 s01_first_synthesis,2026-12-22,,synthesis,-1.494,-954.6,,,,132179,2155321,,s01_first_synthesis.rst
 p01_first_placement,2026-12-22,,placement,-5.38,-1291,-0.48,,,132179,2492545,51.8,s01_first_synthesis.rst
+s02_clock_gating,2026-12-22,,synthesis,-1.438,-1334.3,,,,90377,1752396,,p02_placement_repair.rst
+p02a_previous_placement,2026-12-22,,placement,-0.548,-20.8,-0.534,,,90377,2207418,53.7,p02_placement_repair.rst
+p02_placement_repair,2026-12-22,,placement,0.860,0.0,-0.572,,,90377,2196807,53.5,p02_placement_repair.rst
