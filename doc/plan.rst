@@ -265,3 +265,20 @@ Memories
      - Noise table
 
 Every macro sits behind a wrapper that ties A_DLY and B_DLY to 1, keeps the BIST clock on the functional clock net, registers the read data at the pins and holds the BIST collar. At the slow corner the 512-word macros give data 6.3 to 6.6 ns after the clock and the others 5.1 to 5.4 ns, so no logic sits between a macro output and its register.
+
+Floorplan
+---------
+
+The outline is an L: a 1.6:1 rectangle whose upper-right quarter is left to the chip's link receiver, sized for 52% utilization of the core by cells (with scan flops) and macros. The long leg along the bottom holds the claim banks as two columns of facing pairs in its left half, the crossbar gap and the engines with their FIFOs and the adjacency pair in its right half, and the AHB, TAP and BIST logic along the bottom edge. The short leg holds ingest, its four multipliers and the noise table at the notch's inner corner, next to the tower input pins, and the cluster tables and record unit along the left edge, next to the output pins. The floorplan chapter derives the outline from the synthesized area, places every macro by query, and gives the pins, the power grid and its feed points.
+
+Macros take 1.394 mm2. The first synthesis gave 2.49 mm2 of cells with scan flops, so the die grew to about 4,016 by 2,510 um, a quarter more in each direction than the plan's estimate of 3,170 by 1,980 um. The outline is frozen with the RTL.
+
+Constraints and budgets
+-----------------------
+
+One SDC arranged by clock and interface serves the four modes. Setup is budgeted at 8.316 ns less 0.25 ns of uncertainty and 5% derates on cells and nets, at the slow corner (1.08 V, 125 C), and hold with 0.05 ns of uncertainty at the slow and fast corners. Port budgets count from the mean clock arrival at the port registers: tower input 3.0 ns, cluster output 4.2 ns, AHB 9 ns each way. Every crossing between the three clocks is bounded by a maximum delay of one period of the faster clock of the pair, without clock latency, and its hold check is cut. The constraints chapter gives every exception and its reason.
+
+Other chapters
+--------------
+
+The interface chapter gives the ports, registers and records. The control chapter describes the AHB handshake, the TAP, the BIST and the SRAM wrappers, the claim protocol chapter the two Murphi models and what they found, the model chapter the reference model and its test cases, and the integration notes what the chip top must provide. The design review table lists every case found against the plan and the test that covers it.
