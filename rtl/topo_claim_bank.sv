@@ -4,9 +4,13 @@
 // port A, the registered read data (or the word written by one of the two claims decided just before
 // it on the same address) decides the claim, and the result is written back on port B in the same
 // cycle. Ingest writes wait in a small buffer for the cycles in which port B carries no claim write,
-// and steals leave a correction in the steal buffer for the drain.
+// and steals leave a correction in the steal buffer for the drain. A tower's low phi bits follow from
+// its bank and eta, so the pipeline and the steal buffer keep only the word address and the rank.
 module topo_claim_bank
   import nidd_pkg::*;
+#(
+  parameter int BANK = 0
+)
 (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -17,11 +21,9 @@ module topo_claim_bank
 
   input  logic                       claim_valid,
   input  claim_t                     claim,
-  input  logic [SLOT_BITS-1:0]       claim_slot,
 
   output logic                       response_valid,
   output claim_response_t            response,
-  output logic [SLOT_BITS-1:0]       response_slot,
 
   input  logic                       ingest_valid,
   input  logic [7:0]                 ingest_address,
@@ -40,76 +42,64 @@ module topo_claim_bank
   localparam int INGEST_BITS = $clog2(INGEST_DEPTH);
   localparam int STEAL_BITS = $clog2(STEAL_DEPTH);
 
-  // Input register (claim stage)
-  logic                 read_valid;
-  claim_t               read_claim;
-  logic [SLOT_BITS-1:0] read_slot;
-  logic [7:0]           read_address;
+  // Tower of a word address in this bank: phi[2:0] = (bank - 2 eta) mod 8
+  function automatic logic [9:0] tower_of(input logic [6:0] address);
+    logic [2:0] low_phi;
+    low_phi = 3'(BANK) - {address[3:2], 1'b0};
+    return {address, low_phi};
+  endfunction
+
+  // Claim stages: input register, waiting for the macro output, decision
+  typedef struct packed {
+    logic [4:0] rank;
+    logic [7:0] address;
+  } stage_t;
+
+  logic       read_valid;
+  logic       wait_valid;
+  logic       decide_valid;
+  stage_t     read_claim;
+  stage_t     wait_claim;
+  stage_t     decide_claim;
+  logic [7:0] read_address;
+  logic [7:0] wait_address;
+  logic [7:0] decide_address;
+  logic [9:0] decide_tower;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      read_valid <= 1'b0;
-    else
-      read_valid <= claim_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    read_claim <= claim;
-    read_slot  <= claim_slot;
-  end
-
-  assign read_address = bank_address(read_claim.tower, read_claim.parity);
-
-  // Waiting for the macro output
-  logic                 wait_valid;
-  claim_t               wait_claim;
-  logic [SLOT_BITS-1:0] wait_slot;
-  logic [7:0]           wait_address;
-
-  assign wait_address = bank_address(wait_claim.tower, wait_claim.parity);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      wait_valid <= 1'b0;
-    else
-      wait_valid <= read_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    wait_claim <= read_claim;
-    wait_slot  <= read_slot;
-  end
-
-  // Decision stage registers
-  logic                 decide_valid;
-  claim_t               decide_claim;
-  logic [SLOT_BITS-1:0] decide_slot;
-  logic [7:0]           decide_address;
-
-  assign decide_address = bank_address(decide_claim.tower, decide_claim.parity);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      wait_valid   <= 1'b0;
       decide_valid <= 1'b0;
-    else
+    end else begin
+      read_valid   <= claim_valid;
+      wait_valid   <= read_valid;
       decide_valid <= wait_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
+    read_claim   <= '{rank: claim.rank, address: bank_address(claim.tower, claim.parity)};
+    wait_claim   <= read_claim;
     decide_claim <= wait_claim;
-    decide_slot  <= wait_slot;
   end
+
+  assign read_address   = read_claim.address;
+  assign wait_address   = wait_claim.address;
+  assign decide_address = decide_claim.address;
+  assign decide_tower   = tower_of(decide_claim.address[6:0]);
 
   // Bypass
   // The two claim writes before this decision are kept with their addresses. The address compares are
   // made one cycle early against the claim still waiting, so only a select remains in the claim loop.
+  // A claim write always sets the visited bit, so it is not kept.
   logic        write_valid;
   logic [23:0] write_word;
   logic        recent_valid;
   logic [7:0]  recent_address;
-  logic [23:0] recent_word;
+  logic [22:0] recent_word;
   logic        older_valid;
-  logic [23:0] older_word;
+  logic [22:0] older_word;
   logic        match_recent;
   logic        match_older;
 
@@ -125,7 +115,7 @@ module topo_claim_bank
 
   always_ff @(posedge clk) begin
     recent_address <= decide_address;
-    recent_word    <= write_word;
+    recent_word    <= write_word[22:0];
     older_word     <= recent_word;
     match_recent   <= decide_valid && (wait_address == decide_address);
     match_older    <= wait_address == recent_address;
@@ -144,9 +134,9 @@ module topo_claim_bank
 
   always_comb begin
     if (match_recent && recent_valid)
-      current_word = recent_word;
+      current_word = {1'b1, recent_word};
     else if (match_older && older_valid)
-      current_word = older_word;
+      current_word = {1'b1, older_word};
     else
       current_word = read_data[23:0];
   end
@@ -170,14 +160,19 @@ module topo_claim_bank
       response_valid <= decide_valid;
   end
 
+  logic        response_won;
+  stage_t      response_claim;
+  logic [15:0] response_energy;
+
   always_ff @(posedge clk) begin
-    response.won    <= write_valid;
-    response.tower  <= decide_claim.tower;
-    response.rank   <= decide_claim.rank;
-    response.energy <= current_energy;
-    response.parity <= decide_claim.parity;
-    response_slot   <= decide_slot;
+    response_won    <= write_valid;
+    response_claim  <= decide_claim;
+    response_energy <= current_energy;
   end
+
+  assign response = '{won: response_won, tower: tower_of(response_claim.address[6:0]),
+                      rank: response_claim.rank, energy: response_energy,
+                      parity: response_claim.address[7]};
 
   // Ingest buffer
   // Ingest writes an unclaimed word (owner 0, not visited), so only energy and class are kept.
@@ -263,7 +258,15 @@ module topo_claim_bank
   logic [STEAL_BITS-1:0] steal_head_index;
   logic [STEAL_BITS-1:0] steal_tail_index;
   logic [STEAL_BITS:0]   steal_count;
-  correction_t           steal_entry [STEAL_DEPTH];
+
+  typedef struct packed {
+    logic [4:0]  rank;
+    logic [15:0] energy;
+    logic [6:0]  address;
+  } steal_t;
+
+  steal_t                steal_entry [STEAL_DEPTH];
+  steal_t                steal_oldest;
   logic                  steal_push;
   logic                  steal_remove;
 
@@ -304,17 +307,19 @@ module topo_claim_bank
       .gated_clk (entry_clk)
     );
 
-    correction_t entry;
+    steal_t entry;
 
     always_ff @(posedge entry_clk) begin
-      entry <= '{rank: current_owner, energy: current_energy, tower: decide_claim.tower};
+      entry <= '{rank: current_owner, energy: current_energy, address: decide_claim.address[6:0]};
     end
 
     assign steal_entry[i] = entry;
   end
 
   assign steal_valid = steal_count != '0;
-  assign steal_head  = steal_entry[steal_head_index];
+  assign steal_oldest = steal_entry[steal_head_index];
+  assign steal_head   = '{rank: steal_oldest.rank, energy: steal_oldest.energy,
+                          tower: tower_of(steal_oldest.address)};
 
   // Blocking, from the buffer levels at the start of the cycle
   assign blocked = (ingest_count >= (INGEST_BITS + 1)'(INGEST_BLOCK_LEVEL)) || (steal_count >= (STEAL_BITS + 1)'(STEAL_BLOCK_LEVEL));
@@ -332,6 +337,8 @@ module topo_claim_bank
         else $error("bank ingest buffer not empty at the start of growth");
       assert (!(claim_valid && claim.parity != window_parity))
         else $error("claim parity differs from the window parity");
+      assert (!(claim_valid && bank_of(claim.tower) != 3'(BANK)))
+        else $error("claim for a tower of another bank");
     end
   end
 

@@ -100,7 +100,7 @@ module topo_engine
   // Ready queue and adjacency reads
   logic [1:0]              ready_valid;
   logic [1:0]              ready_set;
-  logic [1:0][9:0]         ready_tower;
+  logic [1:0][NEIGHBOURS-1:0] ready_pending;
   logic [1:0][59:0]        ready_list;
   logic                    fetch_valid;
   logic                    fetch_set;
@@ -117,7 +117,14 @@ module topo_engine
   // The set of each response and its phi offset are found before the register, which keeps the rank
   // compare out of the sum paths. A set whose rank could change at that edge has no claim in flight.
   logic [1:0]              answer_valid;
-  claim_response_t [1:0]   answer;
+  typedef struct packed {
+    logic        won;
+    logic [9:0]  tower;
+    logic [15:0] energy;
+    logic        parity;
+  } answer_t;
+
+  answer_t [1:0]           answer;
   logic [1:0][1:0]         answer_hits;
   logic [1:0][4:0]         answer_offset;
   logic [1:0][1:0]         response_hits;
@@ -140,7 +147,10 @@ module topo_engine
   end
 
   always_ff @(posedge clk) begin
-    answer        <= response;
+    for (int i = 0; i < 2; i++) begin
+      answer[i] <= '{won: response[i].won, tower: response[i].tower, energy: response[i].energy,
+                     parity: response[i].parity};
+    end
     answer_hits   <= response_hits;
     answer_offset <= response_offset;
   end
@@ -152,7 +162,7 @@ module topo_engine
   logic [1:0]              answer_won;
   logic [1:0]              seed_refused;
   logic [1:0][20:0]        answer_eta_product;
-  logic [1:0][21:0]        answer_dphi_product;
+  logic [1:0][20:0]        answer_dphi_product;
   logic [1:0]              push_valid;
   logic [1:0][10:0]        push_data;
   logic [1:0]              push_refused;
@@ -184,13 +194,58 @@ module topo_engine
     end
   end
 
-  // Weighted sums, phi taken relative to the seed and wrapped into -16..15
+  // Weighted products, phi taken relative to the seed and wrapped into -16..15
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      logic signed [5:0]  dphi;
-      dphi = $signed({answer_offset[i][4], answer_offset[i]});
       answer_eta_product[i]  = answer[i].energy * answer[i].tower[9:5];
-      answer_dphi_product[i] = $signed({6'd0, answer[i].energy}) * dphi;
+      answer_dphi_product[i] = 21'($signed({1'b0, answer[i].energy}) * $signed(answer_offset[i]));
+    end
+  end
+
+  // Increments of each set in this cycle
+  // Both wins usually belong to one set, so the pair is added once and each set selects its share.
+  logic [1:0][1:0]  win_hits;
+  logic [16:0]      pair_energy;
+  logic [21:0]      pair_eta;
+  logic [21:0]      pair_dphi;
+  logic [1:0][16:0] energy_increment;
+  logic [1:0][1:0]  count_increment;
+  logic [1:0][21:0] eta_increment;
+  logic [1:0][21:0] dphi_increment;
+  logic [1:0]       step_pending;
+  logic [1:0][21:0] eta_step;
+  logic [1:0][21:0] dphi_step;
+
+  assign pair_energy = 17'(answer[0].energy) + 17'(answer[1].energy);
+  assign pair_eta    = 22'(answer_eta_product[0]) + 22'(answer_eta_product[1]);
+  assign pair_dphi   = 22'($signed(answer_dphi_product[0])) + 22'($signed(answer_dphi_product[1]));
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      win_hits[j] = {answer_won[1] && answer_hits[1][j], answer_won[0] && answer_hits[0][j]};
+      case (win_hits[j])
+        2'b01: begin
+          energy_increment[j] = 17'(answer[0].energy);
+          eta_increment[j]    = 22'(answer_eta_product[0]);
+          dphi_increment[j]   = 22'($signed(answer_dphi_product[0]));
+        end
+        2'b10: begin
+          energy_increment[j] = 17'(answer[1].energy);
+          eta_increment[j]    = 22'(answer_eta_product[1]);
+          dphi_increment[j]   = 22'($signed(answer_dphi_product[1]));
+        end
+        2'b11: begin
+          energy_increment[j] = pair_energy;
+          eta_increment[j]    = pair_eta;
+          dphi_increment[j]   = pair_dphi;
+        end
+        default: begin
+          energy_increment[j] = '0;
+          eta_increment[j]    = '0;
+          dphi_increment[j]   = '0;
+        end
+      endcase
+      count_increment[j] = 2'(win_hits[j][0]) + 2'(win_hits[j][1]);
     end
   end
 
@@ -230,6 +285,24 @@ module topo_engine
 
   assign issue_open = window && (backlog < 4'(BACKLOG_LIMIT));
 
+  // Neighbours in the owned bank pair
+  // Requester slot i always owns a bank of parity i, and both slots own the same pair of banks, so a
+  // neighbour can only be claimed by the slot of its own parity and one pair compare serves both.
+  logic [1:0]                       owned_pair;
+  logic [SLOTS-1:0]                 slot_open;
+  logic [SLOTS-1:0][NEIGHBOURS-1:0] pair_match;
+
+  assign owned_pair = owned_bank[0][2:1];
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_open[k]       = slot_valid[k] && !stopped_now[slot_set[k]] && set_seed_issued[slot_set[k]];
+      for (int n = 0; n < NEIGHBOURS; n++) begin
+        pair_match[k][n] = slot_pending[k][n] && slot_neighbour[k][n][2:1] == owned_pair;
+      end
+    end
+  end
+
   always_comb begin
     pending_after = slot_pending;
     issue_count   = '0;
@@ -237,19 +310,22 @@ module topo_engine
       logic                             bank_open;
       logic [SLOTS-1:0]                 candidate;
       logic [SLOTS-1:0][NEIGHBOURS-1:0] match;
+      logic [NEIGHBOURS-1:0]            chosen_match;
+      logic [6:0]                       chosen_tower;
+      logic                             chosen_set;
       bank_open = issue_open && owned_valid[i] && !bank_blocked[owned_bank[i]];
 
       // Neighbours waiting for this bank
       for (int k = 0; k < SLOTS; k++) begin
         for (int n = 0; n < NEIGHBOURS; n++) begin
-          match[k][n] = slot_valid[k] && !stopped_now[slot_set[k]] && set_seed_issued[slot_set[k]]
-                        && slot_pending[k][n] && bank_of(slot_neighbour[k][n]) == owned_bank[i];
+          match[k][n] = slot_open[k] && pair_match[k][n] && slot_neighbour[k][n][0] == 1'(i);
         end
         candidate[k] = |match[k];
       end
 
       // Oldest slot first, lowest neighbour index within it
-      issue_slot[i] = '0;
+      chosen_match = '0;
+      chosen_set   = 1'b0;
       for (int k = 0; k < SLOTS; k++) begin
         logic oldest;
         oldest = candidate[k];
@@ -258,14 +334,16 @@ module topo_engine
             oldest = 1'b0;
         end
         issue_slot[i][k] = oldest;
+        chosen_match     = chosen_match | (match[k] & {NEIGHBOURS{oldest}});
+        chosen_set       = chosen_set | (oldest && slot_set[k]);
       end
-      issue_neighbour[i] = '0;
+      issue_neighbour[i] = chosen_match & (~chosen_match + 1'b1);
+
+      chosen_tower = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        if (issue_slot[i][k]) begin
-          for (int n = NEIGHBOURS - 1; n >= 0; n--) begin
-            if (match[k][n])
-              issue_neighbour[i] = NEIGHBOURS'(1) << n;
-          end
+        for (int n = 0; n < NEIGHBOURS; n++) begin
+          if (issue_slot[i][k] && issue_neighbour[i][n])
+            chosen_tower = chosen_tower | slot_neighbour[k][n][9:3];
         end
       end
 
@@ -273,20 +351,15 @@ module topo_engine
       issue_slot_valid[i] = bank_open && !issue_seed[i] && (|candidate);
 
       // Request register contents
+      // A claimed neighbour lies in bank {owned pair, i}, so its phi[2:0] follows from its eta.
       request_valid_next[i]  = issue_seed[i] || issue_slot_valid[i];
       request_next[i].parity = window_parity;
-      request_next[i].tower  = seed_claim_tower;
-      request_next[i].rank   = set_rank[seed_set];
-      if (!issue_seed[i]) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          if (issue_slot[i][k]) begin
-            request_next[i].rank = set_rank[slot_set[k]];
-            for (int n = 0; n < NEIGHBOURS; n++) begin
-              if (issue_neighbour[i][n])
-                request_next[i].tower = slot_neighbour[k][n];
-            end
-          end
-        end
+      if (issue_seed[i]) begin
+        request_next[i].tower = seed_claim_tower;
+        request_next[i].rank  = set_rank[seed_set];
+      end else begin
+        request_next[i].tower = {chosen_tower, owned_pair - chosen_tower[3:2], 1'(i)};
+        request_next[i].rank  = set_rank[chosen_set];
       end
 
       // Pending bits and in-flight counts
@@ -299,10 +372,8 @@ module topo_engine
       for (int j = 0; j < 2; j++) begin
         if (issue_seed[i] && seed_set == 1'(j))
           issue_count[j] = issue_count[j] + 1'b1;
-        for (int k = 0; k < SLOTS; k++) begin
-          if (issue_slot_valid[i] && issue_slot[i][k] && slot_set[k] == 1'(j))
-            issue_count[j] = issue_count[j] + 1'b1;
-        end
+        if (issue_slot_valid[i] && chosen_set == 1'(j))
+          issue_count[j] = issue_count[j] + 1'b1;
       end
     end
   end
@@ -327,7 +398,6 @@ module topo_engine
   logic             head_from_ready;
   logic             head_valid;
   logic             head_set;
-  logic [9:0]       head_tower;
   logic [59:0]      head_list;
   logic [NEIGHBOURS-1:0] head_pending;
   logic             head_leaves;
@@ -335,9 +405,18 @@ module topo_engine
   logic             head_expanded;
   logic             head_fills;
   logic [SLOTS-1:0] fill_slot;
+  logic [59:0]      arrive_word;
   logic [59:0]      arrive_list;
+  logic [NEIGHBOURS-1:0] arrive_pending;
 
-  assign arrive_list = adjacency_data[arrive_tower[0]][59:0];
+  // Lists are kept with each neighbour's bank in place of phi[2:0], which the claim forms again.
+  assign arrive_word = adjacency_data[arrive_tower[0]][59:0];
+
+  always_comb begin
+    for (int n = 0; n < NEIGHBOURS; n++) begin
+      arrive_list[10*n +: 10] = {arrive_word[10*n+3 +: 7], bank_of(arrive_word[10*n +: 10])};
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -351,12 +430,12 @@ module topo_engine
   assign head_from_ready = ready_valid[0];
   assign head_valid      = window && (ready_valid[0] || arrive_valid);
   assign head_set        = head_from_ready ? ready_set[0] : arrive_set;
-  assign head_tower      = head_from_ready ? ready_tower[0] : arrive_tower;
+  assign head_pending    = head_from_ready ? ready_pending[0] : arrive_pending;
   assign head_list       = head_from_ready ? ready_list[0] : arrive_list;
 
   always_comb begin
     for (int n = 0; n < NEIGHBOURS; n++) begin
-      head_pending[n] = head_list[10*n +: 10] != head_tower;
+      arrive_pending[n] = arrive_word[10*n +: 10] != arrive_tower;
     end
   end
 
@@ -476,8 +555,7 @@ module topo_engine
                                  || (push_refused[1] && answer_set[1] == 1'(j));
       set_in_flight_next[j]    = set_in_flight[j] + 5'(issue_count[j]) - 5'(answered);
       set_fifo_count_next[j]   = set_fifo_count[j] + 9'(pushed) - 9'(fifo_pop && fifo_head_set == 1'(j));
-      set_sum_enable[j]        = (answer_won[0] && answer_hits[0][j]) || (answer_won[1] && answer_hits[1][j])
-                                 || product_hits[0][j] || product_hits[1][j] || set_take[j];
+      set_sum_enable[j]        = (win_hits[j] != '0) || step_pending[j] || set_take[j];
 
       // Entries still held at the end of this cycle, for the window end
       set_queued_next[j] = set_fifo_count_next[j] != '0;
@@ -542,33 +620,37 @@ module topo_engine
     end
   end
 
-  // Weighted products of this cycle's wins, added to their set one cycle later. A set is sent one cycle
-  // after it finishes, so its sums are complete by then.
-  logic [1:0][1:0]  product_hits;
-  logic [1:0][20:0] product_eta;
-  logic [1:0][21:0] product_dphi;
-
+  // Weighted increments of this cycle's wins, added to their set one cycle later. A set is sent one
+  // cycle after it finishes, so its sums are complete by then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      product_hits <= '0;
+      step_pending <= '0;
     else
-      product_hits <= {answer_hits[1] & {2{answer_won[1]}}, answer_hits[0] & {2{answer_won[0]}}};
+      step_pending <= {win_hits[1] != '0, win_hits[0] != '0};
   end
 
   always_ff @(posedge clk) begin
-    product_eta  <= answer_eta_product;
-    product_dphi <= answer_dphi_product;
+    eta_step  <= eta_increment;
+    dphi_step <= dphi_increment;
   end
 
   // Sums, rank and seed phi of each set
   for (genvar j = 0; j < 2; j++) begin : g_set
     logic sums_clk;
+    logic take_clk;
 
     topo_clock_gate u_gate (
       .clk       (clk),
       .enable    (set_sum_enable[j]),
       .scan_en   (scan_en),
       .gated_clk (sums_clk)
+    );
+
+    topo_clock_gate u_take_gate (
+      .clk       (clk),
+      .enable    (set_take[j]),
+      .scan_en   (scan_en),
+      .gated_clk (take_clk)
     );
 
     logic [4:0]  rank;
@@ -578,27 +660,22 @@ module topo_engine
     logic [30:0] dphi;
     logic [10:0] count;
 
+    always_ff @(posedge take_clk) begin
+      rank     <= seed_rank;
+      seed_phi <= seed_tower[4:0];
+    end
+
     always_ff @(posedge sums_clk) begin
       if (set_take[j]) begin
-        rank     <= seed_rank;
-        seed_phi <= seed_tower[4:0];
         energy   <= '0;
         eta      <= '0;
         dphi     <= '0;
         count    <= '0;
       end else begin
-        energy <= energy
-                  + ((answer_won[0] && answer_hits[0][j]) ? 26'(answer[0].energy) : 26'd0)
-                  + ((answer_won[1] && answer_hits[1][j]) ? 26'(answer[1].energy) : 26'd0);
-        eta    <= eta
-                  + (product_hits[0][j] ? 31'(product_eta[0]) : 31'd0)
-                  + (product_hits[1][j] ? 31'(product_eta[1]) : 31'd0);
-        dphi   <= dphi
-                  + (product_hits[0][j] ? 31'($signed(product_dphi[0])) : 31'd0)
-                  + (product_hits[1][j] ? 31'($signed(product_dphi[1])) : 31'd0);
-        count  <= count
-                  + 11'(answer_won[0] && answer_hits[0][j])
-                  + 11'(answer_won[1] && answer_hits[1][j]);
+        energy <= energy + 26'(energy_increment[j]);
+        eta    <= eta + 31'(eta_step[j]);
+        dphi   <= dphi + 31'($signed(dphi_step[j]));
+        count  <= count + 11'(count_increment[j]);
       end
     end
 
@@ -622,11 +699,18 @@ module topo_engine
       seed_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (seed_take) begin
-      seed_claim_tower <= seed_tower;
-      seed_set         <= take_set;
-    end
+  logic seed_clk;
+
+  topo_clock_gate u_seed_gate (
+    .clk       (clk),
+    .enable    (seed_take),
+    .scan_en   (scan_en),
+    .gated_clk (seed_clk)
+  );
+
+  always_ff @(posedge seed_clk) begin
+    seed_claim_tower <= seed_tower;
+    seed_set         <= take_set;
   end
 
   // Expansion slots
@@ -654,15 +738,22 @@ module topo_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_fills) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        for (int other = 0; other < SLOTS; other++) begin
-          if (fill_slot[k])
-            slot_older[k][other] <= 1'b0;
-          else if (fill_slot[other])
-            slot_older[k][other] <= 1'b1;
-        end
+  logic order_clk;
+
+  topo_clock_gate u_order_gate (
+    .clk       (clk),
+    .enable    (head_fills),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      for (int other = 0; other < SLOTS; other++) begin
+        if (fill_slot[k])
+          slot_older[k][other] <= 1'b0;
+        else if (fill_slot[other])
+          slot_older[k][other] <= 1'b1;
       end
     end
   end
@@ -740,25 +831,25 @@ module topo_engine
       .gated_clk (ready_clk)
     );
 
-    logic        set;
-    logic [9:0]  tower;
-    logic [59:0] list;
+    logic                  set;
+    logic [NEIGHBOURS-1:0] pending;
+    logic [59:0]           list;
 
     always_ff @(posedge ready_clk) begin
       if (ready_load[r]) begin
-        set   <= arrive_set;
-        tower <= arrive_tower;
-        list  <= arrive_list;
+        set     <= arrive_set;
+        pending <= arrive_pending;
+        list    <= arrive_list;
       end else begin
-        set   <= ready_set[1];
-        tower <= ready_tower[1];
-        list  <= ready_list[1];
+        set     <= ready_set[1];
+        pending <= ready_pending[1];
+        list    <= ready_list[1];
       end
     end
 
-    assign ready_set[r]   = set;
-    assign ready_tower[r] = tower;
-    assign ready_list[r]  = list;
+    assign ready_set[r]     = set;
+    assign ready_pending[r] = pending;
+    assign ready_list[r]    = list;
   end
 
   // Adjacency reads in flight
@@ -780,15 +871,12 @@ module topo_engine
   end
 
   // FIFO level and backlog
+  assign fifo_total = set_fifo_count[0] + set_fifo_count[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_total <= '0;
-      backlog    <= '0;
+      backlog <= '0;
     end else begin
-      if (window_end)
-        fifo_total <= '0;
-      else
-        fifo_total <= fifo_total + 9'(push_count) + 9'(seed_take) - 9'(fifo_pop);
       if (backlog + 4'(push_count) != '0)
         backlog <= backlog + 4'(push_count) - 1'b1;
     end
@@ -852,7 +940,7 @@ module topo_engine
         else $error("engine set finished while another one waits to be sent");
       assert (!(hold_valid && seed_take && take_set))
         else $error("seed taken into a set that waits to be sent");
-      assert (!(seed_take && product_hits[0][take_set]) && !(seed_take && product_hits[1][take_set]))
+      assert (!(seed_take && step_pending[take_set]))
         else $error("seed taken into a set with a product still to add");
       assert (!(arrive_stays && ready_valid == 2'b11 && !ready_shift))
         else $error("engine ready queue overflow");
@@ -864,6 +952,9 @@ module topo_engine
         else $error("engine still busy at the start of the window");
       assert (!(seed_take && fifo_total != '0))
         else $error("seed taken while the FIFO holds entries");
+      assert (!(owned_valid[0] != owned_valid[1] || (owned_valid[0] && (owned_bank[0][0] != 1'b0
+                || owned_bank[1] != {owned_bank[0][2:1], 1'b1}))))
+        else $error("engine slots do not own the two banks of one pair");
     end
   end
 

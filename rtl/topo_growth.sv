@@ -116,17 +116,17 @@ module topo_growth
   // ---------------------------------------------------------------
   logic [BANKS-1:0]                 claim_valid;
   claim_t [BANKS-1:0]               claim;
-  logic [BANKS-1:0][SLOT_BITS-1:0]  claim_slot;
   logic [BANKS-1:0]                 bank_response_valid;
   claim_response_t [BANKS-1:0]      bank_response;
-  logic [BANKS-1:0][SLOT_BITS-1:0]  bank_response_slot;
   logic [BANKS-1:0]                 steal_valid;
   correction_t [BANKS-1:0]          steal_head;
   logic [BANKS-1:0]                 steal_pop;
   logic [BANKS-1:0]                 bank_blocked;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    topo_claim_bank u_bank (
+    topo_claim_bank #(
+      .BANK (b)
+    ) u_bank (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
@@ -134,10 +134,8 @@ module topo_growth
       .window_parity  (window_parity),
       .claim_valid    (claim_valid[b]),
       .claim          (claim[b]),
-      .claim_slot     (claim_slot[b]),
       .response_valid (bank_response_valid[b]),
       .response       (bank_response[b]),
-      .response_slot  (bank_response_slot[b]),
       .ingest_valid   (ing_valid[b]),
       .ingest_address (ing_addr[b]),
       .ingest_data    (ing_data[b]),
@@ -169,10 +167,8 @@ module topo_growth
     .request             (request),
     .claim_valid         (claim_valid),
     .claim               (claim),
-    .claim_slot          (claim_slot),
     .bank_response_valid (bank_response_valid),
     .bank_response       (bank_response),
-    .bank_response_slot  (bank_response_slot),
     .slot_response_valid (slot_response_valid),
     .slot_response       (slot_response)
   );

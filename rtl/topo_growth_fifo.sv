@@ -1,11 +1,10 @@
 // Growth FIFO
 //
 // A 256-entry queue that behaves as an ideal queue of registers: up to three pushes and one pop a cycle,
-// and a tower pushed in one cycle can be the head in the next. The oldest entries sit in a four-entry front
-// register queue. Pushes go straight to the front while nothing older waits in the macro, otherwise
-// through a write buffer into the macro. A macro read reserves its front entry when it is issued. Reads
-// only start once the front queue has filled, so a reserved entry has at least two entries ahead of it
-// and its data, two cycles later, always lands before it reaches the head.
+// and a tower pushed in one cycle can be the head in the next. Every push enters a ring of registers,
+// whose oldest entry moves on once a cycle, into a four-entry front queue while nothing older waits in
+// the macro and otherwise into the macro. Macro reads refill the front queue and reserve their entry when
+// issued. While the front queue is empty, the queue is the ring alone and its oldest entry is the head.
 module topo_growth_fifo
   import nidd_pkg::*;
 (
@@ -24,25 +23,33 @@ module topo_growth_fifo
   output logic             bist_fail
 );
 
+  // The ring holds at most two entries more than the engine's backlog count, which stays at 10 or
+  // below, so twelve entries are enough. They are kept as four rows of three lanes, so that each lane
+  // takes at most one push a cycle.
   localparam int FRONT = 4;
-  localparam int BUFFER = 12;
-  localparam int BUFFER_BITS = $clog2(BUFFER);
+  localparam int RING_LANES = 3;
+  localparam int ROWS = 4;
+  localparam int RING = RING_LANES * ROWS;
 
   // Front queue: occupied entries, filled once their data is present
   logic [FRONT-1:0]       front_used;
   logic [FRONT-1:0]       front_filled;
   logic [FRONT-1:0][10:0] front_data;
 
-  // Write buffer
-  logic [BUFFER-1:0][10:0] buffer_data;
-  logic [BUFFER_BITS-1:0]  buffer_head;
-  logic [BUFFER_BITS-1:0]  buffer_tail;
-  logic [BUFFER_BITS:0]    buffer_count;
+  // Ring position of the oldest entry and of the next free one
+  logic [1:0] ring_head_row;
+  logic [1:0] ring_head_lane;
+  logic [1:0] ring_tail_row;
+  logic [1:0] ring_tail_lane;
+  logic [3:0] ring_count;
+  logic [10:0] ring_head_data;
 
   // Macro contents and reads in flight
+  // The macro never holds more than 252 entries, because the front queue is full while it holds any,
+  // so its level is the pointer difference.
   logic [7:0]  write_pointer;
   logic [7:0]  read_pointer;
-  logic [8:0]  stored_count;
+  logic        stored;
   logic        read_wait;
   logic        read_arrive;
   logic [15:0] read_data;
@@ -66,38 +73,36 @@ module topo_growth_fifo
   end
 
   // Routing decisions
+  logic       front_empty;
+  logic       ring_busy;
+  logic       pop_front;
+  logic       pop_ring;
   logic [2:0] front_level;
-  logic [2:0] front_room;
-  logic       buffer_busy;
-  logic       buffer_direct;
+  logic       front_room;
+  logic       ring_to_front;
   logic       buffer_write;
   logic       read_issue;
-  logic [1:0] push_direct;
-  logic [1:0] push_buffered;
 
+  assign front_empty   = !front_used[0];
+  assign ring_busy     = ring_count != '0;
+  assign pop_front     = pop && !front_empty;
+  assign pop_ring      = pop && front_empty;
   assign front_level   = 3'(front_used[0]) + 3'(front_used[1]) + 3'(front_used[2]) + 3'(front_used[3])
-                         - 3'(pop);
-  assign front_room    = 3'(FRONT) - front_level;
-  assign buffer_busy   = buffer_count != '0;
-  assign buffer_direct = buffer_busy && stored_count == '0 && front_room != '0;
-  assign buffer_write  = buffer_busy && !buffer_direct;
-  assign read_issue    = stored_count != '0 && front_room != '0;
+                         - 3'(pop_front);
+  assign front_room    = front_level != 3'(FRONT);
+  assign stored        = write_pointer != read_pointer;
+  assign ring_to_front = ring_busy && !pop_ring && !stored && front_room;
+  assign buffer_write  = ring_busy && !pop_ring && !ring_to_front;
+  assign read_issue    = stored && front_room;
 
-  always_comb begin
-    push_direct = '0;
-    if (!buffer_busy && stored_count == '0) begin
-      if (front_room >= 3'(push_number))
-        push_direct = push_number;
-      else
-        push_direct = 2'(front_room);
-    end
-    push_buffered = push_number - push_direct;
-  end
+  assign head_valid = front_empty ? ring_busy : front_filled[0];
+  assign head_data  = front_empty ? ring_head_data : front_data[0];
 
   // Front queue next state
   logic [FRONT-1:0]       front_used_next;
   logic [FRONT-1:0]       front_filled_next;
   logic [FRONT-1:0][10:0] front_data_next;
+  logic [FRONT-1:0]       front_load;
 
   always_comb begin
     logic       arrived;
@@ -107,12 +112,14 @@ module topo_growth_fifo
     front_used_next   = front_used;
     front_filled_next = front_filled;
     front_data_next   = front_data;
-    if (pop) begin
+    front_load        = '0;
+    if (pop_front) begin
       front_used_next   = {1'b0, front_used[FRONT-1:1]};
       front_filled_next = {1'b0, front_filled[FRONT-1:1]};
       for (int i = 0; i < FRONT - 1; i++) begin
         front_data_next[i] = front_data[i+1];
       end
+      front_load = {FRONT{1'b1}};
     end
 
     // Macro data fills the oldest reserved entry
@@ -121,28 +128,22 @@ module topo_growth_fifo
       if (read_arrive && !arrived && front_used_next[i] && !front_filled_next[i]) begin
         front_filled_next[i] = 1'b1;
         front_data_next[i]   = read_data[10:0];
+        front_load[i]        = 1'b1;
         arrived              = 1'b1;
       end
     end
 
-    // Appends behind every occupied entry
+    // A read or the ring's oldest entry goes behind every occupied entry
     append = front_level[1:0];
     if (read_issue) begin
       front_used_next[append]   = 1'b1;
       front_filled_next[append] = 1'b0;
     end
-    if (buffer_direct) begin
+    if (ring_to_front) begin
       front_used_next[append]   = 1'b1;
       front_filled_next[append] = 1'b1;
-      front_data_next[append]   = buffer_data[buffer_head];
-    end
-    for (int p = 0; p < 3; p++) begin
-      if (p < int'(push_direct)) begin
-        front_used_next[append]   = 1'b1;
-        front_filled_next[append] = 1'b1;
-        front_data_next[append]   = push_ordered[p];
-        append                    = append + 1'b1;
-      end
+      front_data_next[append]   = ring_head_data;
+      front_load[append]        = 1'b1;
     end
   end
 
@@ -159,73 +160,102 @@ module topo_growth_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    front_data <= front_data_next;
-  end
-
-  assign head_valid = front_filled[0];
-  assign head_data  = front_data[0];
-
-  // Write buffer
-  logic [BUFFER_BITS:0] buffer_count_next;
-
-  function automatic logic [BUFFER_BITS-1:0] buffer_step(input logic [BUFFER_BITS-1:0] index,
-                                                          input logic [1:0] steps);
-    logic [BUFFER_BITS:0] sum;
-    sum = (BUFFER_BITS + 1)'(index) + (BUFFER_BITS + 1)'(steps);
-    return (sum >= (BUFFER_BITS + 1)'(BUFFER)) ? BUFFER_BITS'(sum - (BUFFER_BITS + 1)'(BUFFER)) : BUFFER_BITS'(sum);
-  endfunction
-
-  assign buffer_count_next = buffer_count + (BUFFER_BITS + 1)'(push_buffered) - (BUFFER_BITS + 1)'(buffer_busy);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
-      buffer_count <= '0;
-    end else if (flush) begin
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
-      buffer_count <= '0;
-    end else begin
-      buffer_head  <= buffer_step(buffer_head, 2'(buffer_busy));
-      buffer_tail  <= buffer_step(buffer_tail, push_buffered);
-      buffer_count <= buffer_count_next;
-    end
-  end
-
-  for (genvar i = 0; i < BUFFER; i++) begin : g_buffer_entry
+  for (genvar i = 0; i < FRONT; i++) begin : g_front_entry
     logic entry_clk;
-    logic entry_first;
-    logic entry_second;
-
-    logic entry_third;
-
-    assign entry_first  = push_buffered != '0 && buffer_tail == i;
-    assign entry_second = push_buffered >= 2'd2 && buffer_step(buffer_tail, 2'd1) == i;
-    assign entry_third  = push_buffered == 2'd3 && buffer_step(buffer_tail, 2'd2) == i;
 
     topo_clock_gate u_gate (
       .clk       (clk),
-      .enable    (entry_first || entry_second || entry_third),
+      .enable    (front_load[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
-    logic [10:0] entry;
-
-    // The buffered pushes are the last ones of the cycle.
     always_ff @(posedge entry_clk) begin
-      if (entry_first)
-        entry <= push_ordered[push_direct];
-      else if (entry_second)
-        entry <= push_ordered[push_direct + 2'd1];
-      else
-        entry <= push_ordered[2];
+      front_data[i] <= front_data_next[i];
     end
-
-    assign buffer_data[i] = entry;
   end
+
+  // Ring pointers
+  logic [2:0] tail_lane_sum;
+  logic [3:0] ring_count_next;
+
+  assign tail_lane_sum   = 3'(ring_tail_lane) + 3'(push_number);
+  assign ring_count_next = ring_count + 4'(push_number) - 4'(ring_busy);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_head_row  <= '0;
+      ring_head_lane <= '0;
+      ring_tail_row  <= '0;
+      ring_tail_lane <= '0;
+      ring_count     <= '0;
+    end else if (flush) begin
+      ring_head_row  <= '0;
+      ring_head_lane <= '0;
+      ring_tail_row  <= '0;
+      ring_tail_lane <= '0;
+      ring_count     <= '0;
+    end else begin
+      if (ring_busy) begin
+        if (ring_head_lane == 2'(RING_LANES - 1)) begin
+          ring_head_lane <= '0;
+          ring_head_row  <= ring_head_row + 1'b1;
+        end else begin
+          ring_head_lane <= ring_head_lane + 1'b1;
+        end
+      end
+      if (tail_lane_sum >= 3'(RING_LANES)) begin
+        ring_tail_lane <= 2'(tail_lane_sum - 3'(RING_LANES));
+        ring_tail_row  <= ring_tail_row + 1'b1;
+      end else begin
+        ring_tail_lane <= 2'(tail_lane_sum);
+      end
+      ring_count <= ring_count_next;
+    end
+  end
+
+  // Ring entries
+  // Push d of a cycle goes to lane (tail lane + d) mod 3, one row further on if that wraps.
+  logic [RING_LANES-1:0][10:0]           lane_data;
+  logic [ROWS-1:0][RING_LANES-1:0][10:0] ring_data;
+
+  always_comb begin
+    for (int m = 0; m < RING_LANES; m++) begin
+      lane_data[m] = push_ordered[0];
+      for (int d = 1; d < RING_LANES; d++) begin
+        if (ring_tail_lane == 2'((m + RING_LANES - d) % RING_LANES))
+          lane_data[m] = push_ordered[d];
+      end
+    end
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar m = 0; m < RING_LANES; m++) begin : g_lane
+      logic       entry_clk;
+      logic       entry_write;
+      logic       wrapped;
+      logic [2:0] offset;
+      logic [1:0] row;
+
+      assign wrapped     = 2'(m) < ring_tail_lane;
+      assign offset      = (wrapped ? 3'(m + RING_LANES) : 3'(m)) - 3'(ring_tail_lane);
+      assign row         = wrapped ? ring_tail_row + 1'b1 : ring_tail_row;
+      assign entry_write = offset < 3'(push_number) && row == 2'(r);
+
+      topo_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (entry_write),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        ring_data[r][m] <= lane_data[m];
+      end
+    end
+  end
+
+  assign ring_head_data = ring_data[ring_head_row][ring_head_lane];
 
   // Macro: port A writes, port B reads
   logic [15:0] port_a_unused;
@@ -234,13 +264,11 @@ module topo_growth_fifo
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored_count  <= '0;
       read_wait     <= 1'b0;
       read_arrive   <= 1'b0;
     end else if (flush) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored_count  <= '0;
       read_wait     <= 1'b0;
       read_arrive   <= 1'b0;
     end else begin
@@ -248,9 +276,8 @@ module topo_growth_fifo
         write_pointer <= write_pointer + 1'b1;
       if (read_issue)
         read_pointer <= read_pointer + 1'b1;
-      stored_count <= stored_count + 9'(buffer_write) - 9'(read_issue);
-      read_wait    <= read_issue;
-      read_arrive  <= read_wait;
+      read_wait   <= read_issue;
+      read_arrive <= read_wait;
     end
   end
 
@@ -259,7 +286,7 @@ module topo_growth_fifo
     .a_en      (buffer_write),
     .a_write   (1'b1),
     .a_addr    (write_pointer),
-    .a_wdata   ({5'd0, buffer_data[buffer_head]}),
+    .a_wdata   ({5'd0, ring_head_data}),
     .a_rdata   (port_a_unused),
     .b_en      (read_issue),
     .b_write   (1'b0),
@@ -271,10 +298,12 @@ module topo_growth_fifo
   );
 
   // Checks
+  logic [7:0] stored_count;
   logic [9:0] total;
 
-  assign total = 10'(front_used[0]) + 10'(front_used[1]) + 10'(front_used[2]) + 10'(front_used[3])
-                 + 10'(buffer_count) + 10'(stored_count);
+  assign stored_count = write_pointer - read_pointer;
+  assign total        = 10'(front_used[0]) + 10'(front_used[1]) + 10'(front_used[2]) + 10'(front_used[3])
+                        + 10'(ring_count) + 10'(stored_count);
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -282,10 +311,14 @@ module topo_growth_fifo
         else $error("growth FIFO holds entries but shows no head");
       assert (!(pop && !head_valid))
         else $error("growth FIFO popped while empty");
-      assert (!(buffer_count_next > (BUFFER_BITS + 1)'(BUFFER)))
+      assert (!(ring_count_next > 4'(RING)))
         else $error("growth FIFO write buffer overflow");
       assert (!(total + 10'(push_number) > 10'(FIFO_DEPTH) + 10'(pop)))
         else $error("growth FIFO beyond its depth");
+      assert (!(front_empty && (stored || read_wait || read_arrive)))
+        else $error("growth FIFO front queue empty while the macro holds entries");
+      assert (!(stored && front_used != '1))
+        else $error("growth FIFO macro holds entries while the front queue has room");
     end
   end
 

@@ -75,9 +75,17 @@ module topo_seed_issue
       unissued_valid <= window_end;
   end
 
-  always_ff @(posedge clk) begin
-    if (window_end)
-      unissued_count <= list_count - next_rank - 6'(given);
+  logic count_clk;
+
+  topo_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (window_end),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    unissued_count <= list_count - next_rank - 6'(given);
   end
 
 endmodule

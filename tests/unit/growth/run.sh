@@ -79,7 +79,7 @@ simulate() {
     verilator)
       local out=$build/verilator.$bench.e$engines
       if [ ! -x "$out/$bench" ]; then
-        verilator --binary --timing --assert -j 8 -DFUNCTIONAL \
+        verilator --binary --timing --assert -j 4 -DFUNCTIONAL \
           -Wno-fatal -Wno-lint -Wno-style \
           "$root/tests/unit/control/kit_models.vlt" \
           $(cat "$list.sources") "$here/$bench.sv" \

@@ -7,10 +7,8 @@ module tb_claim_bank;
   logic                 rst_n = 1'b0;
   logic                 claim_valid = 1'b0;
   claim_t               claim = '0;
-  logic [SLOT_BITS-1:0] claim_slot = '0;
   logic                 response_valid;
   claim_response_t      response;
-  logic [SLOT_BITS-1:0] response_slot;
   logic                 ingest_valid = 1'b0;
   logic [7:0]           ingest_address = '0;
   logic [31:0]          ingest_data = '0;
@@ -32,10 +30,8 @@ module tb_claim_bank;
     .window_parity  (window_parity),
     .claim_valid    (claim_valid),
     .claim          (claim),
-    .claim_slot     (claim_slot),
     .response_valid (response_valid),
     .response       (response),
-    .response_slot  (response_slot),
     .ingest_valid   (ingest_valid),
     .ingest_address (ingest_address),
     .ingest_data    (ingest_data),
@@ -53,7 +49,6 @@ module tb_claim_bank;
   int              passed = 0;
   int              failed = 0;
   claim_response_t expected_response [$];
-  int              expected_slot [$];
   correction_t     expected_steal [$];
   int              write_at [int];
   int              steal_at [int];
@@ -71,7 +66,7 @@ module tb_claim_bank;
   endtask
 
   // Atomic reference decision, in claim order
-  function automatic void decide(input claim_t request, input int slot, input int decision_cycle);
+  function automatic void decide(input claim_t request, input int decision_cycle);
     logic [7:0]      address;
     logic [23:0]     word;
     claim_response_t answer;
@@ -101,7 +96,6 @@ module tb_claim_bank;
     if (answer.won)
       write_at[decision_cycle] = 1;
     expected_response.push_back(answer);
-    expected_slot.push_back(slot);
   endfunction
 
   // Drive one cycle of inputs, then wait for the edge
@@ -112,14 +106,13 @@ module tb_claim_bank;
     claim.tower      = tower;
     claim.rank       = rank;
     claim.parity     = parity;
-    claim_slot       = SLOT_BITS'($urandom_range(REQUESTER_SLOTS - 1));
     ingest_valid     = append;
     ingest_address   = address;
     ingest_data      = {8'd0, word};
     steal_pop        = pop;
     window_parity    = parity;
     if (valid)
-      decide(claim, int'(claim_slot), cycle + 3);
+      decide(claim, cycle + 3);
     @(posedge clk);
     #1;
   endtask
@@ -136,12 +129,8 @@ module tb_claim_bank;
           check(1'b0, "response without a claim");
         end else begin
           claim_response_t want;
-          int              want_slot;
           want = expected_response.pop_front();
-          want_slot = expected_slot.pop_front();
-          check(response == want && int'(response_slot) == want_slot,
-                $sformatf("response %p slot %0d, expected %p slot %0d", response, response_slot, want,
-                          want_slot));
+          check(response == want, $sformatf("response %p, expected %p", response, want));
         end
       end
 

@@ -194,7 +194,7 @@ module tb_growth;
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_monitor
     always @(posedge clk) begin
       if (started && dut.g_bank[b].u_bank.decide_valid)
-        $fdisplay(observed, "%0d BANK %0d %0d %0d %s", cycle, b, dut.g_bank[b].u_bank.decide_claim.tower,
+        $fdisplay(observed, "%0d BANK %0d %0d %0d %s", cycle, b, dut.g_bank[b].u_bank.decide_tower,
                   dut.g_bank[b].u_bank.decide_claim.rank,
                   result_name(dut.g_bank[b].u_bank.won_plain, dut.g_bank[b].u_bank.won_steal));
     end
