@@ -16,12 +16,19 @@ equivalence_reference = $(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(2)) -
 # router session running one Tcl script
 route = $(ROUTER) -exit -no_init -threads $(THREADS)
 
-# equivalence job, run in its own real folder: $(call equivalence_job,FOLDER,REFERENCE,NETLIST,LIBS,HINTS)
-equivalence_job = python3 tools/eqcheck_job.py --folder $(1) --top $(TOP) --reference $(2) --netlist $(3) \
-	--findings $(2).findings $(addprefix --lib ,$(4)) $(addprefix --clock ,$(CLOCKS)) \
-	--constant scan_en=0 --constant test_mode=0 $(addprefix --reset ,$(RESETS)) \
-	--hints $(5) --wall $(EQUIVALENCE_WALL) --threads $(THREADS) -o $(1)/job.yaml
-equivalence_run = cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml
+# equivalence jobs, paths inside FOLDER:
+# $(call equivalence_rtl_job,FOLDER,REFERENCE,NETLIST,HINTS,WALL_S)
+# $(call equivalence_netlist_job,FOLDER,EARLIER_NETLIST,LATER_NETLIST,WALL_S)
+equivalence_common = python3 tools/eqcheck_job.py --folder $(1) --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	$(addprefix --clock ,$(CLOCKS)) $(addprefix --constant ,$(EQUIVALENCE_HOLD)) --threads $(THREADS) -o $(1)/job.yaml
+equivalence_rtl_job = $(call equivalence_common,$(1)) --golden $(1)/$(2) --candidate $(1)/$(3) \
+	--findings $(1)/$(2).findings $(addprefix --reset ,$(RESETS)) --hints $(1)/$(4) --wall $(5)
+equivalence_netlist_job = $(call equivalence_common,$(1)) --golden $(1)/$(2) --candidate $(1)/$(3) --wall $(4)
+
+# Runs a job in the real path of its folder, since eqcheck refuses a path through a symbolic
+# link. It prints the verdict and keeps eqcheck's exit code, so that only 0 passes.
+equivalence_run = cd "$$(realpath $(1))" && { status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	{ grep -h "Verdict:" run.log || tail -5 run.log; } | tail -1; exit $$status; }
 
 # versions, for the README of this folder
 tool_versions = $(SYNTHESIS) --version; $(ROUTER) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
