@@ -234,16 +234,15 @@ module topo_ingest (
     logic [1:0]  lane;
   } offer_t;
 
-  function automatic void order(inout offer_t upper, inout offer_t lower);
-    offer_t held;
-    if ({lower.valid, lower.sig, lower.lane_rank} > {upper.valid, upper.sig, upper.lane_rank}) begin
-      held  = upper;
-      upper = lower;
-      lower = held;
-    end
+  // Compare and swap: element 0 of the result is the better offer
+  function automatic offer_t [1:0] order(offer_t upper, offer_t lower);
+    if ({lower.valid, lower.sig, lower.lane_rank} > {upper.valid, upper.sig, upper.lane_rank})
+      return {upper, lower};
+    return {lower, upper};
   endfunction
 
   offer_t [3:0] offer_sorted;
+  offer_t [1:0] offer_pair;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -252,11 +251,21 @@ module topo_ingest (
       offer_sorted[lane].lane_rank = ~2'(lane);
       offer_sorted[lane].lane      = 2'(lane);
     end
-    order(offer_sorted[0], offer_sorted[1]);
-    order(offer_sorted[2], offer_sorted[3]);
-    order(offer_sorted[0], offer_sorted[2]);
-    order(offer_sorted[1], offer_sorted[3]);
-    order(offer_sorted[1], offer_sorted[2]);
+    offer_pair = order(offer_sorted[0], offer_sorted[1]);
+    offer_sorted[0] = offer_pair[0];
+    offer_sorted[1] = offer_pair[1];
+    offer_pair = order(offer_sorted[2], offer_sorted[3]);
+    offer_sorted[2] = offer_pair[0];
+    offer_sorted[3] = offer_pair[1];
+    offer_pair = order(offer_sorted[0], offer_sorted[2]);
+    offer_sorted[0] = offer_pair[0];
+    offer_sorted[2] = offer_pair[1];
+    offer_pair = order(offer_sorted[1], offer_sorted[3]);
+    offer_sorted[1] = offer_pair[0];
+    offer_sorted[3] = offer_pair[1];
+    offer_pair = order(offer_sorted[1], offer_sorted[2]);
+    offer_sorted[1] = offer_pair[0];
+    offer_sorted[2] = offer_pair[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
