@@ -6,32 +6,40 @@ Nidd-TOPO is the calorimeter topological clustering block of a radiation-toleran
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock | 8.316 ns at the slow corner, 5% OCV, 0.25 ns uncertainty | not yet timed after placement repair | |
-| Growth efficiency under the power virus | at least 0.85 of peak | 0.860 (reference model) | m01, model |
-| Cells | about 32,000 planned, 64,000 ceiling | 132,179 at first synthesis | s01 |
-| SRAM macros | 15 | 15 | s01 |
-| Static IR drop | 1.6% per rail at the virus power | not yet run | |
+The design is not signed off. It has been synthesized and placed at full size; clock trees, routing, the GDS and the full sign-off run are the next work, and their figures are not measured yet.
 
-Nothing is signed off yet. The open items stand in `signoff/pending`.
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, setup | 8.316 ns at the slow corner with 5% OCV and 0.25 ns uncertainty | +0.86 ns worst slack after placement, on estimated wires and ideal clocks | run p02 |
+| Hold | met at the slow and fast corners | -0.57 ns after placement, at SRAM inputs, before hold repair | run p02 |
+| Growth efficiency under the power virus | at least 0.85 of peak | 0.860 (293.71 of 341.33 towers per window) | bench `+test=virus` in sign-off, and the reference model |
+| Cells | about 32,000 planned, 64,000 ceiling, 96,000 logic cells in synthesis | 90,507 cells, 86,380 logic cells | run s03 |
+| SRAM macros | 15 | 15 | run s03 |
+| Records per event, dense event | all 32 | 32, the last four truncated | bench `+test=dense` (listed miss) |
+| Static IR drop | 1.6% per rail at the virus power | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Figures come from the commit that added the run record named in the last column (runs/ and its table, runs/runs.csv). What is still open stands in `signoff/pending`.
 
 ## Use
 
-The project needs the installed `signoff` command (the sign-off of every check), the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
+The project needs the installed `signoff` command, which makes every sign-off check, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names, with their versions and the step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the bench in sign-off, synthesis, floorplan, placement, the flow checks and their faults, the early sign-off, and equivalence of the placed netlist |
+| `make test` | What CI runs: the model's tests, the bench in sign-off, synthesis, floorplan and placement with the flow checks and their planted faults, the floorplan check and its faults, the early sign-off on the placed design, and equivalence of RTL, synthesized and placed netlists, with a bad netlist rejected |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make model` | The two Murphi models of the claim protocol (outside CI) |
+| `make picture` | The layout picture above, from the placed DEF |
 | `make signoff` | The whole sign-off run |
 
-`python3 model/gen_cases.py` writes the test cases in `tests/cases/` from the reference model, and `python3 -m pytest model` runs the model's own tests.
+`python3 model/gen_cases.py` writes the test cases in `tests/cases/` from the reference model. `tb/run.sh` runs the top-level bench in both simulators, and `tests/unit/*/run.sh` the unit benches.
 
 ## Documents
 
-- `doc/plan.rst`: the specification of the block as a design, with its timeline, pipeline, floorplan and clocking
-- `doc/interface.rst`: ports, registers, record format and what happens when requests meet
+- `doc/plan.rst`: the specification of the block as a design, with its timeline, pipeline, floorplan and budgets
+- `doc/interface.rst`: ports, registers, record format, resets and what happens when requests meet
 - `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/integration.rst`: what the chip top must provide
+- `doc/floorplan.rst`, `doc/constraints.rst`, `doc/control.rst`, `doc/claim_protocol.rst`, `doc/model.rst`: the chapters behind the plan
 - `runs/`: the table of runs and a record of each run that decided something
