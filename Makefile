@@ -154,7 +154,7 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
 
 signoff: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff
