@@ -4,4 +4,5 @@ set -euo pipefail
 filelist=$1
 top=$2
 shift 2
-exec poppy sim -f "$filelist" --top "$top" --seed "${SIM_SEED:-1}" --threads "${SIM_THREADS:-4}" "$@"
+threads=${SIM_THREADS:-4}
+exec poppy sim -f "$filelist" --top "$top" --seed "${SIM_SEED:-1}" --threads "$threads" --build-threads "$threads" "$@"
