@@ -1,6 +1,7 @@
 # nidd_topo: RTL to placement, equivalence and sign-off
 
 include tools/tools.mk
+include tests/netlist/netlist.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

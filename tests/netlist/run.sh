@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Netlist simulation in the four-state simulator: run.sh scan|reset|bist [NETLIST]
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/netlist
+check=${1:-}
+netlist=${2:-$root/build/place/nidd_topo.v}
+chain_order=${CHAIN_ORDER:-$root/build/place/scan_chains.tsv}
+out=${OUT:-$root/build/netsim/$check}
+hook=${SIMULATE_HOOK:-$root/tools/simulate.sh}
+export SIM_THREADS=${NETSIM_THREADS:-4}
+
+case $check in
+  scan) bench=scan_tb; limit=600 ;;
+  reset) bench=reset_tb; limit=300 ;;
+  bist) bench=bist_tb; limit=600 ;;
+  *) echo "FAIL: unknown check '$check', expected scan, reset or bist"; exit 2 ;;
+esac
+
+fail() {
+  echo "FAIL $check-sim: $*"
+  exit 1
+}
+
+# Inputs
+[ -n "${PDK_ROOT:-}" ] && [ -d "$PDK_ROOT/ihp-sg13g2" ] || fail "PDK_ROOT does not point at the IHP SG13G2 kit"
+[ -s "$netlist" ] || fail "no netlist $netlist"
+[ -x "$hook" ] || fail "no simulator hook $hook"
+[ "$SIM_THREADS" -ge 1 ] && [ "$SIM_THREADS" -le 4 ] || fail "NETSIM_THREADS=$SIM_THREADS, at most 4 allowed"
+netlist=$(realpath "$netlist")
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+rm -rf "$out"
+mkdir -p "$out"
+out=$(realpath "$out")
+
+if [ "$check" = scan ]; then
+  [ -s "$chain_order" ] || fail "no chain order $chain_order"
+  if ! python3 "$here/scan_chains.py" --netlist "$netlist" --chains "$chain_order" --out "$out/chains.svh" \
+       > "$out/chains.log" 2>&1; then
+    cat "$out/chains.log"
+    fail "no chain table from $chain_order"
+  fi
+fi
+
+# File list: the bench, the netlist, and the models of the cells and of every macro it places
+macros=$(grep -oE '^\s*RM_IHPSG13_\w+' "$netlist" | tr -d ' \t' | sort -u)
+[ -n "$macros" ] || fail "no SRAM macro in $netlist"
+{
+  echo "-DFUNCTIONAL"
+  echo "+incdir+$out"
+  echo "+incdir+$here"
+  echo "$here/$bench.sv"
+  if [ "$check" != scan ]; then
+    echo "$root/tb/tb_ahb_master.sv"
+    echo "$root/tb/tb_jtag_driver.sv"
+  fi
+  echo "$netlist"
+  for macro in $macros; do
+    [ -f "$kit/sg13g2_sram/verilog/$macro.v" ] || echo "no model of $macro in the kit" >&2
+    echo "-v $kit/sg13g2_sram/verilog/$macro.v"
+  done
+  echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  echo "-v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+} > "$out/files.f" 2> "$out/files.err"
+[ -s "$out/files.err" ] && fail "$(head -1 "$out/files.err")"
+
+# Simulation. The simulator's build starts one thread for every CPU it may use, so the run is
+# held to SIM_THREADS CPUs by affinity.
+command -v taskset > /dev/null || fail "no taskset to hold the run to $SIM_THREADS CPUs"
+cpus=$(python3 -c "import os; print(','.join(map(str, sorted(os.sched_getaffinity(0))[-$SIM_THREADS:])))")
+word=$(echo "$check" | tr a-z A-Z)
+log=$out/sim.log
+start=$(date +%s)
+status=0
+(cd "$out" && timeout "$limit" taskset -c "$cpus" "$hook" "$out/files.f" "$bench") > "$log" 2>&1 || status=$?
+seconds=$(($(date +%s) - start))
+grep -v -e ': warning: ' -e '^ *Time: ' -e "^$word PASS" -e "^$word FAIL" "$log" | head -60
+
+# Verdict: exit status 0 and the bench's own PASS line, with no FAIL line
+verdict=$(grep -E "^$word (PASS|FAIL)" "$log" | tail -1)
+if [ "$status" -eq 124 ]; then
+  fail "time-out after $limit s (log $log)"
+elif [ "$status" -ne 0 ]; then
+  fail "simulator exit $status after $seconds s: ${verdict:-no verdict} (log $log)"
+elif [[ "$verdict" != "$word PASS"* ]] || grep -q "^$word FAIL" "$log"; then
+  fail "${verdict:-no verdict in the log} after $seconds s (log $log)"
+fi
+echo "PASS $check-sim: ${verdict#"$word PASS: "}, $seconds s, netlist $netlist"
