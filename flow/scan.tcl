@@ -110,6 +110,18 @@ proc first_sync_stage {inst domain} {
   return 0
 }
 
+# A flop with a reset has its RESET_B driven by logic or a port, not by a tie cell.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL"} { return 0 }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  set driver [driver_of $net]
+  if {$driver eq ""} { return 0 }
+  return [expr {![string match sg13g2_tie* [[$driver getMaster] getName]]}]
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm Q]
   set net [$iterm getNet]
@@ -177,13 +189,17 @@ proc stitch_scan_chains {order_file} {
       set members [concat [lsearch -all -inline -index 0 $members 1] [lsearch -all -inline -index 0 $members 0]]
       set members [lmap member $members { lindex $member 3 }]
 
-      # Never end a chain on a first synchronizer stage: its output would reach a port
+      # End every chain on a flop with a reset that is no first synchronizer stage, so its
+      # scan output is known after reset and never carries a metastable value to a port
       set last [expr {[llength $members] - 1}]
-      for {set swap [expr {$last - 1}]} {$swap >= 0 && [first_sync_stage [lindex $members $last] $domain]} {incr swap -1} {
-        set tail [lindex $members $last]
-        lset members $last [lindex $members $swap]
-        lset members $swap $tail
+      for {set swap $last} {$swap >= 0} {incr swap -1} {
+        set candidate [lindex $members $swap]
+        if {[has_reset $candidate] && ![first_sync_stage $candidate $domain]} break
       }
+      if {$swap < 0} { error "scan: chain $chain has no flop with a reset to end on" }
+      set tail [lindex $members $last]
+      lset members $last [lindex $members $swap]
+      lset members $swap $tail
 
       set scan_in "scan_in\[$chain\]"
       set scan_out "scan_out\[$chain\]"
