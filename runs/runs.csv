@@ -6,3 +6,4 @@ s02_clock_gating,2026-12-22,,synthesis,-1.438,-1334.3,,,,90377,1752396,,p02_plac
 p02a_previous_placement,2026-12-22,,placement,-0.548,-20.8,-0.534,,,90377,2207418,53.7,p02_placement_repair.rst
 p02_placement_repair,2026-12-22,,placement,0.860,0.0,-0.572,,,90377,2196807,53.5,p02_placement_repair.rst
 s03_reduced_rtl,2026-12-22,91b2a99,synthesis,-1.5842,-1386.5517,,,,90507,1754450,,s03_reduced_rtl.rst
+p03_reset_chain_ends,2026-12-22,fbf0d53,placement,0.733,0.0,-0.439,,,90507,,,p02_placement_repair.rst
