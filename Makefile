@@ -194,7 +194,7 @@ picture: $(PLACE_DEF)
 # What CI runs: each part in order, timed, then a count. Parts joined by + run side by side with
 # their output kept until both end, which hides the fault proofs behind the early sign-off.
 TEST_PARTS := model-tests bench synth floorplan place flow-checks flow-faults floorplan-check floorplan-faults \
-	equiv-rtl equiv-layout early+equiv-faults
+	scan-sim reset-sim bist-sim netlist-faults equiv-rtl equiv-layout early+equiv-faults
 
 test:
 	@rm -rf $(BUILD)/test
