@@ -85,6 +85,7 @@
       "+test=truncation",
       "+test=malformed",
       "+test=seam",
+      "+test=heavy",
       "+test=core_reset",
       "+test=control"
     ]

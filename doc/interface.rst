@@ -312,7 +312,7 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released by the chip synchronously to its own clock, so each is used directly in its own domain and an access in the first cycle after release is taken. The release must reach the pin within the window given in the integration notes. A reset of one domain alone does this:
+Each reset is asserted asynchronously and released by the chip synchronously to its own clock, so each is used directly in its own domain and an access in the first cycle after release is taken. The outputs of a domain take their reset values as soon as its reset is asserted, without a clock edge. While ``core_rst_n`` is low, ``clu_valid``, ``clu_first``, ``clu_last`` and ``clu_data`` are 0. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, and while ``trst_n`` is low, ``jtag_tdo`` is 0. The release must reach the pin within the window given in the integration notes. A reset of one domain alone does this:
 
 .. list-table::
    :header-rows: 1
@@ -357,4 +357,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDC
      - 1
      -
 
-The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``, in about 85 us. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, and an aborted run ends without done. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.
+The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. It makes 10 accesses to each of 512 addresses for each background, so a run stays busy for at least 10,240 core cycles (about 85 us) before done is set. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, and an aborted run ends without done. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.

@@ -413,6 +413,62 @@ def case_seam(directory, engines, seed=71):
     return write_case(directory, "seam", noise, nm.default_adjacency(), stimulus, 4000, 500, engines)
 
 
+def seed_noise(seeds, reciprocal=UNITY, other=UNITY // 2):
+    lanes = [other] * 1024
+    for eta, phi in seeds:
+        lanes[tower(eta, phi)] = reciprocal
+    return [sum(lanes[4 * word_index + lane] << (16 * lane) for lane in range(4)) for word_index in range(256)]
+
+
+HEAVY_STRIP = ((2, 5), (0, 13))
+HEAVY_SQUARES = [(eta, phi) for eta in (13, 17, 21, 25) for phi in range(0, 32, 4)]
+
+
+def heavy_seeds():
+    (top, bottom), (left, right) = HEAVY_STRIP
+    middle = (top + bottom) // 2
+    return [(middle, left), (middle, right)] + [(eta + 1, phi + 1) for eta, phi in HEAVY_SQUARES]
+
+
+def heavy_energies(rng, squares):
+    energies = [rng.randint(0, 200) for _ in range(1024)]
+    (top, bottom), (left, right) = HEAVY_STRIP
+    for eta in range(top, bottom + 1):
+        for phi in range(left, right + 1):
+            energies[tower(eta, phi)] = rng.randint(50000, 65535)
+    for eta, phi in rng.sample(HEAVY_SQUARES, squares):
+        for row in range(eta, eta + 3):
+            for column in range(phi, phi + 3):
+                energies[tower(row, column)] = rng.randint(59000, 65535)
+
+    # Only the seed towers have unit reciprocal noise, so the rank order comes from their energies.
+    seeds = [seed for seed in heavy_seeds() if energies[tower(*seed)] >= 50000]
+    rng.shuffle(seeds)
+    for rank, seed in enumerate(seeds):
+        energies[tower(*seed)] = 65535 - 150 * rank
+    return energies
+
+
+def case_heavy(directory, engines, seed=91, squares=28):
+    rng = random.Random(seed)
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    for _ in range(3):
+        stimulus.event(heavy_energies(rng, squares))
+    model = write_case(directory, "heavy", seed_noise(heavy_seeds()), nm.default_adjacency(), stimulus,
+                       40000, 2000, engines)
+
+    # Every event needs a rank-18 record above 2^19, and truncated fronts that make the records
+    # depend on the order of the claims.
+    for event in model.events:
+        records = {record["rank"]: record for record in event.records}
+        if 18 not in records or records[18]["energy"] < 1 << 19:
+            raise SystemExit(f"heavy: the event at cycle {event.start} has no rank-18 record above 2^19")
+    if not model.counters["TRUNCATED"] or not model.counters["UNISSUED"]:
+        raise SystemExit("heavy: no truncated record or unissued seed")
+    return model
+
+
 def window_figures(model):
     grown = [event.expanded for event in model.events if not event.dropped]
     later = grown[1:]
@@ -465,7 +521,7 @@ def main():
     wanted = set(arguments.cases)
 
     builders = dict(basic=case_basic, dense=case_dense, adjacent=case_adjacent, truncation=case_truncation,
-                    malformed=case_malformed, seam=case_seam, sweep=case_sweep)
+                    malformed=case_malformed, seam=case_seam, sweep=case_sweep, heavy=case_heavy)
     if not wanted or "virus" in wanted:
         model = case_virus(arguments.out, arguments.engines)
         efficiency_report(model, arguments.engines, os.path.join(TRACES, "virus_efficiency.txt"))

@@ -29,6 +29,9 @@ module nidd_topo_tb;
   localparam int STATUS_BIST_BUSY = 2;
   localparam int STATUS_BIST_DONE = 3;
 
+  // March C- makes 10 accesses to each of 512 addresses with each of two backgrounds
+  localparam int BIST_MIN_CYCLES = 10 * 512 * 2;
+
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_UNUSED = 4'b0101;
@@ -229,6 +232,49 @@ module nidd_topo_tb;
         fail($sformatf("%s: output not quiet at %0.1f ns: valid %b first %b last %b data %h",
                        test_name, $realtime, clu_valid, clu_first, clu_last, clu_data));
     end
+  end
+
+  // Reset values of the outputs, from the moment each reset falls. Nothing is judged
+  // before a reset has acted, so the power-up reset is checked only after its first edge.
+  int reset_value_errors = 0;
+
+  function automatic void reset_value_fail(input string message);
+    reset_value_errors++;
+    if (reset_value_errors <= 3)
+      fail($sformatf("%s: %s at %0.1f ns", test_name, message, $realtime));
+  endfunction
+
+  task automatic check_core_reset_values();
+    if ({clu_valid, clu_first, clu_last, clu_data} !== 67'h0)
+      reset_value_fail($sformatf("clu_* not 0 while core_rst_n is low: valid %b first %b last %b data %h",
+                                 clu_valid, clu_first, clu_last, clu_data));
+  endtask
+
+  task automatic check_bus_reset_values();
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      reset_value_fail($sformatf("ahb_hreadyout %b ahb_hresp %b while hresetn is low", ahb_hreadyout, ahb_hresp));
+  endtask
+
+  always @(negedge core_rst_n) begin
+    #0.1;
+    if (core_rst_n === 1'b0)
+      check_core_reset_values();
+  end
+
+  always @(negedge core_clk)
+    if (core_rst_n === 1'b0 && core_cycles > 0)
+      check_core_reset_values();
+
+  always @(negedge hresetn) begin
+    #0.1;
+    if (hresetn === 1'b0)
+      check_bus_reset_values();
+  end
+
+  always @(negedge trst_n) begin
+    #0.1;
+    if (trst_n === 1'b0 && jtag_tdo !== 1'b0)
+      reset_value_fail($sformatf("jtag_tdo %b while trst_n is low", jtag_tdo));
   end
 
   // Case files
@@ -819,8 +865,19 @@ module nidd_topo_tb;
       bus_write(ADDR_CTRL, CTRL_TABLES_LOADED);
       enable_block();
 
-      reset_cycle = event_start[0] + 562;
+      // The reset falls in a cycle whose record was registered at its start edge, so
+      // clu_* must clear without a clock edge. Records begin in cycle 560.
+      reset_cycle = event_start[0] + 561;
       play(0, reset_cycle, 1'b0);
+      while (!(clu_valid === 1'b1 && clu_last === 1'b0) && reset_cycle < event_start[0] + 592) begin
+        play(reset_cycle, reset_cycle + 1, 1'b0);
+        reset_cycle++;
+      end
+      if (reset_cycle >= event_start[0] + 592)
+        fail($sformatf("%s: the first event sent no two records in a row, so the core reset missed the record output",
+                       test_name));
+      note($sformatf("core reset in cycle %0d of the first event, after a record that is not the last",
+                     reset_cycle - event_start[0]));
 
       // Assert in cycle reset_cycle, towers still arriving, and release after 40 cycles
       fork
@@ -829,10 +886,10 @@ module nidd_topo_tb;
             @(posedge core_clk);
             #(SKEW_NS);
             drive_word(i);
-            if (i == reset_cycle)
+            if (i == reset_cycle) begin
               core_rst_drive = 1'b0;
-            if (i == reset_cycle + 2)
               quiet_check = 1;
+            end
           end
         end
         begin
@@ -964,8 +1021,11 @@ module nidd_topo_tb;
       logic [18:0] status;
       logic [31:0] data;
       int polls;
+      real start_ns;
+      real cycles;
       bus_write(ADDR_CTRL, CTRL_TABLES_LOADED);
       check_status(6'b011111, 6'b000011, "before BIST");
+      start_ns = $realtime;
       bist_start();
       polls = 0;
       forever begin
@@ -1001,6 +1061,13 @@ module nidd_topo_tb;
         end
       end
       note($sformatf("BIST done after %0d status polls", polls));
+
+      // The start command was still being shifted at start_ns, so this span is longer than the run
+      cycles = ($realtime - start_ns) / core_period_ns;
+      if (status[17] === 1'b1 && cycles < real'(BIST_MIN_CYCLES))
+        fail($sformatf("%s: MBIST_STATUS showed done %0.0f core cycles after the start, a full March C- run takes %0d or more",
+                       test_name, cycles, BIST_MIN_CYCLES));
+      note($sformatf("BIST done seen %0.0f core cycles after the start", cycles));
       if (status[18:16] !== 3'b010 || status[15:0] !== 16'h0)
         fail($sformatf("%s: MBIST_STATUS at the end: refused %b done %b busy %b fail 0x%04h",
                        test_name, status[18], status[17], status[16], status[15:0]));
@@ -1171,7 +1238,7 @@ module nidd_topo_tb;
     bench.bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after reset");
 
     case (test)
-      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam":
+      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy":
         bench.run_case(test);
       "core_reset":
         bench.run_core_reset();
