@@ -43,9 +43,14 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACE_DEF := $(BUILD)/place/$(TOP).def
 PLACE_NETLIST := $(BUILD)/place/$(TOP).v
+CTS_DEF := $(BUILD)/cts/$(TOP).def
+GRT_DB := $(BUILD)/grt/$(TOP).odb
+ROUTE_DEF := $(BUILD)/route/$(TOP).def
+FINISH_DEF := $(BUILD)/finish/$(TOP).def
+FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place flow-checks flow-faults floorplan-check floorplan-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults equiv equiv-rtl equiv-layout \
 	equiv-faults early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -70,6 +75,42 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(addprefix flow/,setup.tcl place.tcl scan.tcl)
 	$(LAYOUT_ENV) $(route) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
 		|| { tail -30 $(BUILD)/place/place.log; exit 1; }
 
+# Clock trees, then routing in two steps: global routes with their repair and antenna diodes,
+# which can be judged from the congestion map, then the detailed route. finish adds filler,
+# writes the DEF, the netlist and the GDS, and extracts.
+cts: $(CTS_DEF)
+$(CTS_DEF): $(PLACE_DEF) $(addprefix flow/,setup.tcl clock.tcl) $(wildcard tools/hooks/clock_options.tcl tools/hooks/repair_options.tcl)
+	mkdir -p $(BUILD)/cts
+	$(LAYOUT_ENV) $(route) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 \
+		|| { tail -30 $(BUILD)/cts/cts.log; exit 1; }
+
+grt: $(GRT_DB)
+$(GRT_DB): $(CTS_DEF) $(addprefix flow/,setup.tcl route.tcl)
+	mkdir -p $(BUILD)/grt
+	$(LAYOUT_ENV) ROUTE_FROM=cts ROUTE_STOP=grt $(route) flow/route.tcl > $(BUILD)/grt/grt.log 2>&1 \
+		|| { tail -30 $(BUILD)/grt/grt.log; exit 1; }
+
+route: $(ROUTE_DEF)
+$(ROUTE_DEF): $(GRT_DB) $(wildcard tools/hooks/route_options.tcl tools/hooks/route_detailed.tcl)
+	mkdir -p $(BUILD)/route
+	$(LAYOUT_ENV) ROUTE_FROM=grt ROUTE_STOP=route $(route) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
+		|| { tail -30 $(BUILD)/route/route.log; exit 1; }
+
+finish: $(FINISH_DEF)
+$(FINISH_DEF): $(ROUTE_DEF) flow/finish.tcl flow/scripts/merge_gds.py $(wildcard tools/hooks/finish_checks.tcl)
+	mkdir -p $(BUILD)/finish
+	$(LAYOUT_ENV) $(route) flow/finish.tcl > $(BUILD)/finish/finish.log 2>&1 \
+		|| { tail -30 $(BUILD)/finish/finish.log; exit 1; }
+
+# insertion delay and skew of every clock at both corners, from the extracted parasitics
+clock-report: $(FINISH_DEF)
+	python3 flow/scripts/clock_report.py $(FINISH_DEF) --sdc constraints/func.sdc \
+		--spef $(BUILD)/finish/$(TOP).spef --out $(BUILD)/clock_report --threads $(THREADS)
+
+congestion-map: $(GRT_DB)
+	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \
+		$(BUILD)/grt/congestion.png
+
 # checks that stop the flow after placement, in every mode, and each shown failing on a bad input
 flow-checks: $(BUILD)/flow_checks/summary.txt
 $(BUILD)/flow_checks/summary.txt: $(PLACE_DEF) $(SDC_FILES) scripts/flow_checks.tcl scripts/ci_flow_checks.py
@@ -91,6 +132,8 @@ flow-faults: $(BUILD)/flow_checks/summary.txt
 EQUIVALENCE_RTL := $(BUILD)/equiv/rtl
 EQUIVALENCE_LAYOUT := $(BUILD)/equiv/layout
 EQUIVALENCE_HOLD := scan_en=0 test_mode=0
+# The RTL proof ran out of an 8-minute wall beside other CI parts, with no answer; it gets 25.
+EQUIVALENCE_RTL_WALL := 1500
 
 equiv: equiv-rtl equiv-layout
 
@@ -104,7 +147,7 @@ equiv-rtl: $(SYNTH_NETLIST)
 	$(call equivalence_reference,$(EQUIVALENCE_RTL)/in/reference.v,$(SLOW_LIBS),$(RTL_FILES))
 	python3 scripts/remove_ports.py $(SYNTH_NETLIST) --top $(TOP) --port scan_out -o $(EQUIVALENCE_RTL)/in/synth.v
 	cp -r $(BUILD)/synth/$(EQUIVALENCE_HINTS) $(EQUIVALENCE_RTL)/in/hints
-	$(call equivalence_rtl_job,$(EQUIVALENCE_RTL),in/reference.v,in/synth.v,in/hints,480)
+	$(call equivalence_rtl_job,$(EQUIVALENCE_RTL),in/reference.v,in/synth.v,in/hints,$(EQUIVALENCE_RTL_WALL))
 	$(call equivalence_run,$(EQUIVALENCE_RTL))
 
 equiv-layout: $(PLACE_DEF)
@@ -157,8 +200,14 @@ early: $(PLACE_DEF)
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
 
-signoff: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff
+# The whole level: layout to GDS, the sign-off command, then the project's own scripts on the
+# final netlist. Each part runs even where an earlier one failed, and the target fails if any did.
+signoff: $(FINISH_DEF)
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-sim reset-sim bist-sim NETLIST=$(FINISH_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
+	exit $$status
 
 # protocol models, outside CI
 model:

@@ -1,32 +1,79 @@
-# Clock tree stage: tree, propagated clocks, timing repair
+# Clock tree stage: trees, propagated clocks, hold and setup repair
 
 source [file join [file dirname [info script]] setup.tcl]
 
 load_design place
+file mkdir $build_dir/cts
 
+# Port buffers
+# Setup repair in placement can hang a load straight on an input port again (trst_n onto the TDO
+# register), and sign-off wants a buffer between every port and its logic.
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk hclk tck}} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set first_master [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first_master getName]]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName]
+  puts "clock: buffer added on port [$port getName]"
+}
+
+# Trees
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaves are clustered by 8.
-clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+# The registers behind one clock gate lie far apart, and a cluster span of 60 um left most leaf
+# buffers with one to three registers (11,800 buffers); at 300 um the tree needs about 5,400.
+# Clock gates stay where placement put them, next to their enable logic. Moving each to the
+# middle of its registers cost 1,700 more buffers and 0.2 ns of insertion delay.
+# The router's own options (a bound on skew among them) come from its hook.
+set tree_options {}
+run_hook clock_options
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 300 {*}$tree_options
 run_hook clock_tree
 
 # The port budgets follow the tree, so the constraints are read again once it is built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
-repair_clock_nets
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+
+proc timing_summary {file_name} {
+  set out [open $file_name w]
+  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
+  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
+  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
+  foreach corner {slow fast} {
+    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
+  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
+  close $out
+}
+timing_summary $build_dir/cts/before_repair.tsv
+report_clock_latency -digits 3 > $build_dir/cts/latency_before_repair.rpt
+
+# Hold and setup repair
+# Hold is repaired at both corners with 0.1 ns in hand, which the SRAM inputs need at the slow
+# corner once the routed wires are in. Setup comes second and may use the slack that hold cells
+# leave.
+set repair_options {}
+run_hook repair_options
+repair_timing -hold -hold_margin 0.1 {*}$repair_options
+repair_timing -setup {*}$repair_options
 detailed_placement
 check_placement
 
+# Reports
+estimate_parasitics -placement
 set report $build_dir/cts/timing.rpt
-file mkdir $build_dir/cts
-report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $report
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
-report_clock_skew >> $report
-report_worst_slack -max -digits 3 >> $report
-report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+timing_summary $build_dir/cts/summary.tsv
 
 save_stage cts

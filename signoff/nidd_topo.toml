@@ -5,8 +5,19 @@ patience = 3
 
 [files]
 synth = "build/synth/nidd_topo.v"
-def = "build/route/nidd_topo.def"
-gds = "build/route/nidd_topo.gds"
+def = "build/finish/nidd_topo.def"
+gds = "build/finish/nidd_topo.gds"
+
+# Feed points of the chip grid: five TopMetal1 taps a rail, as the floorplan stage finds them on the
+# straps (power_sources.toml in its build folder); they move with the outline.
+[power]
+sources.VDD = [["TopMetal1", 34.800, 4.560], ["TopMetal1", 3834.800, 4.560], ["TopMetal1", 34.800, 2407.080], ["TopMetal1", 1914.800, 1202.040], ["TopMetal1", 1914.800, 4.560]]
+sources.VSS = [["TopMetal1", 14.800, 4.150], ["TopMetal1", 3814.800, 4.150], ["TopMetal1", 14.800, 2407.490], ["TopMetal1", 1934.800, 1202.040], ["TopMetal1", 1934.800, 4.150]]
+
+# The kit's extra DRC rules take over an hour on a die of this size and run on one core. They are
+# left out, as at a release of over 10,000 cells, and every report says so.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -29,6 +40,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL ties scan_out low"
+
+# Clock-domain crossings
+# The AHB side and the core meet through a request and acknowledge handshake, and the TAP and the
+# BIST controller through a command request and its acknowledge. Each control level passes a
+# two-flop synchronizer wrapper; the words beside it are held by the sender from request to
+# acknowledge and read only once the synchronized level has arrived.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.answer_q", "u_ahb_slave.host_req", "u_mbist.busy_q", "u_mbist.cmd_ack", "u_mbist.done_q", "u_mbist.fail_q", "u_mbist.refused_q", "u_regs.host_ack", "u_regs.host_busy", "u_regs.reset_pending_q", "u_tap.cmd_req"]
+reason = "handshake and status levels, each held by its sender until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.host_addr", "u_ahb_slave.host_wdata", "u_ahb_slave.host_write", "u_ahb_slave.host_stage", "u_tap.cmd_abort", "u_tap.cmd_start"]
+reason = "address, data and command words held from request to acknowledge, read once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_error", "u_regs.host_rdata"]
+reason = "answer and read data held from acknowledge until the next request, read once the synchronized acknowledge arrives"
+
+# The core reset reaches the AHB side only as data of its synchronizer, which tells the front end
+# to end accesses with an ERROR response.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_ahb_slave.u_sync.stage_q"]
+modes = ["func", "mbist"]
+reason = "core reset state sent to the AHB side through its synchronizer"
+
+# In test mode every reset comes straight from its pin, so core_rst_n also resets the AHB side.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["capture"]
+reason = "in capture the tester drives the resets from the pins and holds them still while the capture pulses run"
 
 # Budgets of the ports that the specification leaves to the block: the chip releases each reset
 # from its own synchronizer on that reset's clock, in the window of that clock's data ports.

@@ -1,7 +1,7 @@
 # Netlist simulations, included by the Makefile
 
-NETLIST ?= build/place/nidd_topo.v
-CHAIN_ORDER ?= build/place/scan_chains.tsv
+NETLIST ?= $(BUILD)/place/$(TOP).v
+CHAIN_ORDER ?= $(BUILD)/place/scan_chains.tsv
 NETSIM_THREADS := 4
 NETSIM_ENV := NETSIM_THREADS=$(NETSIM_THREADS) CHAIN_ORDER=$(CHAIN_ORDER)
 

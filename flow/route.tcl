@@ -1,0 +1,84 @@
+# Routing stage: global routes, repair on their wires, antennas, detailed routes
+# ROUTE_FROM=grt starts at the saved global routes, and ROUTE_STOP=grt ends there, so that the
+# congestion map and the picture can be read before the long detailed route.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set route_from [setting ROUTE_FROM cts]
+set route_stop [setting ROUTE_STOP route]
+
+proc load_timed {stage} {
+  load_design $stage
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+proc timing_summary {file_name} {
+  set out [open $file_name w]
+  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
+  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
+  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
+  foreach corner {slow fast} {
+    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
+  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
+  close $out
+}
+
+set repair_options {}
+run_hook repair_options
+
+if {$route_from eq "cts"} {
+  load_timed cts
+  file mkdir $build_dir/grt
+
+  # Global routes
+  # The placement's adjustments (0.65 on Metal2, 0.5 on Metal3) left 18,800 tracks of overflow
+  # against the reduced capacity, at the mouths of the bank channels, beside the noise table and
+  # between the FIFOs and the adjacency tables. Lower ones give the router those tracks back.
+  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal4-Metal5 0.1
+  global_route -guide_file $build_dir/grt/route.guide \
+    -congestion_report_file $build_dir/grt/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  timing_summary $build_dir/grt/before_repair.tsv
+
+  # Repair on the global routes
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin 0.1 {*}$repair_options
+  repair_timing -setup {*}$repair_options
+  detailed_placement
+  global_route -end_incremental -guide_file $build_dir/grt/route.guide \
+    -congestion_report_file $build_dir/grt/congestion.rpt
+
+  # Antennas
+  # Diodes go in on the global routes, where the placer still has room. What is left is cured by
+  # bridges during the detailed route.
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  check_placement
+
+  estimate_parasitics -global_routing
+  timing_summary $build_dir/grt/summary.tsv
+  save_stage grt
+} else {
+  load_timed grt
+}
+if {$route_stop eq "grt"} { exit }
+
+# Detailed routes
+file mkdir $build_dir/route
+set route_options {}
+run_hook route_options
+detailed_route -output_drc $build_dir/route/drc.rpt -verbose 1 {*}$route_options
+
+# Repair on the routed wires
+# Estimates missed a few long routes (one gate drove 0.25 pF, another saw a 3.2 ns edge). The
+# router's hook repairs slew, load, setup and hold on extracted wires and routes the changes.
+run_hook route_detailed
+check_antennas -report_file $build_dir/route/antenna.rpt
+
+save_stage route
