@@ -27,7 +27,7 @@ The project needs the installed `signoff` command, which makes every sign-off ch
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the model's tests, the bench in sign-off, synthesis, floorplan and placement with the flow checks and their planted faults, the floorplan check and its faults, the early sign-off on the placed design, and equivalence of RTL, synthesized and placed netlists, with a bad netlist rejected |
+| `make test` | What CI runs: the model's tests, the bench in sign-off, synthesis, floorplan and placement with the flow checks and their planted faults, the floorplan check and its faults, the early sign-off on the placed design, equivalence of the synthesized and placed netlists, and bad netlists rejected by both proofs (the RTL proof itself is open, see below) |
 | `make bench` | `signoff run --only lock,design,bench,mutants` |
 | `make model` | The two Murphi models of the claim protocol (outside CI) |
 | `make picture` | The layout picture above, from the placed DEF |
