@@ -205,7 +205,7 @@ early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACE_DEF) --out $(BUILD)/signoff_early
 
 bench:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench
 
 # The whole level: layout to GDS, the sign-off command, then the project's own scripts on the
 # final netlist. Each part runs even where an earlier one failed, and the target fails if any did.

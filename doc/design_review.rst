@@ -69,7 +69,7 @@ First review
      - Hold was budgeted only at the fast corner, but the SRAM inputs need 0.8 to 1.07 ns of hold at the slow corner.
      - medium
      - Hold is budgeted at both corners. Each SRAM input gets a delay cell at its pin or the macros are clocked early.
-     - Routed timing at both corners (not yet made). After placement, 168 to 188 hold misses of up to 0.57 ns sit at SRAM inputs, as expected.
+     - Run r04, the first whole sign-off on the routed design: with the clock trees built and hold repaired at both corners with 0.1 ns in hand, slow-corner hold is +0.288 ns at worst over every endpoint, SRAM inputs among them; no hold item failed in any mode or corner.
 
 Second review
 -------------
@@ -136,3 +136,18 @@ Found in later work
      - low
      - No fix: the reset restores the register, and the interface chapter states the 41 ns window.
      - Bench ``+test=core_reset`` checks the window and the restored value.
+   * - L5
+     - The proof of the synthesized netlist against the RTL gives no answer: 333 registers stay unpaired, among them the 180 clock gates that synthesis infers.
+     - medium
+     - Open. Sign-off's own RTL check passes (every output, clock and reset proved, 21,537 of 22,296 next states proved, 64 random runs without a difference), and the synthesized and placed netlists are proved equal; the project's own proof stays listed until it decides.
+     - ``make equiv-rtl`` (INCONCLUSIVE at 8 and 18 minutes); runs r04.
+   * - L6
+     - After filler the router's own check counts 66 shorts on Metal2 and Metal3, where sign-off's routing check counts none and its DRC deck passes.
+     - medium
+     - Open: the two reports are to be compared shape by shape before the layout is accepted.
+     - Run r04 (drc.rpt of the finishing stage against sign-off's routing and drc checks).
+   * - L7
+     - The first routed design misses setup by 63 ps on three endpoints, from an adjacency SRAM's read register to an engine's truncation flag, and recovery by 25 ps on one bank flop from core_rst_n.
+     - medium
+     - Open: an ECO stage on the routed database (upsizing on the path, a stronger reset buffer), listed in the pending list with its figures.
+     - Run r04, sign-off's slack check.

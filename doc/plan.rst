@@ -271,7 +271,18 @@ Floorplan
 
 The outline is an L: a 1.6:1 rectangle whose upper-right quarter is left to the chip's link receiver, sized for 52% utilization of the core by cells (with scan flops) and macros. The long leg along the bottom holds the claim banks as two columns of facing pairs in its left half, the crossbar gap and the engines with their FIFOs and the adjacency pair in its right half, and the AHB, TAP and BIST logic along the bottom edge. The short leg holds ingest, its four multipliers and the noise table at the notch's inner corner, next to the tower input pins, and the cluster tables and record unit along the left edge, next to the output pins. The floorplan chapter derives the outline from the synthesized area, places every macro by query, and gives the pins, the power grid and its feed points.
 
-Macros take 1.394 mm2. The first synthesis gave 2.49 mm2 of cells with scan flops, so the die grew to about 4,016 by 2,510 um, a quarter more in each direction than the plan's estimate of 3,170 by 1,980 um. The outline is frozen with the RTL.
+Macros take 1.394 mm2. The first synthesis gave 2.49 mm2 of cells with scan flops, so the die first grew to about 4,016 by 2,510 um, a quarter more in each direction than the plan's estimate of 3,170 by 1,980 um. The reduced RTL (run s03) brought it back to the outline below.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares this section. Later RTL changes need a reason from a report, a review or a failing test, named in the commit. The outline that the frozen design gives, step by step, as the floorplan stage computes it (its outline table in the build folder):
+
+1. Cell area with scan flops, as the floorplan stage measures the synthesized netlist: 2,076,036 um2. Macro area, 15 SRAMs: 1,393,601 um2. Together 3,469,637 um2.
+2. At 52% starting utilization the core needs 3,469,637 / 0.52 = 6,672,379 um2.
+3. The core is an L, three quarters of a W by H rectangle with W = 1.6 H, inside the die by one row at the top and bottom and ten sites at the sides. Solving for H and rounding the height to whole pairs of rows (3.78 um each) and the width to the site grid (0.48 um) gives a die of W = 3,797.76 um by H = 2,373.84 um (1.5998 : 1), with the core at 6,710,029 um2.
+4. The notch is the upper-right quarter: 1,898.88 um wide and 1,186.92 um tall, from x = 1,898.88 um and y = 1,186.92 um.
+5. Die area: 6,761,456 um2 inside the L outline; 9,015,275 um2 for the bounding rectangle, which is the figure die_area_um2 that sign-off reports (9.0153e6 in run r04).
 
 Constraints and budgets
 -----------------------

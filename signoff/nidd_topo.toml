@@ -11,8 +11,8 @@ gds = "build/finish/nidd_topo.gds"
 # Feed points of the chip grid: five TopMetal1 taps a rail, as the floorplan stage finds them on the
 # straps (power_sources.toml in its build folder); they move with the outline.
 [power]
-sources.VDD = [["TopMetal1", 34.800, 4.560], ["TopMetal1", 3834.800, 4.560], ["TopMetal1", 34.800, 2407.080], ["TopMetal1", 1914.800, 1202.040], ["TopMetal1", 1914.800, 4.560]]
-sources.VSS = [["TopMetal1", 14.800, 4.150], ["TopMetal1", 3814.800, 4.150], ["TopMetal1", 14.800, 2407.490], ["TopMetal1", 1934.800, 1202.040], ["TopMetal1", 1934.800, 4.150]]
+sources.VDD = [["TopMetal1", 34.800, 4.560], ["TopMetal1", 3754.800, 4.560], ["TopMetal1", 34.800, 2369.280], ["TopMetal1", 1874.800, 1183.140], ["TopMetal1", 1914.800, 4.560]]
+sources.VSS = [["TopMetal1", 14.800, 4.150], ["TopMetal1", 3774.800, 4.150], ["TopMetal1", 14.800, 2369.690], ["TopMetal1", 1894.800, 1183.140], ["TopMetal1", 1894.800, 4.150]]
 
 # The kit's extra DRC rules take over an hour on a die of this size and run on one core. They are
 # left out, as at a release of over 10,000 cells, and every report says so.
@@ -40,6 +40,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL ties scan_out low"
+
+# AHB-Lite: bit 0 of HTRANS tells SEQ from NONSEQ. The slave answers both alike, one word at a
+# time, so only bit 1 (a transfer or not) is read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ transfers alike; only HTRANS[1] decides a transfer"
 
 # Clock-domain crossings
 # The AHB side and the core meet through a request and acknowledge handshake, and the TAP and the
