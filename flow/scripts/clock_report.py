@@ -53,18 +53,38 @@ def session_script(args, corner, table):
               f"set out [open {table} w]",
               "set sinks [concat [all_registers -clock_pins] "
               "[get_pins -quiet -of_objects [get_cells -quiet -filter is_macro] -filter is_clock]]",
+              # Registers that a port reaches through buffers and inverters alone, found by walking
+              # the netlist, since OpenROAD's timer has no fanout query
+              "proc buffered {cell} { set ref [get_property $cell ref_name]; "
+              "expr {[string match sg13g2_buf* $ref] || [string match sg13g2_inv* $ref] || [string match sg13g2_dly* $ref]} }",
+              "proc clocked {cell} { expr {[llength [get_pins -quiet -of_objects $cell -filter is_clock]] > 0} }",
+              "proc port_registers {port direction} {",
+              "  set found {}",
+              "  set frontier [get_nets -quiet [get_full_name $port]]",
+              "  for {set depth 0} {[llength $frontier] && $depth < 8} {incr depth} {",
+              "    set next {}",
+              "    foreach net $frontier {",
+              "      set side [expr {$direction eq \"input\" ? \"input\" : \"output\"}]",
+              "      foreach pin [get_pins -quiet -of_objects $net -filter \"direction == $side\"] {",
+              "        set cell [get_cells -of_objects $pin]",
+              "        if {[clocked $cell]} { lappend found [get_full_name $cell]; continue }",
+              "        if {![buffered $cell]} continue",
+              "        set other [expr {$direction eq \"input\" ? \"output\" : \"input\"}]",
+              "        foreach through [get_pins -quiet -of_objects $cell -filter \"direction == $other\"] {",
+              "          lappend next [get_nets -quiet -of_objects $through]",
+              "        }",
+              "      }",
+              "    }",
+              "    set frontier $next",
+              "  }",
+              "  return $found",
+              "}",
               "foreach group_name {" + " ".join("{" + name + "}" for name in PORT_GROUPS) + "} pattern {"
               + " ".join(PORT_GROUPS.values()) + "} {",
-              "  set ports [get_ports -quiet $pattern]",
-              "  if {![llength $ports]} continue",
-              "  set inputs [get_ports -quiet $pattern -filter {direction == input}]",
-              "  set outputs [get_ports -quiet $pattern -filter {direction == output}]",
               "  set cells {}",
-              "  if {[llength $inputs]} { foreach pin [all_fanout -from $inputs -endpoints_only -flat] "
-              "{ lappend cells [get_full_name [get_cells -of_objects $pin]] } }",
-              "  if {[llength $outputs]} { foreach pin [all_fanin -to $outputs -startpoints_only -flat] "
-              "{ if {[get_property $pin direction] ne \"input\" || ![get_property $pin is_port]} "
-              "{ lappend cells [get_full_name [get_cells -quiet -of_objects $pin]] } } }",
+              "  foreach port [get_ports -quiet $pattern] {",
+              "    foreach cell [port_registers $port [get_property $port direction]] { lappend cells $cell }",
+              "  }",
               "  foreach cell [lsort -unique $cells] { dict lappend port_cells $cell $group_name }",
               "}",
               "foreach pin $sinks {",
