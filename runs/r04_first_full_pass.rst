@@ -92,3 +92,27 @@ Diagnosis and next fixes:
 R11 (hold into the SRAMs at the slow corner) is judged here: with the tree built and hold
 repaired at both corners, slow-corner hold is +0.288 ns at worst over every endpoint, the SRAM
 inputs among them, and no hold item of any mode or corner failed.
+
+r05: the second whole run
+-------------------------
+
+The same layout, with the feed points of the current outline and HTRANS[0] allowed, recorded
+with ``--record`` into runs/signoff.csv::
+
+  PASS  structure    7 of 7 items passed
+  FAIL  slack        78 of 84 items passed    (the same setup and recovery misses as r04)
+  FAIL  ir           0 of 2 items passed
+        drop/VDD  1.7216 % (at most 1.6), 20.7 mV at _098311_ (1243.48, 385.16)
+        drop/VSS  2.0413 % (at most 1.6), 24.5 mV at clkbuf_10_15_0_core_clk (1154.36, 941.522)
+  N/A   record       18 figures were written to runs/signoff.csv
+  SIGNOFF FAIL nidd_topo (not signed off): 27 passed; failed: ir, slack
+
+The drop maps (doc/ir_vdd.png and doc/ir_vss.png, drawn by flow/scripts/ir_map.py from the
+run's voltage tables; black is no drop, yellow the worst) show the drop rising with distance
+from the five taps, worst in the bank rows of the long leg and along the bank channel. Next: a
+denser TopMetal1 and Metal5 grid over the banks, then the ECO stage for the timing misses.
+
+The project's clock report (make clock-report, extracted parasitics) gives core_clk a spread of
+0.458 ns over 22,015 registers at the slow corner (mean insertion 2.441 ns), hclk 0.047 ns and
+tck's rising-edge registers about 0.3 ns; the tower input and cluster output registers lie
+within 0.06 ns of core_clk's mean.

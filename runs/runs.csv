@@ -10,3 +10,4 @@ p03_reset_chain_ends,2026-12-22,fbf0d53,placement,0.733,0.0,-0.439,,,90507,,,p02
 c04_clock_trees,2026-12-22,237d426,clock trees,0.431,0.0,0.100,,,,3725130,,r04_first_full_pass.rst
 g04_global_route,2026-12-22,237d426,global route,-0.043,-0.081,0.069,3535,,,3755971,,r04_first_full_pass.rst
 f04_first_signoff,2026-12-22,237d426,sign-off,-0.063,-0.177,0.070,,0,90159,3766707,,r04_first_full_pass.rst
+f05_second_signoff,2026-12-22,237d426,sign-off,-0.063,-0.177,0.070,,0,90159,3766707,,r04_first_full_pass.rst

@@ -4,6 +4,8 @@ Nidd-TOPO is the calorimeter topological clustering block of a radiation-toleran
 
 ![Placed layout](doc/layout.png)
 
+Static IR drop of VDD under the virus workload, run r05 (black none, yellow worst): ![IR drop of VDD](doc/ir_vdd.png)
+
 ## Targets and results
 
 The design is not signed off. It has been taken from a clean checkout to a routed, filled and extracted layout and a merged GDS, and the whole sign-off command has been run on it in every mode at every corner (runs r04 and r05). The RTL is frozen (see the plan's section on RTL freeze for the outline it gives). What is open stands in `signoff/pending` and in the design review table's later findings.
@@ -17,7 +19,7 @@ The design is not signed off. It has been taken from a clean checkout to a route
 | Cells | about 32,000 planned, 96,000 logic cells in synthesis at most | 90,159 cells, 86,115 logic cells | sign-off size check, run r04 |
 | SRAM macros | 15 | 15 | run r04 |
 | Power, virus workload | | 150.2 mW (typical corner) | sign-off, run r04 |
-| Static IR drop | 1.6% per rail at the virus power | see run r05 | sign-off, run r05 |
+| Static IR drop | 1.6% per rail at the virus power | VDD 1.72%, VSS 2.04% (open) | sign-off, run r05, commit 237d426 |
 | DRC, LVS, antennas | clean | KLayout DRC pass (extra rules left out), LVS pass, 0 antenna faults | sign-off, run r04 |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | sign-off, run r04 |
 | Mutants | 85% caught | 27 of 30 (90%) | sign-off, run r04 |
