@@ -50,7 +50,7 @@ tool's own, with one RC corner; the sign-off figures below are the ones that cou
 Global routing ended with 3,535 tracks of overflow on 2,148 gcell edges, the tightest near
 (1008, 576) um, at the mouths of the bank channels. Detailed routing was started anyway, against
 the flow's own rule of no overflow first, so that a whole sign-off could be made in this pass.
-The router's own check after filler still counts 66 shorts (34 on Metal2, 32 on Metal3), while
+The router's own check after filler still counts 66 shorts (32 on Metal2, 34 on Metal3), while
 sign-off's routing check counts 0 shorts and 0 rule violations and its DRC deck passes. The
 difference is not explained yet and stays open.
 
@@ -116,3 +116,10 @@ The project's clock report (make clock-report, extracted parasitics) gives core_
 0.458 ns over 22,015 registers at the slow corner (mean insertion 2.441 ns), hclk 0.047 ns and
 tck's rising-edge registers about 0.3 ns; the tower input and cluster output registers lie
 within 0.06 ns of core_clk's mean.
+
+The project's netlist simulations on the finished netlist (build/finish/nidd_topo.v, the
+chain order of placement), run by hand with the targets that make signoff runs:
+
+* scan-sim: 10 chains of 2,749 bits, 5,499 shift cycles, every pattern out as it went in: PASS
+* reset-sim: all 10 control outputs known after each reset: PASS
+* bist-sim: BIST through the TAP done after 10,642 core cycles, no memory failed: PASS
