@@ -85,7 +85,7 @@ $(CTS_DEF): $(PLACE_DEF) $(addprefix flow/,setup.tcl clock.tcl) $(wildcard tools
 		|| { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 
 grt: $(GRT_DB)
-$(GRT_DB): $(CTS_DEF) $(addprefix flow/,setup.tcl route.tcl)
+$(GRT_DB): $(CTS_DEF) $(addprefix flow/,setup.tcl route.tcl) $(wildcard tools/hooks/repair_options.tcl)
 	mkdir -p $(BUILD)/grt
 	$(LAYOUT_ENV) ROUTE_FROM=cts ROUTE_STOP=grt $(route) flow/route.tcl > $(BUILD)/grt/grt.log 2>&1 \
 		|| { tail -30 $(BUILD)/grt/grt.log; exit 1; }
@@ -97,7 +97,7 @@ $(ROUTE_DEF): $(GRT_DB) $(wildcard tools/hooks/route_options.tcl tools/hooks/rou
 		|| { tail -30 $(BUILD)/route/route.log; exit 1; }
 
 finish: $(FINISH_DEF)
-$(FINISH_DEF): $(ROUTE_DEF) flow/finish.tcl flow/scripts/merge_gds.py $(wildcard tools/hooks/finish_checks.tcl)
+$(FINISH_DEF): $(ROUTE_DEF) $(addprefix flow/,setup.tcl finish.tcl scripts/merge_gds.py) $(wildcard tools/hooks/finish_checks.tcl)
 	mkdir -p $(BUILD)/finish
 	$(LAYOUT_ENV) $(route) flow/finish.tcl > $(BUILD)/finish/finish.log 2>&1 \
 		|| { tail -30 $(BUILD)/finish/finish.log; exit 1; }
@@ -213,7 +213,7 @@ signoff: $(FINISH_DEF)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory scan-sim reset-sim bist-sim NETLIST=$(FINISH_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim NETLIST=$(FINISH_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
 	exit $$status
 
 # protocol models, outside CI

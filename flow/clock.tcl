@@ -39,18 +39,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc timing_summary {file_name} {
-  set out [open $file_name w]
-  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
-  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
-  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
-  foreach corner {slow fast} {
-    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
-  }
-  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
-  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
-  close $out
-}
 timing_summary $build_dir/cts/before_repair.tsv
 report_clock_latency -digits 3 > $build_dir/cts/latency_before_repair.rpt
 

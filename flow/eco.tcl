@@ -6,11 +6,10 @@ set eco_from [setting ECO_FROM cts]
 set eco_script [setting ECO_SCRIPT ""]
 if {$eco_script eq ""} { error "ECO_SCRIPT names no edit script" }
 
-load_design $eco_from
-if {$eco_from ne "floorplan" && $eco_from ne "place"} {
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  set_propagated_clock [all_clocks]
+if {$eco_from eq "floorplan" || $eco_from eq "place"} {
+  load_design $eco_from
+} else {
+  load_timed $eco_from
 }
 
 # Only new and resized cells may move

@@ -2,10 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_design route
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+load_timed route
 file mkdir $build_dir/finish
 
 # Filler
@@ -33,18 +30,6 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/finish/$design.spef
 read_spef $build_dir/finish/$design.spef
 
-proc timing_summary {file_name} {
-  set out [open $file_name w]
-  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
-  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
-  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
-  foreach corner {slow fast} {
-    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
-  }
-  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
-  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
-  close $out
-}
 timing_summary $build_dir/finish/summary.tsv
 
 set report $build_dir/finish/timing.rpt

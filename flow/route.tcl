@@ -7,25 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set route_from [setting ROUTE_FROM cts]
 set route_stop [setting ROUTE_STOP route]
 
-proc load_timed {stage} {
-  load_design $stage
-  set ::clock_tree_built 1
-  read_sdc $::sdc_file
-  set_propagated_clock [all_clocks]
-}
 
-proc timing_summary {file_name} {
-  set out [open $file_name w]
-  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
-  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
-  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
-  foreach corner {slow fast} {
-    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
-  }
-  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
-  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
-  close $out
-}
 
 set repair_options {}
 run_hook repair_options

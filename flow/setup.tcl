@@ -90,3 +90,26 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage/$::design.def
   write_verilog $::build_dir/$stage/$::design.v
 }
+
+# A stage after the clock trees: the constraints are read again with the tree built, so that the
+# port budgets count from the real mean arrival, and the clocks are propagated.
+proc load_timed {stage} {
+  load_design $stage
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Setup, hold and area of the session, one figure a line, for the stage summaries
+proc timing_summary {file_name} {
+  set out [open $file_name w]
+  puts $out "wns_ns\t[format %.3f [sta::worst_slack -max]]"
+  puts $out "tns_ns\t[format %.3f [sta::total_negative_slack -max]]"
+  puts $out "failing_endpoints\t[sta::endpoint_violation_count max]"
+  foreach corner {slow fast} {
+    puts $out "hold_${corner}_ns\t[format %.3f [sta::worst_slack -min -corner $corner]]"
+  }
+  puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
+  puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
+  close $out
+}
