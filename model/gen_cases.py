@@ -14,7 +14,7 @@ TRACES = os.path.join(ROOT, "build", "model_traces")
 UNITY = 0x0100
 
 
-# Grid helpers
+# Grid functions
 
 def tower(eta, phi):
     return (eta << 5) | (phi & 31)

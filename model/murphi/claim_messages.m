@@ -295,7 +295,7 @@ begin
   return sum;
 end;
 
--- Queue helpers
+-- Queue procedures
 
 procedure clear_set(var cluster: cluster_set_t);
 begin
