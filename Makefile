@@ -105,7 +105,7 @@ $(FINISH_DEF): $(ROUTE_DEF) $(addprefix flow/,setup.tcl finish.tcl scripts/merge
 # insertion delay and skew of every clock at both corners, from the extracted parasitics
 clock-report: $(FINISH_DEF)
 	python3 flow/scripts/clock_report.py $(FINISH_DEF) --sdc constraints/func.sdc \
-		--spef $(BUILD)/finish/$(TOP).spef --out $(BUILD)/clock_report --threads $(THREADS)
+		--spef '$(BUILD)/finish/$(TOP).{corner}.spef' --out $(BUILD)/clock_report --threads $(THREADS)
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \

@@ -11,9 +11,10 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails and TopMetal1
 # TopMetal1 carries the current across the block from the five feed points, so its straps are
-# wide, and every rail is tied straight up to them.
+# wide, and every rail is tied straight up to them. At 6 um the drop missed its limit by a fifth
+# on both rails; 12 um brings the layer to 60% density, under its limit of 70%.
 set rail_width 0.44
-set strap_top_width 6.0
+set strap_top_width 12.0
 set strap_top_pitch 40.0
 
 define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1
@@ -37,8 +38,9 @@ pdngen
 # nothing but parallel straps, so these are added in a second pass over the grid already built.
 # Each strap lies exactly over a rail of its own net, since one over the other net would block
 # that rail's vias. VSS rails lie on odd multiples of the row height and VDD rails on even ones,
-# so a pair sits seven rows apart and repeats every sixteen rows.
-set strap_m5_width 2.0
+# so a pair sits seven rows apart and repeats every sixteen rows. They carry the current sideways
+# between the TopMetal1 straps, which is where the drop builds up, so they are 4 um wide.
+set strap_m5_width 4.0
 set strap_m5_pitch [expr {16 * $row_height}]
 set strap_m5_spacing [expr {7 * $row_height - $strap_m5_width}]
 set strap_m5_offset [expr {2 * $row_height}]

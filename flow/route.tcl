@@ -32,7 +32,7 @@ if {$route_from eq "cts"} {
   global_route -start_incremental
   repair_design
   repair_timing -hold -hold_margin 0.1 {*}$repair_options
-  repair_timing -setup {*}$repair_options
+  repair_timing -setup -setup_margin 0.1 {*}$repair_options
   detailed_placement
   global_route -end_incremental -guide_file $build_dir/grt/route.guide \
     -congestion_report_file $build_dir/grt/congestion.rpt

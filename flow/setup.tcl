@@ -21,7 +21,10 @@ set_thread_count $threads
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Extraction as sign-off reads it: maximum RC at the slow corner, minimum RC at the fast one
+set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+set rcx_rules $rcx_dir/ihp-sg13g2.max.magic.rules
+set rcx_rules_min $rcx_dir/ihp-sg13g2.min.magic.rules
 
 set memories {
   RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -46,7 +46,7 @@ def session_script(args, corner, table):
               f"read_sdc {os.path.abspath(args.sdc)}",
               "set_propagated_clock [all_clocks]"]
     if args.spef:
-        lines.append(f"read_spef {os.path.abspath(args.spef)}")
+        lines.append(f"read_spef {os.path.abspath(args.spef.format(corner=corner))}")
     else:
         lines += [f"source {PLATFORM}/setRC.tcl", "estimate_parasitics -placement"]
     lines += ["report_worst_slack -max",
@@ -150,7 +150,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("def_file")
     parser.add_argument("--sdc", required=True, help="a mode's SDC, read as after the tree")
-    parser.add_argument("--spef", help="extracted parasitics; without them wires are estimated from placement")
+    parser.add_argument("--spef", help="extracted parasitics, {corner} standing for the corner's name; without them wires are estimated from placement")
     parser.add_argument("--out", required=True, help="folder for the sessions and clock_report.tsv")
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
