@@ -127,6 +127,25 @@ foreach pair {0 1} {
   partial_blockage $core_left $channel_bottom [lindex $column_x 0] $channel_top
 }
 
+# Global routing still overflowed Metal3 where the bank channels and the gap between the pairs
+# meet the column gap (142% of capacity at (1008, 576) um), and at the adjacency channel's mouth,
+# so those ends are held to half density as well.
+set column_end [expr {[lindex $column_x 0] + $bank_width}]
+set column_start [lindex $column_x 1]
+set pair_bottom [expr {[lindex $row_y 1] + $bank_height}]
+set crossings [list $pair_bottom [lindex $row_y 2]]
+foreach pair {0 1} {
+  set lower [lindex $row_y [expr {2 * $pair}]]
+  lappend crossings [expr {$lower + $bank_height}] [expr {$lower + $bank_height + $channel}]
+}
+foreach {bottom top} $crossings {
+  partial_blockage [expr {$column_end - $mouth}] $bottom $column_end $top
+  partial_blockage $column_start $bottom [expr {$column_start + $mouth}] $top
+}
+set adjacency_channel_bottom [expr {$adjacency_y + $adjacency_height}]
+partial_blockage [expr {$adjacency_x - $mouth}] $adjacency_channel_bottom \
+  [expr {$adjacency_x + 3 * $mouth}] [expr {$adjacency_channel_bottom + $channel}]
+
 set crossbar_box [list [expr {[lindex $column_x 1] + $bank_width}] $core_bottom $fifo_x $notch_y]
 
 puts [format "macros: bank channels %.1f um, pair gap %.1f, column gap %.1f, crossbar %.1f, engine gap %.1f" \

@@ -12,7 +12,9 @@ set_voltage_domain -power VDD -ground VSS
 # Rails and TopMetal1
 # TopMetal1 carries the current across the block from the five feed points, so its straps are
 # wide, and every rail is tied straight up to them. At 6 um the drop missed its limit by a fifth
-# on both rails; 12 um brings the layer to 60% density, under its limit of 70%.
+# on both rails; 12 um brings the layer to 60% density, under its limit of 70%. The via stacks
+# from the rails are held to four cuts across, since a stack as wide as the strap takes the
+# Metal2 and Metal4 tracks beneath it, and one rail draws only microamperes through it.
 set rail_width 0.44
 set strap_top_width 12.0
 set strap_top_pitch 40.0
@@ -21,7 +23,7 @@ define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch \
   -offset [expr {$strap_top_pitch / 4}]
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
 
 # SRAM grids
 # Each macro's supply pins run upright on Metal4, VDD! in the lower third and VDDARRAY! above it

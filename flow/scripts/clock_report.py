@@ -90,8 +90,16 @@ def session_script(args, corner, table):
               "foreach pin $sinks {",
               "  set clocks [get_property $pin clocks]",
               "  if {![llength $clocks]} continue",
+              # A register behind an inverted clock sees its rising edge half a period late, so
+              # the edge that arrives first gives the tree's own delay.
               "  set late [get_property $pin arrival_max_rise]",
               "  set early [get_property $pin arrival_min_rise]",
+              "  set late_fall [get_property $pin arrival_max_fall]",
+              "  set early_fall [get_property $pin arrival_min_fall]",
+              "  if {$late_fall ne \"\" && $early_fall ne \"\" && ($late eq \"\" || $late_fall < $late)} {",
+              "    set late $late_fall",
+              "    set early $early_fall",
+              "  }",
               "  if {$late eq \"\" || $early eq \"\"} continue",
               "  set cell [get_full_name [get_cells -of_objects $pin]]",
               "  set groups [expr {[info exists port_cells] && [dict exists $port_cells $cell] ? "
