@@ -36,8 +36,12 @@ def main():
     parser.add_argument("--reset", action="append", default=[], help="PORT=LEVEL held at the start; repeat")
     parser.add_argument("--reset-cycles", type=int, default=2, help="clock ticks for which the reset is held")
     parser.add_argument("--hints", action="append", default=[])
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="the candidate holds clock gates where the golden holds hold multiplexers")
     parser.add_argument("--wall", type=int, required=True, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--report", default="report.json", help="report, in the job's folder")
+    parser.add_argument("--log", default="eqcheck.log", help="detailed log, in the job's folder")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -61,6 +65,8 @@ def main():
     # An x of the reference may match any value only where its findings show that the RTL
     # leaves values open.
     if args.findings:
+        if args.gates_as_enables:
+            raise SystemExit("clock gates are taken for enables only between two netlists")
         with open(args.findings) as handle:
             kinds = {line.split()[0] for line in handle if line.strip()}
         open_values = kinds & {"x", "undriven", "full_case", "parallel_case"}
@@ -84,6 +90,11 @@ def main():
         golden_x = "free"
         coarse_cells = "false"
         reset = ""
+
+    # Inferred clock gates are proved against their hold multiplexers in this small paired job, and
+    # the RTL proof reads the netlist with multiplexers: one proof over the gates ran out of time.
+    # A gate then stands for the enable of its flip-flops, which takes its latch as glitch-free.
+    extra = ["clock_gates: as_enables"] if args.gates_as_enables else []
 
     # keys that synthesis names in the first lines of hints.lec, such as clock_gates: as_enables
     needed = {}
@@ -118,10 +129,14 @@ def main():
         "@HINTS@": quoted(inside(path) for path in args.hints),
         "@WALL@": str(args.wall),
         "@THREADS@": str(args.threads),
+        "@REPORT@": args.report,
+        "@LOG@": args.log,
     }
     for key, value in values.items():
         text = text.replace(key, value)
     lines = [line for line in text.splitlines() if line.strip()]
+    for line in extra:
+        lines.insert([existing.partition(":")[0] for existing in lines].index("hints"), line)
     for key, value in needed.items():
         line = f"{key}: {value}"
         keys = [existing.partition(":")[0] for existing in lines]
