@@ -132,30 +132,32 @@ flow-faults: $(BUILD)/flow_checks/summary.txt
 EQUIVALENCE_RTL := $(BUILD)/equiv/rtl
 EQUIVALENCE_LAYOUT := $(BUILD)/equiv/layout
 EQUIVALENCE_HOLD := scan_en=0 test_mode=0
-# The RTL proof ran out of an 8-minute wall beside other CI parts, and gave up at 18 minutes of a
-# 25-minute wall beside the clock tree stage, each time with no answer.
-EQUIVALENCE_RTL_WALL := 1500
+# Both RTL jobs decide in under a minute on 6 threads, and the inverted-output fault in three.
+EQUIVALENCE_RTL_WALL := 900
 
 equiv: equiv-rtl equiv-layout
 
-# Inferred clock gates need synthesis's hints folder, which holds the stages too; without gates
-# the stages alone guide the proof.
-EQUIVALENCE_HINTS = $(if $(wildcard $(BUILD)/synth/hints/*),hints,stages)
+# The RTL proof is two jobs in one folder. A copy of the netlist has the clock gates that
+# synthesis inferred turned back into hold multiplexers (enables.v): a paired job proves the
+# netlist against it (gates.yaml), and the RTL job proves it against the reference (job.yaml),
+# guided by the stages, which end before the gates are inferred. One RTL job over the gates
+# found no relation between the registers in 18 minutes.
+equivalence_enables = python3 scripts/remove_ports.py $(1) --top $(TOP) --gates '$(INFERRED_GATES)' -o $(2)
 
-# equiv-rtl-job writes the RTL proof's inputs and job, which the fault runs also read; equiv-rtl
-# runs it. The RTL proof is open: it ended INCONCLUSIVE (333 registers unpaired, among them the
-# 180 inferred clock gates), so CI runs the fault cases against its job but not the proof itself,
-# and the README and the pending list say so.
+# equiv-rtl-job writes the RTL proof's inputs and jobs, which the fault runs also read; equiv-rtl
+# runs them.
 equiv-rtl-job: $(SYNTH_NETLIST)
 	rm -rf $(EQUIVALENCE_RTL)
 	mkdir -p $(EQUIVALENCE_RTL)/in
 	$(call equivalence_reference,$(EQUIVALENCE_RTL)/in/reference.v,$(SLOW_LIBS),$(RTL_FILES))
 	python3 scripts/remove_ports.py $(SYNTH_NETLIST) --top $(TOP) --port scan_out -o $(EQUIVALENCE_RTL)/in/synth.v
-	cp -r $(BUILD)/synth/$(EQUIVALENCE_HINTS) $(EQUIVALENCE_RTL)/in/hints
-	$(call equivalence_rtl_job,$(EQUIVALENCE_RTL),in/reference.v,in/synth.v,in/hints,$(EQUIVALENCE_RTL_WALL))
+	$(call equivalence_enables,$(EQUIVALENCE_RTL)/in/synth.v,$(EQUIVALENCE_RTL)/in/enables.v)
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_RTL)/in/stages
+	$(call equivalence_gates_job,$(EQUIVALENCE_RTL),in/enables.v,in/synth.v,300)
+	$(call equivalence_rtl_job,$(EQUIVALENCE_RTL),in/reference.v,in/enables.v,in/stages,$(EQUIVALENCE_RTL_WALL))
 
 equiv-rtl: equiv-rtl-job
-	$(call equivalence_run,$(EQUIVALENCE_RTL))
+	$(call equivalence_proof,$(EQUIVALENCE_RTL))
 
 equiv-layout: $(PLACE_DEF)
 	rm -rf $(EQUIVALENCE_LAYOUT)
@@ -167,13 +169,15 @@ equiv-layout: $(PLACE_DEF)
 
 # Each bad netlist must be found not equivalent (exit 1) by the proof that reads it: CASE:PROOF,
 # with the netlist of synthesis for rtl and of placement for layout. Every case goes through
-# the layout proof. The random NAND fault had no answer from the RTL proof after 11 minutes, so
-# that proof takes only the inverted output. The inputs are hard links, and sed writes a new
-# file, so the finished proofs stay as they were.
+# the layout proof. The random NAND fault had no answer from the RTL proof after 11 minutes, and
+# after 12 from the split one, so that proof takes only the inverted output. The inputs are hard
+# links, and sed writes a new file, so the finished proofs stay as they were. The copy with
+# enables is made anew from the bad netlist, as equiv-rtl-job makes it, after its link is removed.
 EQUIVALENCE_FAULT_RUNS := inverted_valid:rtl inverted_valid:layout nand_as_nor:layout
 
 equiv-faults:
 	test -f $(EQUIVALENCE_RTL)/job.yaml
+	test -f $(EQUIVALENCE_RTL)/gates.yaml
 	test -f $(EQUIVALENCE_LAYOUT)/job.yaml
 	for case in tests/cases/equiv_faults/*.sed; do \
 		name=$$(basename $$case .sed); \
@@ -189,13 +193,17 @@ equiv-faults:
 		folder=$(BUILD)/equiv_faults/$$name.$$proof; \
 		mkdir -p $$folder; \
 		cp -rl $(BUILD)/equiv/$$proof/in $$folder/in; \
-		cp $(BUILD)/equiv/$$proof/job.yaml $$folder/; \
+		cp $(BUILD)/equiv/$$proof/*.yaml $$folder/; \
 		sed -i -f tests/cases/equiv_faults/$$name.sed $$folder/in/$$netlist; \
 		if cmp -s $$folder/in/$$netlist $(BUILD)/equiv/$$proof/in/$$netlist; then \
 			echo "FAIL $$name against $$proof: the netlist is unchanged"; exit 1; \
 		fi; \
+		if [ -f $$folder/in/enables.v ]; then \
+			rm $$folder/in/enables.v; \
+			$(call equivalence_enables,$$folder/in/$$netlist,$$folder/in/enables.v) || exit 1; \
+		fi; \
 		status=0; \
-		( $(call equivalence_run,$$folder) ) || status=$$?; \
+		( $(call equivalence_proof,$$folder) ) || status=$$?; \
 		if [ $$status -ne 1 ]; then echo "FAIL $$name against $$proof: exit $$status, not 1"; exit 1; fi; \
 		echo "PASS $$name against $$proof: not equivalent"; \
 	done
@@ -250,7 +258,7 @@ picture: $(PLACE_DEF)
 # What CI runs: each part in order, timed, then a count. Parts joined by + run side by side with
 # their output kept until both end, which hides the fault proofs behind the early sign-off.
 TEST_PARTS := model-tests bench synth floorplan place flow-checks flow-faults floorplan-check floorplan-faults \
-	scan-sim reset-sim bist-sim netlist-faults equiv-rtl-job equiv-layout early+equiv-faults
+	scan-sim reset-sim bist-sim netlist-faults equiv-rtl equiv-layout early+equiv-faults
 
 test:
 	@rm -rf $(BUILD)/test
