@@ -25,13 +25,7 @@ foreach memory $memories { lappend merge_command --memory $memory }
 puts [exec {*}$merge_command 2>@1]
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/finish/$design.slow.spef
-extract_parasitics -ext_model_file $rcx_rules_min
-write_spef $build_dir/finish/$design.fast.spef
-read_spef -corner slow $build_dir/finish/$design.slow.spef
-read_spef -corner fast $build_dir/finish/$design.fast.spef
+extract_corners $build_dir/finish
 
 timing_summary $build_dir/finish/summary.tsv
 

@@ -21,10 +21,11 @@ set_thread_count $threads
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# Extraction as sign-off reads it: maximum RC at the slow corner, minimum RC at the fast one
-set rcx_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rcx_rules $rcx_dir/ihp-sg13g2.max.magic.rules
-set rcx_rules_min $rcx_dir/ihp-sg13g2.min.magic.rules
+# Extraction rules
+# The kit's maximum and minimum rule files read many nets at absurd loads in the router's
+# extraction (a setup slack of -10 ns after routing), so the pattern rules serve both corners,
+# scaled as sign-off scales them.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set memories {
   RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -115,4 +116,17 @@ proc timing_summary {file_name} {
   puts $out "hold_failing_endpoints\t[sta::endpoint_violation_count min]"
   puts $out "cell_area_um2\t[sta::format_area [rsz::design_area] 0]"
   close $out
+}
+
+# Extraction at both corners: the nominal SPEF and a scaled copy for each corner, read by corner
+set corner_capacitance {slow 1.12 fast 0.88}
+proc extract_corners {folder} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $folder/$::design.spef
+  foreach {corner factor} $::corner_capacitance {
+    exec python3 $::flow_dir/scripts/scale_spef.py $folder/$::design.spef $folder/$::design.$corner.spef \
+      --factor $factor
+    read_spef -corner $corner $folder/$::design.$corner.spef
+  }
 }

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/nidd_topo.v"
-def = "build/finish/nidd_topo.def"
-gds = "build/finish/nidd_topo.gds"
+def = "build/eco/nidd_topo.def"
+gds = "build/eco/nidd_topo.gds"
 
 # Feed points of the chip grid: five TopMetal1 taps a rail, as the floorplan stage finds them on the
 # straps (power_sources.toml in its build folder); they move with the outline.

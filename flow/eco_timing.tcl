@@ -1,0 +1,68 @@
+# Timing ECO on the finished layout, on parasitics scaled as sign-off scales them
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_timed finish
+file mkdir $build_dir/eco
+
+# Parasitics as sign-off reads them
+extract_corners $build_dir/eco
+timing_summary $build_dir/eco/before.tsv
+report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $build_dir/eco/before.rpt
+
+# Repair
+remove_fillers
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set repair_options {}
+run_hook repair_options
+run_hook eco_options
+global_route -start_incremental
+
+# Slews
+# Sign-off found three pins over their slew limit, and a 560 fF net with a 1.75 ns edge on the
+# worst setup path, which repair_timing leaves as it is. A 30% slew margin buffers both.
+repair_design -slew_margin 30
+repair_timing -setup -setup_margin 0.04 {*}$repair_options
+repair_timing -hold -hold_margin 0.04 {*}$repair_options
+
+# Legalizing
+# Only new and resized cells may move, so the routes of every other net stay as they are. The
+# resizer leaves locked cells alone, so the lock comes after the repair.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [llength $held]}] cells may move"
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+check_placement
+timing_summary $build_dir/eco/repaired.tsv
+
+# Routes of the changed nets
+set route_options {}
+run_hook route_options
+detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
+
+# Filler and checks, as in the finishing stage
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $build_dir/eco/antenna.rpt
+save_stage eco
+
+set merge_command [list python3 $flow_dir/scripts/merge_gds.py $build_dir/eco/$design.def $build_dir/eco/$design.gds]
+foreach memory $memories { lappend merge_command --memory $memory }
+puts [exec {*}$merge_command 2>@1]
+
+# Extracted timing
+extract_corners $build_dir/eco
+timing_summary $build_dir/eco/summary.tsv
