@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -118,6 +118,11 @@ $(ECO_DEF): $(FINISH_DEF) $(addprefix flow/,setup.tcl eco_timing.tcl scripts/sca
 clock-report: $(ECO_DEF)
 	python3 flow/scripts/clock_report.py $(ECO_DEF) --sdc constraints/func.sdc \
 		--spef '$(BUILD)/eco/$(TOP).{corner}.spef' --out $(BUILD)/clock_report --threads $(THREADS)
+
+# drop maps of both rails for the README, from the last whole sign-off run's tables
+ir-maps:
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die 3797.76 2373.84
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die 3797.76 2373.84
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \

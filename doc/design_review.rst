@@ -102,7 +102,7 @@ Second review
      - Reset release had no port budget, so recovery and removal from the reset pins were unchecked and far registers could leave reset a cycle late.
      - medium
      - Each reset port has a minimum and maximum release delay against its clock in the constraints and the integration notes, and recovery and removal are timed in every mode and corner.
-     - Constraints give each reset an input delay against its clock; recovery and removal are timed in the full sign-off run (not yet made).
+     - Constraints give each reset an input delay against its clock; recovery and removal are timed in the full sign-off run, and both are met in every mode and corner in run r07.
 
 Found in later work
 -------------------
@@ -139,15 +139,20 @@ Found in later work
    * - L5
      - The proof of the synthesized netlist against the RTL gives no answer: 333 registers stay unpaired, among them the 180 clock gates that synthesis infers.
      - medium
-     - Open. Sign-off's own RTL check passes (every output, clock and reset proved, 21,537 of 22,296 next states proved, 64 random runs without a difference), and the synthesized and placed netlists are proved equal; the project's own proof stays listed until it decides.
-     - ``make equiv-rtl`` (INCONCLUSIVE at 8 and 18 minutes); runs r04.
+     - Fixed in the proof, not the design. A copy of the netlist has the inferred gates turned back into hold multiplexers. One job proves the netlist against the copy register by register, with each library clock gate taken as the enable of its flip-flops, and a second proves the copy against the RTL from reset. Both decide in under a minute, and CI runs them.
+     - ``make equiv-rtl`` (both jobs EQUIVALENT, 30 s in all); ``make equiv-faults`` (the inverted output is found, exit 1); run r06.
    * - L6
      - After filler the router's own check counts 66 shorts on Metal2 and Metal3, where sign-off's routing check counts none and its DRC deck passes.
      - medium
-     - Open: the two reports are to be compared shape by shape before the layout is accepted.
-     - Run r04 (drc.rpt of the finishing stage against sign-off's routing and drc checks).
+     - No fix needed. Every one of the 66 markers is a tower input pin (64 data bits, ``twr_sop`` and ``twr_valid``) on the notch's inner edges, where the router takes the die outside the L for an obstruction and counts the pin that ends on that edge as a short against it. The layout has no shape there, and sign-off's routing and DRC checks pass.
+     - Run r06 (drc.rpt of the finishing stage: 66 markers, all net against obstruction at x = 1898.88 um or y = 1186.92 um).
    * - L7
      - The first routed design misses setup by 63 ps on three endpoints, from an adjacency SRAM's read register to an engine's truncation flag, and recovery by 25 ps on one bank flop from core_rst_n.
      - medium
-     - Open: an ECO stage on the routed database (upsizing on the path, a stronger reset buffer), listed in the pending list with its figures.
-     - Run r04, sign-off's slack check.
+     - Fixed. The flow's extraction read 0.14 to 0.29 ns better than sign-off's, which scales the slow corner's capacitance by 1.12, so the flow now scales its own the same way and reads within 5 ps of sign-off. A timing ECO stage on the finished layout buffers slow edges with a 30% slew margin (one 560 fF net on the worst path), repairs setup and hold, and routes the changed nets. The recovery miss went with the rerouted layout.
+     - Runs r06 (setup -0.153 ns on 2 endpoints before the ECO) and r07 (setup and recovery met in every mode and corner after it), sign-off's slack check.
+   * - L8
+     - The static IR drop misses 1.6% on both rails (VDD 1.73%, VSS 2.14%). Wider straps did not change it, because most of the drop builds up along the TopMetal1 strap under each feed point, which carries 20 to 30 mA for its first few hundred microns before the thin Metal5 straps spread it.
+     - high
+     - Open: local Metal5 straps around each tap, including the crossbar strip where the middle feeds stand, and the two middle VSS feeds on straps of their own.
+     - Runs r05, r06 and r07, sign-off's ir check and the current table of its report.

@@ -11,3 +11,8 @@ c04_clock_trees,2026-12-22,237d426,clock trees,0.431,0.0,0.100,,,,3725130,,r04_f
 g04_global_route,2026-12-22,237d426,global route,-0.043,-0.081,0.069,3535,,,3755971,,r04_first_full_pass.rst
 f04_first_signoff,2026-12-22,237d426,sign-off,-0.063,-0.177,0.070,,0,90159,3766707,,r04_first_full_pass.rst
 f05_second_signoff,2026-12-22,237d426,sign-off,-0.063,-0.177,0.070,,0,90159,3766707,,r04_first_full_pass.rst
+g06_wide_stacks,2026-12-22,9d0dd02,global route,-1.067,-62.381,0.007,55603,,,3787554,,r06_grid_and_timing_eco.rst
+g06_narrow_stacks,2026-12-22,a0dc36f,global route,-0.294,-0.994,0.100,2225,,,3747656,,r06_grid_and_timing_eco.rst
+f06_signoff,2026-12-22,a0dc36f,sign-off,-0.153,-0.185,0.072,,0,90159,3751241,,r06_grid_and_timing_eco.rst
+e07_timing_eco,2026-12-22,a5f8987,timing ECO,0.039,0.0,0.088,,,,3751834,,r06_grid_and_timing_eco.rst
+f07_signoff,2026-12-22,a5f8987,sign-off,0.119,0.0,0.073,,0,90159,3751834,,r06_grid_and_timing_eco.rst
