@@ -106,7 +106,7 @@ With these figures the bank channels are 208 um high, the gap between pairs 94 u
 Keep-outs
 ---------
 
-Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, and the left mouths of the bank channels. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them.
+Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, the left mouths of the bank channels, 30 um at each end of the bank channels and the pair gap beside the column gap, and the mouth of the adjacency channel on the engines' side. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them.
 
 Pins
 ----
@@ -142,9 +142,9 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 Power grid
 ----------
 
-The grid is built in two passes of pdngen. The first lays the Metal1 rails, TopMetal1 straps 6 um wide at a 40 um pitch (one VDD and one VSS strap per pitch) with every rail tied straight up to them, and a grid over each SRAM. The second adds Metal5 straps 2 um wide. Metal5 runs parallel to the rails, and pdngen refuses a core grid whose rails are crossed only by parallel straps, which is why it comes as a second pass over the grid already built. Each Metal5 strap lies exactly over a rail of its own net (VSS rails are on odd multiples of the row height, VDD rails on even ones), a VSS and a VDD strap seven rows apart, repeating every 16 rows (60.48 um). A strap over a rail of the other net would block that rail's vias.
+The grid is built in two passes of pdngen. The first lays the Metal1 rails, TopMetal1 straps 12 um wide at a 40 um pitch (one VDD and one VSS strap per pitch, 60% of the layer against its density limit of 70%) with every rail tied straight up to them, and a grid over each SRAM. The via stacks from the rails are four cuts across, because a stack as wide as the strap took the Metal2 and Metal4 tracks beneath it and global routing overflowed by 55,600 tracks (run r06). The second pass adds Metal5 straps 4 um wide. Metal5 runs parallel to the rails, and pdngen refuses a core grid whose rails are crossed only by parallel straps, which is why it comes as a second pass over the grid already built. Each Metal5 strap lies exactly over a rail of its own net (VSS rails are on odd multiples of the row height, VDD rails on even ones), a VSS and a VDD strap seven rows apart, repeating every 16 rows (60.48 um). A strap over a rail of the other net would block that rail's vias.
 
-The Metal5 straps leave out the crossbar gap between the bank columns and the FIFOs, which reaches up to the notch corner. The crossbar's signals use those tracks, and the rails there are still tied to TopMetal1 directly. Hot spots at the corner are to be cleared with TopMetal1 first.
+The Metal5 straps leave out the crossbar gap between the bank columns and the FIFOs, which reaches up to the notch corner. The crossbar's signals use those tracks, and the rails there are still tied to TopMetal1 directly. Hot spots at the corner are to be cleared with TopMetal1 first. With the straps of runs r06 and r07 the drop still misses its limit: most of it builds up along the TopMetal1 strap under each feed point, and both middle feeds stand in this strip, where nothing but the rails spreads their current sideways (see the design review's later findings).
 
 Each SRAM's supply pins run upright on Metal4 (VDD! in the lower third, VDDARRAY! above it, mirrored for MX). Metal5 straps 2 um wide at a 15 um pitch cross the whole macro, so both pin groups get several straps, and join TopMetal1 above. VDDARRAY! is joined to VDD. TopMetal2 is left to the chip.
 
