@@ -108,7 +108,7 @@ ECO_DEF := $(BUILD)/eco/$(TOP).def
 ECO_NETLIST := $(BUILD)/eco/$(TOP).v
 eco: $(ECO_DEF)
 $(ECO_DEF): $(FINISH_DEF) $(addprefix flow/,setup.tcl eco_timing.tcl scripts/scale_spef.py scripts/merge_gds.py) \
-		$(wildcard tools/hooks/repair_options.tcl tools/hooks/eco_options.tcl tools/hooks/route_options.tcl)
+		$(wildcard tools/hooks/repair_options.tcl tools/hooks/eco_options.tcl tools/hooks/route_options.tcl tools/hooks/finish_checks.tcl)
 	rm -rf $(BUILD)/eco
 	mkdir -p $(BUILD)/eco
 	$(LAYOUT_ENV) $(route) flow/eco_timing.tcl > $(BUILD)/eco/eco.log 2>&1 \
@@ -120,9 +120,11 @@ clock-report: $(ECO_DEF)
 		--spef '$(BUILD)/eco/$(TOP).{corner}.spef' --out $(BUILD)/clock_report --threads $(THREADS)
 
 # drop maps of both rails for the README, from the last whole sign-off run's tables
+DIE_SIZE = $$(awk '$$1 == "die_width" { width = $$2 } $$1 == "die_height" { height = $$2 } END { print width, height }' \
+	$(BUILD)/floorplan/outline.tsv)
 ir-maps:
-	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die 3797.76 2373.84
-	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die 3797.76 2373.84
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die $(DIE_SIZE)
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die $(DIE_SIZE)
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \
@@ -265,8 +267,8 @@ model-tests:
 	python3 -m pytest -q -p no:cacheprovider model
 
 # layout picture for the README: drawn four times as wide as it is kept, so that the standard
-# cells, each far below a pixel, still show after the shrink; PICTURE_STAGE=finish draws the
-# routed layout
+# cells, each far below a pixel, still show after the shrink; PICTURE_STAGE=eco draws the
+# layout that sign-off reads
 PICTURE_STAGE ?= place
 PICTURE_DEF := $(BUILD)/$(PICTURE_STAGE)/$(TOP).def
 picture: $(PICTURE_DEF)

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 load_timed finish
 file mkdir $build_dir/eco
 
-# Parasitics as sign-off reads them
-extract_corners $build_dir/eco
+# The finishing stage's parasitics, scaled as sign-off scales them
+read_corners $build_dir/finish
 timing_summary $build_dir/eco/before.tsv
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $build_dir/eco/before.rpt
 
@@ -53,15 +53,12 @@ run_hook route_options
 detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
 
 # Filler and checks, as in the finishing stage
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-check_antennas -report_file $build_dir/eco/antenna.rpt
+place_filler
+set check_dir $build_dir/eco
+check_antennas -report_file $check_dir/antenna.rpt
+run_hook finish_checks
 save_stage eco
-
-set merge_command [list python3 $flow_dir/scripts/merge_gds.py $build_dir/eco/$design.def $build_dir/eco/$design.gds]
-foreach memory $memories { lappend merge_command --memory $memory }
-puts [exec {*}$merge_command 2>@1]
+write_gds eco
 
 # Extracted timing
 extract_corners $build_dir/eco

@@ -5,24 +5,17 @@ source [file join [file dirname [info script]] setup.tcl]
 load_timed route
 file mkdir $build_dir/finish
 
-# Filler
-# Plain fill cells only: the kit's decap cells break the Metal1 spacing rule M1.b beside the
-# routed wires.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+place_filler
 
 # Final checks
-check_antennas -report_file $build_dir/finish/antenna.rpt
+set check_dir $build_dir/finish
+check_antennas -report_file $check_dir/antenna.rpt
 run_hook finish_checks
 
 # The DEF and the database are written before extraction, which drops the router's patches.
 save_stage finish
 
-# GDS with the kit's cell and SRAM layouts
-set merge_command [list python3 $flow_dir/scripts/merge_gds.py $build_dir/finish/$design.def $build_dir/finish/$design.gds]
-foreach memory $memories { lappend merge_command --memory $memory }
-puts [exec {*}$merge_command 2>@1]
+write_gds finish
 
 # Extracted timing
 extract_corners $build_dir/finish

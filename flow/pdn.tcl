@@ -11,8 +11,9 @@ set_voltage_domain -power VDD -ground VSS
 
 # Rails and TopMetal1
 # TopMetal1 carries the current across the block from the five feed points, so its straps are
-# wide, and every rail is tied straight up to them. At 6 um the drop missed its limit by a fifth
-# on both rails; 12 um brings the layer to 60% density, under its limit of 70%. The via stacks
+# wide, and every rail is tied straight up to them. They are 12 um wide (60% of the layer,
+# under its density limit of 70%), though the drop was no lower than with 6 um, because it builds
+# up along the one strap under each feed point before the current spreads. The via stacks
 # from the rails are held to four cuts across, since a stack as wide as the strap takes the
 # Metal2 and Metal4 tracks beneath it, and one rail draws only microamperes through it.
 set rail_width 0.44
@@ -41,7 +42,7 @@ pdngen
 # Each strap lies exactly over a rail of its own net, since one over the other net would block
 # that rail's vias. VSS rails lie on odd multiples of the row height and VDD rails on even ones,
 # so a pair sits seven rows apart and repeats every sixteen rows. They carry the current sideways
-# between the TopMetal1 straps, which is where the drop builds up, so they are 4 um wide.
+# between the TopMetal1 straps and are 4 um wide.
 set strap_m5_width 4.0
 set strap_m5_pitch [expr {16 * $row_height}]
 set strap_m5_spacing [expr {7 * $row_height - $strap_m5_width}]

@@ -127,6 +127,29 @@ proc extract_corners {folder} {
   foreach {corner factor} $::corner_capacitance {
     exec python3 $::flow_dir/scripts/scale_spef.py $folder/$::design.spef $folder/$::design.$corner.spef \
       --factor $factor
+  }
+  read_corners $folder
+}
+
+proc read_corners {folder} {
+  foreach {corner factor} $::corner_capacitance {
     read_spef -corner $corner $folder/$::design.$corner.spef
   }
+}
+
+# Filler
+# Plain fill cells only: the kit's decap cells break the Metal1 spacing rule M1.b beside the
+# routed wires.
+proc place_filler {} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+}
+
+# GDS with the kit's cell and SRAM layouts
+proc write_gds {stage} {
+  set command [list python3 $::flow_dir/scripts/merge_gds.py $::build_dir/$stage/$::design.def \
+    $::build_dir/$stage/$::design.gds]
+  foreach memory $::memories { lappend command --memory $memory }
+  puts [exec {*}$command 2>@1]
 }
