@@ -94,10 +94,9 @@ def main():
     # Inferred clock gates are proved against their hold multiplexers in this small paired job, and
     # the RTL proof reads the netlist with multiplexers: one proof over the gates ran out of time.
     # A gate then stands for the enable of its flip-flops, which takes its latch as glitch-free.
-    extra = ["clock_gates: as_enables"] if args.gates_as_enables else []
+    needed = {"clock_gates": "as_enables"} if args.gates_as_enables else {}
 
     # keys that synthesis names in the first lines of hints.lec, such as clock_gates: as_enables
-    needed = {}
     for path in args.hints:
         lec = os.path.join(path, "hints.lec")
         if not os.path.exists(lec):
@@ -135,8 +134,6 @@ def main():
     for key, value in values.items():
         text = text.replace(key, value)
     lines = [line for line in text.splitlines() if line.strip()]
-    for line in extra:
-        lines.insert([existing.partition(":")[0] for existing in lines].index("hints"), line)
     for key, value in needed.items():
         line = f"{key}: {value}"
         keys = [existing.partition(":")[0] for existing in lines]

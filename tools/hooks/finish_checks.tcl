@@ -1,6 +1,6 @@
 # Router checks on the finished layout
 # laypnr's own rule check and wiring trace, run again after filler so that sign-off's routing
-# check holds no surprise.
-detailed_route -check_only -output_drc $::build_dir/finish/drc.rpt
+# check holds no surprise. The stage names its report folder in check_dir.
+detailed_route -check_only -output_drc $::check_dir/drc.rpt
 set faults [check_wiring]
-puts "finish: check_wiring found $faults faults"
+puts "[file tail $::check_dir]: check_wiring found $faults faults"
