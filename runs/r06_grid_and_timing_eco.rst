@@ -117,3 +117,9 @@ The whole run r07 gave SIGNOFF FAIL with 27 checks passed, slack failed on the s
 and ir open. Power at the typical corner is 147.7 mW (150.2 in run r04). The clock report on the
 ECO layout gives a core clock insertion of 2.618 ns on average with a spread of 0.460 ns at the
 slow corner, and now reads the TAP's falling-edge output register from its own edge (0.773 ns).
+
+After the finishing and ECO stages were made to share their filler, GDS and parasitics code
+(commit 1e7cb83), both were run again from the same routed database. Their summaries were
+unchanged, and a slack and electrical run on the new ECO output passed with setup at +0.11891 ns
+(+0.11908 in run r07) and hold at +0.073448 ns, so the layout is not bit for bit the one of run
+r07. The whole sign-off was not repeated on it.
