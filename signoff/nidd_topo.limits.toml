@@ -92,3 +92,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 figure = "growth_efficiency"
 value = "bench_towers_per_window / bench_peak_towers_per_window"
 min = 0.85
+
+# Outline at RTL freeze: the L for 52% starting utilization, 3,797.76 by 2,373.84 um with the
+# upper-right quarter notched. The figure counts the bounding rectangle.
+[[goal]]
+figure = "die_area_um2"
+max = 9015275
