@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco ir-maps clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -261,6 +261,17 @@ floorplan-check: $(PLACE_DEF)
 floorplan-faults: $(PLACE_DEF)
 	python3 flow/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) \
 		--chains $(BUILD)/place/scan_chains.tsv --faults tests/cases/floorplan_faults
+
+# Tower pins against the notch on a routed stage, and every marker of the router's check there.
+# It reads what that stage left and builds nothing, so a missing stage fails it.
+ROUTED_STAGE ?= eco
+notch-pins:
+	python3 flow/scripts/check_notch_pins.py --def $(BUILD)/$(ROUTED_STAGE)/$(TOP).def \
+		--report $(BUILD)/$(ROUTED_STAGE)/drc.rpt
+
+notch-pins-faults:
+	python3 flow/scripts/check_notch_pins.py --def $(BUILD)/$(ROUTED_STAGE)/$(TOP).def \
+		--report $(BUILD)/$(ROUTED_STAGE)/drc.rpt --faults tests/cases/notch_pin_faults
 
 # reference model
 model-tests:

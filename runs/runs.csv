@@ -16,3 +16,4 @@ g06_narrow_stacks,2026-12-22,a0dc36f,global route,-0.294,-0.994,0.100,2225,,,374
 f06_signoff,2026-12-22,a0dc36f,sign-off,-0.153,-0.185,0.072,,0,90159,3751241,,r06_grid_and_timing_eco.rst
 e07_timing_eco,2026-12-22,a5f8987,timing ECO,0.039,0.0,0.088,,,,3751834,,r06_grid_and_timing_eco.rst
 f07_signoff,2026-12-22,a5f8987,sign-off,0.119,0.0,0.073,,0,90159,3751834,,r06_grid_and_timing_eco.rst
+d08_notch_markers,2026-12-23,a0dc36f,router check,,,,,66,,,,d08_notch_markers.rst
