@@ -330,3 +330,5 @@ versions:
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/flow_checks $(BUILD)/flow_faults \
 		$(BUILD)/equiv $(BUILD)/equiv_faults $(BUILD)/picture $(BUILD)/test
+
+include flow/views.mk
