@@ -613,7 +613,8 @@ def apply_fault(case, inputs):
     elif edit == "add_blockage":
         inputs["abstract"]["obstructions"].setdefault(case["layer"], []).append(box_of(case["rect"]))
     elif edit == "drop_supply_shape":
-        x, y = micron(case["x"]), micron(case["y"])
+        x, y = next((x, y) for net, place, _, x, y in inputs["sources"]
+                    if net == case["net"] and place == case["place"])
         pin = pins[case["net"]]
         kept = [(layer, box) for layer, box in pin["shapes"]
                 if not (box[0] <= x <= box[2] and box[1] <= y <= box[3])]
