@@ -245,8 +245,9 @@ so a status read that shows done also shows the final fail bits.
 Verification
 ------------
 
-Three unit testbenches and one fault simulation cover these units. Each runs in
-Verilator and in the four-state simulator.
+Three unit testbenches and two fault simulations cover these units. Each runs in
+Verilator and in the four-state simulator, and ``tests/mbist_fault/run.sh`` runs
+both fault simulations.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +262,8 @@ Verilator and in the four-state simulator.
      - IDCODE from the first edge after ``trst_n``, IR capture, BYPASS and unused codes, TDO edge and drive, a full run on one wrapper of each kind with the compare count, refusals, abort, core reset during a run, a command across core reset, ``trst_n`` during a shift and during a command
    * - ``tb_mbist_fault``
      - a run against a 256x64 model with one stuck bit cell (stuck at one, then at zero) and a good 256x32 bank, and a clean run in between
+   * - ``tb_bist_stuck_bits``
+     - the whole block, started and read through the TAP, with stand-in two-port models that can hold one stuck bit cell: a clean run, then one fault in each claim bank and each FIFO in turn, then a clean run. Each run must set exactly the fail bit of the faulty memory and STATUS.bist_fail
 
 .. list-table:: Results
    :header-rows: 1
@@ -279,6 +282,9 @@ Verilator and in the four-state simulator.
      - pass
    * - ``tb_mbist_fault``
      - pass, fail bit 15 set with the fault and clear without
+     - pass, the same
+   * - ``tb_bist_stuck_bits``
+     - pass, 14 runs, each fault found in its own memory alone
      - pass, the same
 
 In the sweep of a 3 ns core reset pulse over a table write, 111 of 300 positions
@@ -320,4 +326,7 @@ The benches were also seen to fail on deliberately broken copies of the RTL (a
 core that performs requests while its reset flag
 is set, no wait for the core after ``hresetn``, compare one cycle early, no depth
 mask on a 256-word macro, TDO on the rising edge, counter clear losing to an
-event).
+event). ``tb_bist_stuck_bits`` fails on a copy whose claim bank collar ignores its
+read pipeline in the compare, and on one whose FIFO collar reads its enable
+register inverted, so it clears the fail flag in every cycle of the run. The
+top-level testbench cannot show either, because its memories have no fault.
