@@ -156,3 +156,8 @@ Found in later work
      - high
      - Open: local Metal5 straps around each tap, including the crossbar strip where the middle feeds stand, and the two middle VSS feeds on straps of their own.
      - Runs r05, r06 and r07, sign-off's ir check and the current table of its report.
+   * - L9
+     - The dense event of 32 seven-tower clusters, 224 towers, truncates ranks 28 to 31 although the virus sustains 293.7 towers a window. An engine takes its next seed only once the current cluster has nothing left to expand and holds two, so it grows the clusters in pairs, and each pair waits about 19 cycles for its ring towers behind the seed claims' round trip. A pair takes 64 to 66 growth cycles and four pairs do not fit in 256.
+     - low
+     - No fix: the specified growth gives it, the RTL matches the model cycle for cycle, and the truncated records still hold all seven towers. The plan's throughput section derives the figure: 28 such clusters complete with four engines.
+     - Model tests ``test_dense_event_completes_28_clusters`` (28 complete, 29 and 31 truncate ranks 28 up) and the listed miss ``test_dense_event_completes_every_cluster``; bench ``+test=dense`` (the four truncated records, EXPANDED 217, pass).

@@ -175,6 +175,6 @@ Readings of the plan
 Known misses
 ------------
 
-The dense event reports all 32 clusters, but ranks 28 to 31 are flagged truncated, because an engine needs about 25 cycles per seven-tower cluster and holds at most two clusters at once. ``test_dense_event_completes_every_cluster`` fails for this reason and is kept as a listed miss.
+The dense event reports all 32 clusters with all their towers, but ranks 28 to 31 are flagged truncated. An engine grows its eight clusters two at a time, one pair about every 65 growth cycles, so its eighth cluster still has claims to issue at the window's end (the plan's throughput section gives the arithmetic). ``test_dense_event_completes_28_clusters`` checks that 28 clusters complete and that each one beyond truncates the next rank from 28 up. ``test_dense_event_completes_every_cluster`` fails for this reason and is kept as a listed miss.
 
 The power virus expands 293.7 towers per window with four engines (mean of events 2 to 8), 0.860 of the peak of 341.3, against a goal of 0.85. With the first engine of the specification (three expansion slots, seed neighbours fetched only after the seed claim returned) it gave 0.808; the runs record of the slot count gives the comparison. The lowhalf case gives 0.843.

@@ -185,6 +185,36 @@ Throughput
 
 An engine issues two claims a cycle at most, and a tower on the default lattice needs six, so the peak is min(2 x ENGINES, 8) x 256 / 6 towers per window, 341 with four engines. The sustained figure falls short of it because each engine's first expansion waits for its seed claim's round trip, because the rotation leaves slots unused where no pending tower has a neighbour in the owned bank, and because skipped banks lose their slot. The goal is 85% of peak under the power virus, measured by the EXPANDED counter.
 
+The virus figure is a rate with every FIFO full. An event of many small clusters is bound by latency instead, because an engine holds two clusters and takes its next seed only once the current one has nothing left to expand. Take 32 clusters of seven towers, each a seed and its six neighbours with nothing else classed (the dense test case). Seeds go out in rank order, so each engine grows eight of them, two at a time.
+
+A seven-tower cluster needs 43 claims: the seed, its six neighbours, and six for each neighbour (42 on average in the test case, fewer at the eta edges). A pair is 86 claims, at least 43 cycles on two lanes. The ring towers are known only once the seed's own claims come back, though. The seed claim waits up to four cycles for its bank, the seed's six claims take four more, the round trip is six cycles and the neighbour read two or more, so the first ring claim of a pair comes about 19 cycles after its first seed was taken (growth cycle 19 for rank 0). Until then the engine has only the two seeds' 14 claims to issue. In the reference model engine 0 grows its pairs like this, and the other engines lag it by one to three cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Ranks
+     - Seeds taken (g)
+     - Last sums sent (g)
+   * - 1
+     - 0, 4
+     - 0, 11
+     - 71
+   * - 2
+     - 8, 12
+     - 65, 75
+     - 137
+   * - 3
+     - 16, 20
+     - 131, 139
+     - 201
+   * - 4
+     - 24, 28
+     - 195, 203
+     - 261, rank 28 truncated
+
+A pair takes 64 to 66 cycles, so four pairs need about 262 and the window has 256. Every engine's eighth cluster (ranks 28 to 31) still has claims to issue when the window ends and is flagged truncated. Its sums are nevertheless complete, because the claims left over are those of the outer neighbours, which are not classed. Seven clusters per engine are sent by growth cycle 248, so with four engines a dense event of up to 28 such clusters completes, and each cluster beyond that truncates one more rank from 28 up (five engines complete 30). The window cannot be made longer, because G is set by the ingest and the end by the record start at cycle 560 (see the timeline).
+
 Cluster table and records
 -------------------------
 

@@ -211,16 +211,19 @@ def dense_seeds():
     return seeds
 
 
-def case_dense(directory, engines, seed=31):
+def case_dense(directory, engines, seed=31, clusters=32):
     rng = random.Random(seed)
     energies = [0] * 1024
     ranks = list(range(32))
     rng.shuffle(ranks)
     for rank, (eta, phi) in zip(ranks, dense_seeds()):
         members = lattice_ring(eta, phi)
+        ring = [rng.randint(1500, 4000) for _ in members[1:]]
+        if rank >= clusters:
+            continue
         energies[members[0]] = 40000 - 500 * rank
-        for member in members[1:]:
-            energies[member] = rng.randint(1500, 4000)
+        for member, energy in zip(members[1:], ring):
+            energies[member] = energy
     stimulus = Stimulus()
     stimulus.idle(5)
     stimulus.event(energies)

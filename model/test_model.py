@@ -388,7 +388,19 @@ def test_dense_event_reports_every_cluster(tmp_path, monkeypatch):
     assert len(model.events[0].records) == 32
 
 
-# Listed miss (signoff/pending, dense_clusters_complete): the last four of 32 clusters are truncated.
+# An engine takes the seven-tower clusters two at a time, one pair about every 65 growth cycles,
+# so each engine finishes seven of them in the window and its eighth is still expanding at its end.
+@pytest.mark.parametrize("clusters, truncated", [(28, []), (29, [28]), (31, [28, 29, 30])])
+def test_dense_event_completes_28_clusters(tmp_path, monkeypatch, clusters, truncated):
+    monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
+    model = gc.case_dense(str(tmp_path), 4, clusters=clusters)
+    records = model.events[0].records
+    assert [record["rank"] for record in records] == list(range(clusters))
+    assert all(record["count"] == 7 for record in records)
+    assert [record["rank"] for record in records if record["truncated"]] == truncated
+
+
+# Listed miss (signoff/pending, dense_clusters_complete): ranks 28 to 31 of 32 clusters are truncated.
 @pytest.mark.xfail(strict=True, reason="listed miss: ranks 28 to 31 of the dense event are truncated")
 def test_dense_event_completes_every_cluster(tmp_path, monkeypatch):
     monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
