@@ -125,8 +125,8 @@ Every case uses the default lattice and events at the 288-cycle spacing unless s
      - Four events of six large clusters that meet and run past the window, with a steal issued in the last window cycle (event 1, bank 0)
      - 24 records, 22 truncated
    * - malformed
-     - A missing ``twr_valid`` at word 100 and at word 255, a ``twr_sop`` at word 80, a start 18 cycles early, a start exactly 288 cycles after the last one, and stray words outside events
-     - 4 events, 5 dropped, 12 records
+     - A missing ``twr_valid`` at word 100 and at word 255, a ``twr_sop`` at word 80, starts 18 and 3 cycles early, a start exactly 288 cycles after the last one, and stray words outside events
+     - 5 events, 6 dropped, 15 records
    * - seam
      - Three events of clusters across the phi seam and on eta rows 0 and 31, including the corners
      - 14 records

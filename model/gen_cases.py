@@ -383,7 +383,9 @@ def case_malformed(directory, engines, seed=61):
         words[255] = (0, 0, 0)
     stimulus.event(small_event(rng), mangle=last_gap)
 
-    # good event
+    # good event, then a start 3 cycles early with its first words, and a good event on time
+    stimulus.event(small_event(rng), spacing=285)
+    stimulus.cycles.extend((1, int(index == 0), rng.getrandbits(64)) for index in range(3))
     stimulus.event(small_event(rng))
     model = write_case(directory, "malformed", flat_noise(), nm.default_adjacency(), stimulus, 5000, 1000, engines)
 
