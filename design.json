@@ -86,6 +86,7 @@
       "+test=malformed",
       "+test=seam",
       "+test=heavy",
+      "+test=backlog",
       "+test=core_reset",
       "+test=control"
     ]

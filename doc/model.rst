@@ -81,6 +81,8 @@ A trace is a text file with one event per line, sorted by cycle. The first field
      - Seed list copied (cycle 262 of the event)
    * - ``C SEED engine rank tower``
      - Seed given to an engine. Its claim register holds it from C+1
+   * - ``C SLOT engine slot tower rank``
+     - Tower moved from the ready queue into expansion slot 0 to 3, whose claims can go out from C+1
    * - ``C CLAIM engine slot tower rank``
      - Claim issued into the request register of slot 2e+i
    * - ``C BANK bank tower rank result``
@@ -130,6 +132,9 @@ Every case uses the default lattice and events at the 288-cycle spacing unless s
    * - seam
      - Three events of clusters across the phi seam and on eta rows 0 and 31, including the corners
      - 14 records
+   * - backlog
+     - One event on its own neighbour table. Engines 0, 2 and 3 grow one large region on the default lattice for the whole window, and engine 1 takes every other seed. Its first cluster ends with 12 claims that all win, so the seed it takes next waits 12 cycles for its claim behind the FIFO backlog, and the seed's neighbour list waits in expansion slot 2 meanwhile
+     - 26 records, 5 truncated, EXPANDED 255. An expansion claim issued before the seed claim gives 254
    * - sweep
      - Three events of four regions, each holding a low-rank seed and reached by a high-rank seed along a short path, so that four engines steal at once and banks are skipped for their steal buffers
      - 20 records, 8 truncated, 11 bank skips for a steal buffer

@@ -474,6 +474,117 @@ def case_heavy(directory, engines, seed=91, squares=28):
     return model
 
 
+def neighbour_word(neighbours, tower):
+    neighbours = list(neighbours) + [tower] * (6 - len(neighbours))
+    word = 0
+    for index, neighbour in enumerate(neighbours):
+        word |= neighbour << (10 * index)
+    return word
+
+
+def backlog_event(rng, offset):
+    """One event in which engine 1 takes a seed while 12 won towers of its last cluster are still to
+    come back, so the backlog holds the seed claim until the seed's own neighbour list has reached
+    the third expansion slot. offset is the bank pair that engine 1 owns when the first of the 12
+    claims goes out."""
+    adjacency = nm.default_adjacency()
+    energies = [0] * 1024
+
+    # Ranks 0, 2 and 3: one region of classed towers on the default lattice keeps engines 0, 2 and 3
+    # busy for the whole window, so engine 1 takes every later seed.
+    for index in range(1024):
+        if nm.eta_of(index) < 15:
+            energies[index] = rng.randint(1500, 9000)
+    for eta, energy in ((2, 60000), (12, 59000), (7, 58500)):
+        energies[tower(eta, rng.randint(0, 31))] = energy
+
+    # The upper half has no neighbours unless listed below.
+    free = [index for index in range(1024) if nm.eta_of(index) >= 16]
+    for index in free:
+        adjacency[index] = neighbour_word([], index)
+    rng.shuffle(free)
+
+    def pick(pair=None, lane=None):
+        for position, candidate in enumerate(free):
+            bank = nm.bank_of(candidate)
+            if (pair is None or bank // 2 == pair % 4) and (lane is None or bank % 2 == lane):
+                return free.pop(position)
+        raise SystemExit("backlog: no free tower in the bank asked for")
+
+    unclassed = [pick() for _ in range(40)]
+
+    # Rank 1: seed, two towers, and six more from each. The 12 claims of the last two fill both lanes
+    # for six cycles and all win, so their pushes lift the backlog to 6.
+    seed, first, second = pick(), pick(), pick()
+    first_children = [pick(pair, lane) for pair in (offset, offset + 1, offset + 2) for lane in (0, 1)]
+    second_children = [pick(pair, lane) for pair in (offset + 3, offset, offset + 1) for lane in (0, 1)]
+    adjacency[seed] = neighbour_word([first, second] + [rng.choice(unclassed) for _ in range(4)], seed)
+    adjacency[first] = neighbour_word(first_children, first)
+    adjacency[second] = neighbour_word(second_children, second)
+
+    # The two towers won first take slots 0 and 1 and wait for the held seed's bank pair.
+    waiting = [candidate for candidate in unclassed if nm.bank_of(candidate) // 2 == (offset + 2) % 4]
+    for child in first_children[:2]:
+        adjacency[child] = neighbour_word(rng.sample(waiting, rng.randint(1, 2)), child)
+    for member in [first, second] + first_children + second_children:
+        energies[member] = rng.randint(1500, 4000)
+    seeds = [seed]
+
+    # Single towers for the other engines' first gaps
+    seeds += [pick() for _ in range(rng.randint(2, 5))]
+
+    # The held seed, owned in the cycle it is taken, with neighbours in the other three pairs
+    held = pick(offset + 2)
+    ring = [pick(pair, lane) for pair in (offset + 3, offset, offset + 1) for lane in (0, 1)]
+    adjacency[held] = neighbour_word(ring, held)
+    for member in ring:
+        energies[member] = rng.randint(1500, 4000)
+    seeds.append(held)
+
+    # Small clusters that keep engine 1 busy to the window's end
+    for _ in range(23):
+        root = pick()
+        members = [pick() for _ in range(rng.randint(1, 6))]
+        adjacency[root] = neighbour_word(members, root)
+        for member in members:
+            energies[member] = rng.randint(1500, 4000)
+            adjacency[member] = neighbour_word([rng.choice(unclassed) for _ in range(rng.randint(0, 3))], member)
+        seeds.append(root)
+
+    for rank, root in enumerate(seeds):
+        energies[root] = 59500 if rank == 0 else 50000 - 300 * rank
+    return energies, adjacency, held
+
+
+def held_seed_wait(model, held):
+    """Cycles that the held seed's neighbour list spends in slot 2 of engine 1 before its seed claim."""
+    taken = [line for line in trace_lines(model, "SEED") if int(line[4]) == held]
+    filled = [int(line[0]) for line in trace_lines(model, "SLOT") if int(line[4]) == held and line[3] == "2"]
+    claimed = [int(line[0]) for line in trace_lines(model, "CLAIM") if int(line[4]) == held]
+    if len(taken) != 1 or taken[0][2] != "1" or not filled or not claimed:
+        return 0
+    return min(claimed) - filled[0]
+
+
+def case_backlog(directory, engines, seed=101):
+    for attempt in range(200):
+        rng = random.Random(seed + attempt)
+        energies, adjacency, held = backlog_event(rng, attempt % 4)
+        stimulus = Stimulus()
+        stimulus.idle(3)
+        stimulus.event(energies)
+        model = nm.Model(flat_noise(), adjacency, 10000, 1000, engines, keep_trace=True)
+        model.run(stimulus.cycles)
+        wait = held_seed_wait(model, held)
+        if wait >= 4:
+            break
+    else:
+        raise SystemExit("backlog: no event in which a seed waits in slot 2 for a whole rotation")
+    model = write_case(directory, "backlog", flat_noise(), adjacency, stimulus, 10000, 1000, engines)
+    print(f"backlog: the seed at tower {held} waits {wait} cycles in slot 2 of engine 1 before its claim")
+    return model
+
+
 def window_figures(model):
     grown = [event.expanded for event in model.events if not event.dropped]
     later = grown[1:]
@@ -526,7 +637,8 @@ def main():
     wanted = set(arguments.cases)
 
     builders = dict(basic=case_basic, dense=case_dense, adjacent=case_adjacent, truncation=case_truncation,
-                    malformed=case_malformed, seam=case_seam, sweep=case_sweep, heavy=case_heavy)
+                    malformed=case_malformed, seam=case_seam, sweep=case_sweep, heavy=case_heavy,
+                    backlog=case_backlog)
     if not wanted or "virus" in wanted:
         model = case_virus(arguments.out, arguments.engines)
         efficiency_report(model, arguments.engines, os.path.join(TRACES, "virus_efficiency.txt"))

@@ -416,6 +416,7 @@ class Engine:
                     if self.slots[number] is None:
                         self.ready.popleft()
                         self.slots[number] = ExpansionSlot(tower, index, neighbours, cycle)
+                        model.log(cycle, "SLOT", self.index, number, tower, self.sets[index].rank)
                         break
 
         # neighbour fetch

@@ -380,6 +380,15 @@ def test_case_file_formats(tmp_path, monkeypatch):
     assert len(config) == 16 + 2 * config[8]
 
 
+# Seed held by the backlog
+
+def test_backlog_case_holds_a_seed_in_slot_2(tmp_path, monkeypatch):
+    monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
+    model = gc.case_backlog(str(tmp_path), 4)
+    assert (tmp_path / "backlog" / "adjacency.hex").exists()
+    assert model.counters["EXPANDED"] == 255
+
+
 # Dense event
 
 def test_dense_event_reports_every_cluster(tmp_path, monkeypatch):

@@ -1238,7 +1238,7 @@ module nidd_topo_tb;
     bench.bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after reset");
 
     case (test)
-      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy":
+      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog":
         bench.run_case(test);
       "core_reset":
         bench.run_core_reset();
