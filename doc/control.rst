@@ -237,8 +237,8 @@ still loads the reset values.
      - two-flop synchronizer, each bit from its own flop
 
 The held signals need a ``set_max_delay`` no longer than one period of the
-faster clock of the pair (8.316 ns), so they settle before the receiving side
-sees the synchronized qualifier. The status bits reach the TAP through separate
+receiving clock (8.316 ns into ``core_clk``, 50 ns into ``tck``), so they settle
+before the receiving side sees the synchronized qualifier. The status bits reach the TAP through separate
 synchronizers. The fail bits are final several core cycles before done rises,
 so a status read that shows done also shows the final fail bits.
 

@@ -317,7 +317,7 @@ The RTL is frozen at the commit that declares this section. Later RTL changes ne
 Constraints and budgets
 -----------------------
 
-One SDC arranged by clock and interface serves the four modes. Setup is budgeted at 8.316 ns less 0.25 ns of uncertainty and 5% derates on cells and nets, at the slow corner (1.08 V, 125 C), and hold with 0.05 ns of uncertainty at the slow and fast corners. Port budgets count from the mean clock arrival at the port registers: tower input 3.0 ns, cluster output 4.2 ns, AHB 9 ns each way. Every crossing between the three clocks is bounded by a maximum delay of one period of the faster clock of the pair, without clock latency, and its hold check is cut. The constraints chapter gives every exception and its reason.
+One SDC arranged by clock and interface serves the four modes. Setup is budgeted at 8.316 ns less 0.25 ns of uncertainty and 5% derates on cells and nets, at the slow corner (1.08 V, 125 C), and hold with 0.05 ns of uncertainty at the slow and fast corners. Port budgets count from the mean clock arrival at the port registers: tower input 3.0 ns, cluster output 4.2 ns, AHB 9 ns each way. Every crossing between the three clocks is bounded by a maximum delay of one period of the receiving clock (8.316 ns into core_clk, 20 ns into hclk, 50 ns into tck), without clock latency, and its hold check is cut. The constraints chapter gives every exception and its reason.
 
 Other chapters
 --------------
