@@ -24,15 +24,15 @@ The design is not signed off: the static IR drop misses its limit on both rails.
 | Core clock tree | | 2.618 ns mean insertion, 0.460 ns spread at the slow corner | `make clock-report`, commit a5f8987 |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs, 30 s) | `make equiv-rtl`, commit 7d5d621, in CI |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | sign-off, run r07 |
-| Mutants | 85% caught | 27 of 30 (90%) | sign-off, run r07 |
-| Records per event, dense event | all 32 | 32, the last four truncated | bench `+test=dense` (listed miss) |
+| Mutants | 85% caught | 28 of 30 (93.3%), control logic 18 of 20 | mutants check alone, run t08, commit 5621913 |
+| Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | bench `+test=dense` (listed miss) |
 
 Figures come from the run named in the last column (runs/ and its table, runs/runs.csv), made on the layout built from the commit named. Run r07's slack check failed only on six pending rows that no longer had a miss under them, which were then taken out of `signoff/pending`. Open items besides `signoff/pending`:
 
 - The static IR drop (VDD 1.73%, VSS 2.14% against 1.6%) did not move when the TopMetal1 and Metal5 straps were doubled in width. Most of it builds up along the TopMetal1 strap under each of the five feed points (runs/r06_grid_and_timing_eco.rst), and the next grid spreads each feed's current near its tap.
 - Detailed routing started with 2,225 tracks of global-route overflow left. It ended clean apart from 66 markers in the router's own check, every one a tower input pin on the notch's inner edges that the router counts against the die outside the L. Sign-off's routing and DRC checks pass.
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as they run over an hour on one core at this size, and sign-off does not check metal density.
-- Three mutants survive (the BIST compare without a faulty memory, and a rare engine slot state), and the dense event's last four clusters are truncated.
+- Two mutants of the general draw survive, in the BIST collars of one claim bank and one FIFO, which only a faulty memory can show. The stuck-bit simulation in `tests/mbist_fault` catches both, outside the sign-off bench. The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (runs/t08_mutants_and_dense_event.rst).
 
 ## Use
 
