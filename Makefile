@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco ir-maps clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -125,6 +125,33 @@ DIE_SIZE = $$(awk '$$1 == "die_width" { width = $$2 } $$1 == "die_height" { heig
 ir-maps:
 	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die $(DIE_SIZE)
 	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die $(DIE_SIZE)
+
+# Drop estimate of both rails on a saved stage, at the instance powers of the last whole sign-off
+# run's workload. The router's own drop analysis read five times sign-off's drop on the same
+# layout, so OpenROAD itself runs it (tools/README.rst). grid-trial first builds the grid of
+# GRID_SCRIPT on that stage's cells, and with GRID_ROUTE=1 routes it globally too.
+IR_STAGE ?= eco
+GRID_SCRIPT ?= flow/pdn.tcl
+GRID_ROUTE ?= 0
+POWER_TABLE := $(BUILD)/signoff/power/instances.tsv
+ir-estimate:
+	test -f $(POWER_TABLE) || { echo "ir-estimate: no power table at $(POWER_TABLE)"; exit 1; }
+	BUILD_DIR=$(CURDIR)/$(BUILD) IR_STAGE=$(IR_STAGE) openroad -exit -no_init -threads $(THREADS) \
+		flow/ir_estimate.tcl > $(BUILD)/ir_estimate.log 2>&1 || { tail -20 $(BUILD)/ir_estimate.log; exit 1; }
+	cat $(BUILD)/ir_estimate/$(IR_STAGE)/summary.tsv
+
+grid-trial:
+	test -f $(POWER_TABLE) || { echo "grid-trial: no power table at $(POWER_TABLE)"; exit 1; }
+	rm -rf $(BUILD)/grid_trial
+	mkdir -p $(BUILD)/grid_trial
+	$(LAYOUT_ENV) GRID_STAGE=$(IR_STAGE) GRID_SCRIPT=$(GRID_SCRIPT) GRID_ROUTE=$(GRID_ROUTE) GRID_OUT=$(CURDIR)/$(BUILD)/grid_trial \
+		$(route) flow/grid_trial.tcl > $(BUILD)/grid_trial/trial.log 2>&1 || { tail -20 $(BUILD)/grid_trial/trial.log; exit 1; }
+	BUILD_DIR=$(CURDIR)/$(BUILD) IR_DEF=$(BUILD)/grid_trial/layout/$(TOP).def \
+		IR_SOURCES=$(BUILD)/grid_trial/floorplan/power_sources.tsv IR_OUT=$(BUILD)/grid_trial/ir \
+		openroad -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD)/grid_trial/ir.log 2>&1 \
+		|| { tail -20 $(BUILD)/grid_trial/ir.log; exit 1; }
+	cat $(BUILD)/grid_trial/ir/summary.tsv
+	if [ -f $(BUILD)/grid_trial/congestion.rpt ]; then grep -E "GRT-9010|GRT-9011" $(BUILD)/grid_trial/trial.log; fi
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \

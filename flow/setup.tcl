@@ -49,6 +49,9 @@ foreach memory $memories {
   read_lef [kit_view $memory lef .lef]
 }
 
+# Scripts that only read a layout, such as the drop estimate, stop here
+if {[info exists ::layout_views_only]} return
+
 define_corners slow fast
 read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
