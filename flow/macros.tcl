@@ -96,9 +96,12 @@ put_macro [lindex $adjacency 0] $adjacency_x $adjacency_y MX
 put_macro [lindex $adjacency 1] $adjacency_x [expr {$adjacency_y + $adjacency_height + $channel}] R0
 
 # Noise table: short leg, just inside the notch corner, pins down towards ingest, with a
-# channel's width left along the notch edge for the tower input
+# channel left along the notch edge for the tower input. The routes between the tower pins and
+# ingest run down that channel, and at 100 um it overflowed on the vertical layers (600 tracks
+# between y = 1200 and 1400 um), so it is 160 um wide.
+set noise_channel 160.0
 set bank_top [expr {[lindex $row_y 3] + $bank_height}]
-set noise_x [expr {$notch_x - $channel_min - $noise_width}]
+set noise_x [expr {$notch_x - $noise_channel - $noise_width}]
 set noise_y [expr {max($bank_top + $channel, $notch_y + $gap_min)}]
 put_macro [lindex $noise 0] $noise_x $noise_y R0
 
@@ -107,9 +110,9 @@ put_macro [lindex $noise 0] $noise_x $noise_y R0
 # columns carry the vertical routes that cannot cross a macro, so cells are held to half density there.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-proc partial_blockage {x1 y1 x2 y2} {
+proc partial_blockage {x1 y1 x2 y2 {density 50}} {
   if {$x2 - $x1 < 1 || $y2 - $y1 < 1} return
-  create_blockage -region [list [snap_x $x1] [snap_y $y1] [snap_x $x2] [snap_y $y2]] -max_density 50
+  create_blockage -region [list [snap_x $x1] [snap_y $y1] [snap_x $x2] [snap_y $y2]] -max_density $density
   lappend ::mouth_boxes [list $x1 $y1 $x2 $y2]
 }
 
@@ -142,11 +145,15 @@ foreach {bottom top} $crossings {
   partial_blockage [expr {$column_end - $mouth}] $bottom $column_end $top
   partial_blockage $column_start $bottom [expr {$column_start + $mouth}] $top
 }
+
+# With Metal5 straps across the block, the router moved horizontal wires to Metal3, and the pair
+# gap's end beside the right column still overflowed (140% at (1037, 576) um, 800 tracks over
+# 100 um), so the first 90 um of the gap on both sides of the column gap are held to 35%.
+partial_blockage [expr {$column_end - 3 * $mouth}] $pair_bottom $column_end [lindex $row_y 2] 35
+partial_blockage $column_start $pair_bottom [expr {$column_start + 3 * $mouth}] [lindex $row_y 2] 35
 set adjacency_channel_bottom [expr {$adjacency_y + $adjacency_height}]
 partial_blockage [expr {$adjacency_x - $mouth}] $adjacency_channel_bottom \
   [expr {$adjacency_x + 3 * $mouth}] [expr {$adjacency_channel_bottom + $channel}]
-
-set crossbar_box [list [expr {[lindex $column_x 1] + $bank_width}] $core_bottom $fifo_x $notch_y]
 
 puts [format "macros: bank channels %.1f um, pair gap %.1f, column gap %.1f, crossbar %.1f, engine gap %.1f" \
   $channel $pair_gap $column_gap $crossbar_gap $engine_gap]

@@ -9,22 +9,49 @@ global_connect
 
 set_voltage_domain -power VDD -ground VSS
 
-# Rails and TopMetal1
-# TopMetal1 carries the current across the block from the five feed points, so its straps are
-# wide, and every rail is tied straight up to them. They are 12 um wide (60% of the layer,
-# under its density limit of 70%), though the drop was no lower than with 6 um, because it builds
-# up along the one strap under each feed point before the current spreads. The via stacks
-# from the rails are held to four cuts across, since a stack as wide as the strap takes the
-# Metal2 and Metal4 tracks beneath it, and one rail draws only microamperes through it.
+# Rails, Metal5 and TopMetal1
+# TopMetal1 carries the current up and down the block from the five feed points, and Metal5
+# carries it across, between the TopMetal1 straps. The via stacks from the rails are held to four
+# cuts across, since a stack as wide as the strap takes the Metal2 and Metal4 tracks beneath it.
 set rail_width 0.44
 set strap_top_width 12.0
 set strap_top_pitch 40.0
 
+# Each Metal5 strap lies midway between two rails, so that neither rail's stack to TopMetal1 is
+# blocked, and is narrow enough to keep clear of the stacks' Metal5 landings. A strap over a rail
+# blocked the stacks there, and the generator then dropped it: that grid had Metal5 straps only
+# over the SRAMs. One strap of each net every eight rows brought the estimated drop from about
+# 21 and 26 mV to 12.5 and 14.4 mV (VDD and VSS); every four rows gave 10 and 11.5 mV but
+# overflowed global routing on Metal3, where the router moved the horizontal wires.
+set strap_m5_width 1.4
+set strap_m5_pitch [expr {8 * $row_height}]
+set strap_m5_spacing [expr {4 * $row_height - $strap_m5_width}]
+set strap_m5_offset [expr {4.5 * $row_height - $strap_m5_width / 2.0}]
+
+# The mouth of the adjacency channel takes the engines' wires into both tables and overflowed
+# global routing on Metal5 once straps ran through it, so the straps leave it to signals.
+proc macros_box {master_name} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set box [$inst getBBox]
+    lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $::dbu} }]
+  }
+  return [lsort -real -index 1 $boxes]
+}
+lassign [macros_box RM_IHPSG13_1P_512x64_c2_bm_bist] lower_table upper_table
+set mouth_box [list [expr {[lindex $lower_table 0] - 120.0}] [lindex $lower_table 3] \
+  [expr {[lindex $lower_table 0] + 140.0}] [lindex $upper_table 1]]
+set mouth_blockage [create_obstruction -region $mouth_box -layer Metal5]
+
 define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
+  -spacing $strap_m5_spacing -offset $strap_m5_offset -starts_with GROUND
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_top_width -pitch $strap_top_pitch \
   -offset [expr {$strap_top_pitch / 4}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM grids
 # Each macro's supply pins run upright on Metal4, VDD! in the lower third and VDDARRAY! above it
@@ -36,32 +63,7 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Metal5 straps
-# Metal5 runs parallel to the rails, and pdngen refuses a core grid whose rails are crossed by
-# nothing but parallel straps, so these are added in a second pass over the grid already built.
-# Each strap lies exactly over a rail of its own net, since one over the other net would block
-# that rail's vias. VSS rails lie on odd multiples of the row height and VDD rails on even ones,
-# so a pair sits seven rows apart and repeats every sixteen rows. They carry the current sideways
-# between the TopMetal1 straps and are 4 um wide.
-set strap_m5_width 4.0
-set strap_m5_pitch [expr {16 * $row_height}]
-set strap_m5_spacing [expr {7 * $row_height - $strap_m5_width}]
-set strap_m5_offset [expr {2 * $row_height}]
-
-# The crossbar between the bank columns and the engines runs on Metal5 near the notch corner,
-# so the straps leave that strip to signals. Its rails still reach TopMetal1.
-set zone_blockage [create_obstruction -region $crossbar_box -layer Metal5]
-
-pdngen -reset
-set_voltage_domain -power VDD -ground VSS
-define_pdn_grid -name built_grid -existing
-define_pdn_grid -name strap_grid -voltage_domains Core
-add_pdn_stripe -grid strap_grid -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
-  -spacing $strap_m5_spacing -offset $strap_m5_offset -starts_with GROUND
-add_pdn_connect -grid strap_grid -layers {Metal5 TopMetal1}
-pdngen
-
-odb::dbObstruction_destroy $zone_blockage
+odb::dbObstruction_destroy $mouth_blockage
 
 check_power_grid -net VDD
 check_power_grid -net VSS
