@@ -949,11 +949,40 @@ module nidd_topo_tb;
         fail($sformatf("%s: only %0d core reset pulses fell inside a write", test_name, pulses));
       note($sformatf("%0d core reset pulses placed inside a write", pulses));
 
-      // Reload and run the case from scratch
+      // Reload, and reset the core again while the first event is being ingested, towers still
+      // arriving. The reset falls after 29 words have reached the banks, which leaves every bank
+      // part way round its ingest buffer. Then the virus case, which classes every tower, must
+      // run from a reload.
       load_tables();
       enable_block();
-      play_whole_case();
-      check_counters("after core reset and reload", 1'b1);
+      reset_cycle = event_start[0] + 35;
+      play(0, reset_cycle);
+      for (int i = reset_cycle; i < reset_cycle + 20; i++) begin
+        @(posedge core_clk);
+        #(SKEW_NS);
+        drive_word(i);
+        if (i == reset_cycle) begin
+          core_rst_drive = 1'b0;
+          quiet_check = 1;
+        end
+      end
+      @(posedge core_clk);
+      #(SKEW_NS);
+      core_rst_drive = 1'b1;
+      drive_word(-1);
+      repeat (4) @(posedge core_clk);
+      quiet_check = 0;
+      check_counters_clear("after core reset during ingest");
+      load_case("virus");
+      if (!case_ready)
+        return;
+      load_tables();
+      enable_block();
+      fork
+        play_whole_case();
+        watch_expanded();
+      join
+      check_counters("after core reset during ingest and reload", 1'b1);
     endtask
 
     // Power-up values, address decoding and table staging on an idle block
