@@ -268,6 +268,8 @@ signoff: $(ECO_DEF)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim NETLIST=$(ECO_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
+	$(MAKE) --no-print-directory notch-pins || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # protocol models, outside CI
