@@ -126,6 +126,16 @@ ir-maps:
 	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die $(DIE_SIZE)
 	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die $(DIE_SIZE)
 
+# pin and tap tables of the integration notes from the last whole sign-off run, named by SIGNOFF_RUN
+.PHONY: integration-tables
+integration-tables:
+	test -n "$(SIGNOFF_RUN)" || { echo "integration-tables: name the sign-off run, as in SIGNOFF_RUN=r08"; exit 1; }
+	mkdir -p doc/generated
+	python3 flow/scripts/pin_table.py $(BUILD)/signoff/layout/final.def doc/generated/pins.rst --run $(SIGNOFF_RUN)
+	python3 flow/scripts/tap_currents.py $(BUILD)/signoff/ir/VDD.current.csv $(BUILD)/signoff/ir/VSS.current.csv \
+		--sources $(BUILD)/floorplan/power_sources.tsv --def $(BUILD)/signoff/layout/final.def \
+		--run $(SIGNOFF_RUN) --rst doc/generated/taps.rst
+
 # Drop estimate of both rails on a saved stage, at the instance powers of the last whole sign-off
 # run's workload. The router's own drop analysis read five times sign-off's drop on the same
 # layout, so OpenROAD itself runs it (tools/README.rst). grid-trial first builds the grid of
