@@ -1,7 +1,49 @@
 Integration notes
 =================
 
-Nidd-TOPO is placed in the chip as one hard block with an L-shaped outline, whose upper-right quarter is left to the chip's link receiver. This chapter lists what the chip top must provide and what it can rely on. The outline and pin figures are those of the current floorplan and are fixed at RTL freeze.
+Nidd-TOPO is placed in the chip as one hard block with an L-shaped outline, whose upper-right quarter is left to the chip's link receiver. This chapter gives what the chip top must provide and what it can rely on. The outline and the pins are fixed at RTL freeze. The supply figures come from a sign-off run, which each table names, and follow the layout.
+
+Outline
+-------
+
+The die is the L of the plan's RTL freeze section: a rectangle of 3,797.76 by 2,373.84 um less its upper-right quarter, which gives a notch of 1,898.88 by 1,186.92 um. The core is set in from every edge of the L by one row (3.78 um) at the bottom, the top and the notch floor, and by ten sites (4.80 um) at the left, the right and the notch's vertical edge. Every corner is on the 0.48 um site grid and the 3.78 um row grid, with the block's origin at the lower-left corner of the die.
+
+.. list-table:: Corners of the die and the core (um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Die
+     - Core
+   * - Bottom left
+     - 0, 0
+     - 4.80, 3.78
+   * - Bottom right
+     - 3,797.76, 0
+     - 3,792.96, 3.78
+   * - Top right of the long leg
+     - 3,797.76, 1,186.92
+     - 3,792.96, 1,183.14
+   * - Notch corner
+     - 1,898.88, 1,186.92
+     - 1,894.08, 1,183.14
+   * - Top right of the short leg
+     - 1,898.88, 2,373.84
+     - 1,894.08, 2,370.06
+   * - Top left
+     - 0, 2,373.84
+     - 4.80, 2,370.06
+
+The L covers 6,761,456 um2 and its core 6,710,029 um2. The DEF carries the six corners as its die area. The abstract's ``SIZE`` is the bounding rectangle (9,015,275 um2), and the L itself is drawn on its ``OVERLAP`` layer, so the chip can place the link receiver in the notch.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.2 um wide and 1.2 um long that touches the die edge, on every fifth track of its layer (2.4 um apart on Metal2 and 2.1 um on Metal3). The tower input sits on both inner edges of the notch and ends exactly on the notch edge, where the chip's wires join it. The table below gives the centre of each pin. A bus whose bits are evenly spaced takes one row, with the centre of its first bit and the step from each bit to the next. For example, ``twr_data[5]`` is at x = 1,983.28 - 5 x 2.40 = 1,971.28 um and y = 1,186.32 um. The supply pins are the TopMetal1 straps of the grid, described under Power.
+
+``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r07. The floorplan of run r08 has the same pins section, line for line.
+
+.. include:: generated/pins.rst
 
 Clocks and resets
 -----------------
@@ -18,10 +60,10 @@ Clocks and resets
      - Three times the bunch-crossing clock, from a drive 8 buffer of the chip's tree
    * - ``hclk``
      - 50 MHz
-     - The fabric clock, asynchronous to ``core_clk``
+     - The fabric clock, from a drive 8 buffer, asynchronous to ``core_clk``
    * - ``tck``
      - 20 MHz at most
-     - Asynchronous to both
+     - From a drive 8 buffer, asynchronous to both
    * - ``core_rst_n``
      - ``core_clk``
      - Asserted asynchronously, released by the chip's own synchronizer on ``core_clk`` between 0 and 3.0 ns after the clock edge at the block's port registers
@@ -32,40 +74,121 @@ Clocks and resets
      - ``tck``
      - Released between 0 and 10.0 ns after the rising edge of ``tck``
 
-Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter.
+Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. In scan shift all three clocks run at 25 MHz.
+
+The block's own ``core_clk`` tree has a mean insertion delay of 2.618 ns with a spread of 0.460 ns at the slow corner (``make clock-report`` on run r07). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
 Ports and budgets
 -----------------
 
+Every budget counts from the mean clock arrival at the block's port registers, as the timing models do, and every window opens at 0 ns. An input must not change before the clock edge, and an output holds its value until the edge.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 26 20 54
 
    * - Ports
-     - Edge
-     - Budget outside the block, from the mean clock arrival at the port registers
+     - Clock
+     - Time left to the chip
    * - ``twr_*``
-     - Notch's inner edges
-     - Inputs arrive within 3.0 ns
+     - ``core_clk``
+     - Inputs arrive within 3.0 ns of the edge
    * - ``clu_*``
-     - Left edge
-     - Outputs must be taken within 4.2 ns
+     - ``core_clk``
+     - 4.2 ns from the output to the chip's capturing register
    * - ``ahb_*``
-     - Bottom edge
+     - ``hclk``
      - 9 ns each way
-   * - ``jtag_*``, ``trst_n``
-     - Bottom edge
-     - 10 ns of each half period
-   * - ``scan_*``, ``test_mode``, ``scan_en``
-     - Bottom edge
-     - 40% of the 40 ns shift period on each side
+   * - ``jtag_tms``, ``jtag_tdi``
+     - ``tck``, falling edge
+     - Inputs arrive within 10 ns of the falling edge
+   * - ``jtag_tdo``
+     - ``tck``
+     - 10 ns to the test host's rising edge
+   * - ``scan_in[0..7]``, ``scan_out[0..7]``
+     - ``core_clk``
+     - 40% of the period on each side, 16 ns in shift
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - as chains 0 to 7
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``tck``
+     - as chains 0 to 7
 
-Inputs are timed with a drive 4 buffer in front, clocks with a drive 8 buffer, and every output with a load of 15 fF.
+``test_mode`` and ``scan_en`` are held constant in every mode of the constraints, so no timing is checked on them. The tester must let them settle before the next clock pulse after a change, and the delay of the block's ``scan_en`` buffer tree has not been reported. Inputs are timed with a drive 4 buffer in front, clocks with a drive 8 buffer, and every output with a load of 15 fF.
 
 Power
 -----
 
-The block has two supply nets, ``VDD`` and ``VSS``, each fed from the chip grid by five taps on TopMetal1: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. TopMetal2 is free for the chip over the whole block. The static drop limit of 2% per rail at 1.25 times the power-virus power is shared between the block and the chip, and the block is held to 1.6% at the virus power.
+The block has two supply nets, ``VDD`` and ``VSS``, and the chip feeds each from its grid by five taps: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. Every TopMetal1 strap of the block is a pin of its net (the supply table under Pins), and TopMetal2 is left to the chip over the whole block. The chip joins its TopMetal2 grid to the straps through TopVia2.
+
+Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r08 keeps the points of run r07.
+
+``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r07 at the virus workload, whose power is 147.7 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries 37% of the rail, so the chip's grid must be strongest there.
+
+.. include:: generated/taps.rst
+
+Of the 147.7 mW, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
+
+Drop budget
+~~~~~~~~~~~
+
+The specification allows a static drop of 2% per rail (24 mV) at 1.25 times the virus power, from the chip's supply to any cell of the block. The drop in the chip's grid up to a tap and the drop inside the block from the tap add. A static drop scales with the current, so the block's drop at 1.25 times the virus power is 1.25 times its drop at the virus power.
+
+Sign-off holds the block alone to 1.6% at the virus power, which is exactly the whole 2% at 1.25 times the power. It leaves nothing for the chip. The 0.4% between the two figures is not a share for the chip, since they are taken at different powers. A split that gives the chip c% at 1.25 times the virus power holds the block to (2 - c) / 1.25 % at the virus power. For example, c = 0.4% (4.8 mV) holds the block to 1.28% (15.36 mV). The split must be agreed with the chip team, and the block's limit set to match.
+
+.. list-table:: The block's own drop with ideal taps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Source
+     - ``VDD`` (mV)
+     - ``VSS`` (mV)
+     - ``VDD`` at 1.25 times
+     - ``VSS`` at 1.25 times
+   * - Run r07, sign-off
+     - 20.7 (1.73%)
+     - 25.7 (2.14%)
+     - 25.9 (2.16%)
+     - 32.1 (2.68%)
+   * - New grid on run r07's cells, estimate
+     - 12.58 (1.05%)
+     - 14.36 (1.20%)
+     - 15.73 (1.31%)
+     - 17.95 (1.50%)
+
+On run r07 the block alone exceeds the whole budget on both rails, worst at (2,655, 635) um for ``VDD`` and at (1,229, 942) um for ``VSS``, which ``signoff/pending`` lists. The second row is the grid of run r08 solved on run r07's cells and instance powers by ``make grid-trial`` (trial s8 in ``runs/g08_grid_redesign.rst``), not a sign-off figure. Run r08 also has a new placement around the wider noise channel, so its figure will differ. If run r08 confirms the estimate, the chip keeps 8.3 mV (0.69%) on ``VDD`` and 6.05 mV (0.50%) on ``VSS`` at 1.25 times the virus power.
+
+The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, 56.3 mA at 1.25 times the virus power drops 3.4 mV in such an array alone, so a longer array along the strap is advised there.
+
+Fill
+----
+
+Every free site of the rows is filled with the kit's plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) at the finishing stage and again after the timing ECO. No decap cells are used, because the kit's decap cells break the Metal1 spacing rule M1.b beside the routed wires, so the block adds no decoupling of its own beyond its cells and SRAMs.
+
+The flow adds no metal, Activ or GatPoly fill, and sign-off's DRC runs without the kit's density rules. No density figure of the block exists, and whether its layers meet the rules on their own is not known. The TopMetal1 grid covers 60% of the area it spans by its design (two 12 um straps in every 40 um), below the 70% maximum, but that has not been checked by a density run either. The chip's fill must therefore cover the block on every layer. It must work on the block's GDS, because the abstract blocks Metal1 to TopMetal1 over the whole L and a fill step that reads it would leave the block empty. The chip's density check must then include the block, in particular:
+
+.. list-table:: Density rules of the kit that the filled chip must meet over the block
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Layers
+     - Rules
+     - Limits
+   * - Activ
+     - AFil.g, AFil.g1 (global), AFil.g2, AFil.g3 (800 by 800 um windows)
+     - 35 to 55%, and 25 to 65% in a window
+   * - GatPoly
+     - GFil.g (global)
+     - at least 15%
+   * - Metal1 to Metal5
+     - M1.j, M1.k to M5.j, M5.k (global), M1Fil.h, M1Fil.k to M5Fil.h, M5Fil.k (800 by 800 um windows)
+     - 35 to 60%, and 25 to 75% in a window
+   * - TopMetal1, TopMetal2
+     - TM1.c, TM1.d, TM2.c, TM2.d (global)
+     - 25 to 70%
+
+The chip's TopMetal2 over the block is its own grid and fill. Fill on TopMetal2 must keep the kit's spacing to the chip's grid and the TopVia2 arrays at the taps.
 
 Test
 ----
@@ -122,6 +245,8 @@ The timing models come from the router's ``write_timing_model``, in one session 
      - ``fast_1p32V_m40C``
      - ``fast_1p32V_m55C`` (the kit has no -40 C view)
      - nominal times 0.88
+
+The kit has Liberty views of every SRAM at the slow, typical and fast corners, the fast one at -55 C. Paths through an SRAM are therefore timed at -55 C in the fast corner, which makes their fast-corner figures an estimate for -40 C. Every port meets a register next to its pin (the interface chapter), so no arc of the models passes through an SRAM.
 
 The kit's extraction rules are nominal, and the layout flow scales them as sign-off does. The slow and fast SPEF are the ECO stage's own, and the typical one is the nominal extraction passed through ``flow/scripts/scale_spef.py`` at a factor of 1.0. Each model is written from the functional mode's constraints with the clock tree propagated, less the ``set_driving_cell`` of the three clock ports, whose delay would otherwise be counted into every arc (the session keeps its copy in ``build/views/CORNER``). The router indexes each clock-to-output table by the capacitance of the whole port net, the block's own wire included, while the chip's timer gives the table only the load outside the block. Read unchanged, the slow model gave ``scan_out`` and some ``clu_data`` bits up to 83 ps early, because their nets inside the block carry as much as 18 fF (``scan_out[1]``). ``flow/scripts/model_loads.py`` therefore lowers every index of that axis by its first point, the port net alone, and the router's own model stays in ``build/views/CORNER/nidd_topo.router.lib``.
 
