@@ -17,4 +17,4 @@ f06_signoff,2026-12-22,a0dc36f,sign-off,-0.153,-0.185,0.072,,0,90159,3751241,,r0
 e07_timing_eco,2026-12-22,a5f8987,timing ECO,0.039,0.0,0.088,,,,3751834,,r06_grid_and_timing_eco.rst
 f07_signoff,2026-12-22,a5f8987,sign-off,0.119,0.0,0.073,,0,90159,3751834,,r06_grid_and_timing_eco.rst
 d08_notch_markers,2026-12-23,a0dc36f,router check,,,,,66,,,,d08_notch_markers.rst
-t08_mutants_and_dense_event,2026-12-23,5621913,mutants,,,,,,,,,t08_mutants_and_dense_event.rst
+t08_mutants_and_dense_event,2026-12-23,2e2bd99,mutants,,,,,,,,,t08_mutants_and_dense_event.rst

@@ -39,7 +39,14 @@ Mutant 99 makes the spacing counter reach its free value four cycles early, so a
 
     BENCH FAIL: malformed: EXPANDED after the window of event 7 (start cycle 2019) is 30, expected 31
 
-Mutant 103 sends the BIST controller's memory enable to 0 in the idle, enter and leave states, where it is already 0 in every reachable state, so no input can show it. Mutant 106 leaves bank 7's ingest buffer tail out of reset. It shows only after a core reset that falls during an event's ingest, with classed towers among the last words that bank 7 receives in a later event (eta 30 and 31). The core reset run resets during the record output, when every bank has received a whole number of eight-word rounds, so this stays open.
+Mutant 103 sends the BIST controller's memory enable to 0 in the idle, enter and leave states, where it is already 0 in every reachable state, so no input can show it.
+
+Mutant 106 leaves bank 7's ingest buffer tail out of reset. It shows only after a core reset that falls during an event's ingest, with classed towers among the last words that bank 7 receives in a later event (eta 30 and 31). The core reset run reset only during the record output, when every bank has received a whole number of eight-word rounds. It now resets the core a second time after 29 words of an event have reached the banks, with the words still arriving, and then runs the virus case, which classes every tower, from a reload. On the scratch copy, with the reset taken out for bank 7 alone::
+
+    BENCH FAIL: core_reset: EXPANDED after the window of event 1 (start cycle 292) is 278, expected 280
+    BENCH FAIL: virus cycle 852: expected ... seed 764 count 106 ..., got ... seed 764 count 105 ...
+
+The run passes on the RTL in Verilator and in the four-state simulator.
 
 Dense event
 -----------
@@ -75,15 +82,14 @@ The plan's throughput section now derives the figure, ``test_dense_event_complet
 Mutants check
 -------------
 
-``signoff run signoff/nidd_topo.toml --only mutants`` on commit 5621913 (488 s, three threads)::
+``signoff run signoff/nidd_topo.toml --only mutants`` ran twice, on commit 5621913 (backlog and malformed cases, 488 s) and on commit 2e2bd99 (with the reset during ingest, 460 s), on three threads. The second::
 
-    PASS  mutants      2 of 2 items passed, 488 s
+    PASS  mutants      2 of 2 items passed, 460 s
             note: survivor 20 (all): rtl/topo_sram_2p_256x32.sv:79: ... bist_read_q[1] stuck at 0 ...
             note: survivor 22 (all): rtl/topo_sram_2p_256x16.sv:74: ... bist_en_q inverted
             note: survivor 103 (control): rtl/topo_mbist.sv:222: the case match for 'M_FLUSH: begin' stuck at 1 ...
-            note: survivor 106 (control): rtl/topo_claim_bank.sv:195: ... ingest_tail is never reset
 
-Mutant 28 was caught by ``test=backlog`` and mutant 99 by ``test=malformed``. Every run passes with no mutant on.
+Mutant 28 was caught by ``test=backlog``, 99 by ``test=malformed`` and 106 by ``test=core_reset``. Every run passes with no mutant on.
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +97,20 @@ Mutant 28 was caught by ``test=backlog`` and mutant 99 by ``test=malformed``. Ev
    * - Draw
      - Bar
      - Run r07
-     - Run t08
+     - 5621913
+     - 2e2bd99
    * - All modules
      - 26 of 30
      - 27 of 30 (90%)
+     - 28 of 30 (93.3%)
      - 28 of 30 (93.3%)
    * - Control logic
      - 14 of 20
      - 17 of 20 (85%)
      - 18 of 20 (90%)
+     - 19 of 20 (95%)
 
 What was not run
 ----------------
 
-The mutants check ran alone, not a whole sign-off. The stuck-bit bench runs outside CI, like the other fault simulation in ``tests/mbist_fault``. Mutant 106 has no test.
+The mutants check ran alone, not a whole sign-off, so the bench check and its budget of 40 s for all runs were not run. The runs got longer: in a local Verilator build on a loaded machine the twelve runs took 36 s together, the core reset run 5.8 s where sign-off's own build runs the old one in 1.2 to 1.8 s, and the backlog run 2.7 s like the other single-event cases. The local build is two to three times slower than sign-off's on the same runs, so the budget should still hold, but that is an estimate. The stuck-bit bench runs outside CI, like the other fault simulation in ``tests/mbist_fault``.

@@ -24,7 +24,7 @@ The design is not signed off: the static IR drop misses its limit on both rails.
 | Core clock tree | | 2.618 ns mean insertion, 0.460 ns spread at the slow corner | `make clock-report`, commit a5f8987 |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs, 30 s) | `make equiv-rtl`, commit 7d5d621, in CI |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | sign-off, run r07 |
-| Mutants | 85% caught | 28 of 30 (93.3%), control logic 18 of 20 | mutants check alone, run t08, commit 5621913 |
+| Mutants | 85% caught | 28 of 30 (93.3%), control logic 19 of 20 | mutants check alone, run t08, commit 2e2bd99 |
 | Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | bench `+test=dense` (listed miss) |
 
 Figures come from the run named in the last column (runs/ and its table, runs/runs.csv), made on the layout built from the commit named. Run r07's slack check failed only on six pending rows that no longer had a miss under them, which were then taken out of `signoff/pending`. Open items besides `signoff/pending`:
