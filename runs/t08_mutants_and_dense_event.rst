@@ -113,4 +113,4 @@ Mutant 28 was caught by ``test=backlog``, 99 by ``test=malformed`` and 106 by ``
 What was not run
 ----------------
 
-The mutants check ran alone, not a whole sign-off, so the bench check and its budget of 40 s for all runs were not run. The runs got longer: in a local Verilator build on a loaded machine the twelve runs took 36 s together, the core reset run 5.8 s where sign-off's own build runs the old one in 1.2 to 1.8 s, and the backlog run 2.7 s like the other single-event cases. The local build is two to three times slower than sign-off's on the same runs, so the budget should still hold, but that is an estimate. The stuck-bit bench runs outside CI, like the other fault simulation in ``tests/mbist_fault``.
+Besides the mutants check, only ``signoff run --only design,bench`` ran on commit 2e2bd99 (PASS, all twelve runs BENCH PASS, 16.2 s of simulation against the budget of 40 s). No whole sign-off ran. The stuck-bit bench runs outside CI, like the other fault simulation in ``tests/mbist_fault``.
