@@ -277,7 +277,7 @@ signoff: $(ECO_DEF)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim NETLIST=$(ECO_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
+	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim bist-fault-sim NETLIST=$(ECO_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
 	$(MAKE) --no-print-directory notch-pins || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

@@ -22,6 +22,9 @@ module bist_tb;
 
   int errors = 0;
 
+  // Fail bits that the run must end with
+  logic [15:0] expected_fail = 16'h0000;
+
   task automatic fail(input string message);
     errors++;
     $display("bist check: %s", message);
@@ -35,6 +38,42 @@ module bist_tb;
     if (error || hung)
       fail($sformatf("STATUS read %s ended with error %b, hung %b", when, error, hung));
   endtask
+
+`ifdef STUCK_BITS
+  // Stuck cells in the faulty models that stand in for the kit's. The noise table's model has
+  // its own (word 77, bit 13 at 1) from time zero. The macros are flat in the netlist, so each
+  // is reached by its escaped instance name, and the space before .u_core ends that name.
+  `define STUCK_CELL(macro, address, position, value) begin \
+    macro .u_core.stuck_address = address; \
+    macro .u_core.stuck_bit = position; \
+    macro .u_core.stuck_value = value; \
+    macro .u_core.stuck_active = 1'b1; \
+  end
+
+  task automatic place_stuck_cells();
+    case (`STUCK_BANK)
+      0: `STUCK_CELL(dut.\u_growth.g_bank[0].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      1: `STUCK_CELL(dut.\u_growth.g_bank[1].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      2: `STUCK_CELL(dut.\u_growth.g_bank[2].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      3: `STUCK_CELL(dut.\u_growth.g_bank[3].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      4: `STUCK_CELL(dut.\u_growth.g_bank[4].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      5: `STUCK_CELL(dut.\u_growth.g_bank[5].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      6: `STUCK_CELL(dut.\u_growth.g_bank[6].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      7: `STUCK_CELL(dut.\u_growth.g_bank[7].u_bank.u_sram.u_macro , 8'd200, 5'd31, 1'b0)
+      default: fail($sformatf("no claim bank %0d", `STUCK_BANK));
+    endcase
+    case (`STUCK_FIFO)
+      0: `STUCK_CELL(dut.\u_growth.g_engine[0].u_engine.u_fifo.u_sram.u_macro , 8'd99, 5'd9, 1'b1)
+      1: `STUCK_CELL(dut.\u_growth.g_engine[1].u_engine.u_fifo.u_sram.u_macro , 8'd99, 5'd9, 1'b1)
+      2: `STUCK_CELL(dut.\u_growth.g_engine[2].u_engine.u_fifo.u_sram.u_macro , 8'd99, 5'd9, 1'b1)
+      3: `STUCK_CELL(dut.\u_growth.g_engine[3].u_engine.u_fifo.u_sram.u_macro , 8'd99, 5'd9, 1'b1)
+      default: fail($sformatf("no FIFO %0d", `STUCK_FIFO));
+    endcase
+    expected_fail = 16'h0001 << `STUCK_BANK | 16'h0100 << `STUCK_FIFO | 16'h8000;
+    $display("stuck cells in claim bank %0d, FIFO %0d and the noise table, fail bits 0x%04h expected",
+             `STUCK_BANK, `STUCK_FIFO, expected_fail);
+  endtask
+`endif
 
   task automatic jtag_ir(input logic [3:0] instruction);
     logic [63:0] captured;
@@ -59,6 +98,10 @@ module bist_tb;
       tap_reset();
     join
     repeat (10) @(posedge core_clk);
+
+`ifdef STUCK_BITS
+    place_stuck_cells();
+`endif
 
     read_status("after reset", status);
     if (status[STATUS_IDLE] !== 1'b1 || status[STATUS_BIST_BUSY] !== 1'b0)
@@ -102,18 +145,20 @@ module bist_tb;
     if (bist[18:16] !== 3'b010)
       fail($sformatf("MBIST_STATUS ends with refused %b done %b busy %b, expected done alone", bist[18], bist[17], bist[16]));
     for (int memory = 0; memory < 16; memory++)
-      if (bist[memory] !== 1'b0)
-        fail($sformatf("memory %s (fail bit %0d) failed", memory_name[memory], memory));
+      if (bist[memory] !== expected_fail[memory])
+        fail($sformatf("memory %s (fail bit %0d) %s", memory_name[memory], memory,
+                       expected_fail[memory] ? "passed with a stuck cell" : "failed"));
 
     read_status("after the run", status);
-    if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_FAIL] !== 1'b0 ||
+    if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_FAIL] !== |expected_fail ||
         status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_TABLES_VALID] !== 1'b0 ||
         status[STATUS_IDLE] !== 1'b1)
-      fail("STATUS after the run is not idle with bist_done alone");
+      fail($sformatf("STATUS after the run is not idle with bist_done%s", expected_fail == 0 ? " alone" : " and bist_fail"));
 
     errors += u_ahb.protocol_errors + u_jtag.protocol_errors;
     if (errors == 0) begin
-      $display("BIST PASS: done after %0d core cycles, no memory failed", done_cycle - start_cycle);
+      $display("BIST PASS: done after %0d core cycles, fail bits 0x%04h as expected", done_cycle - start_cycle,
+               bist[15:0]);
     end else begin
       $error("BIST FAIL: %0d errors", errors);
       $display("BIST FAIL");

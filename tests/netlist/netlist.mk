@@ -5,7 +5,7 @@ CHAIN_ORDER ?= $(BUILD)/place/scan_chains.tsv
 NETSIM_THREADS := 4
 NETSIM_ENV = NETSIM_THREADS=$(NETSIM_THREADS) CHAIN_ORDER=$(CHAIN_ORDER)
 
-.PHONY: scan-sim reset-sim bist-sim netlist-faults
+.PHONY: scan-sim reset-sim bist-sim bist-fault-sim netlist-faults
 
 scan-sim:
 	$(NETSIM_ENV) tests/netlist/run.sh scan $(NETLIST)
@@ -15,6 +15,10 @@ reset-sim:
 
 bist-sim:
 	$(NETSIM_ENV) tests/netlist/run.sh bist $(NETLIST)
+
+# BIST with stuck cells in a claim bank, a FIFO and the noise table must report exactly those
+bist-fault-sim:
+	$(NETSIM_ENV) tests/netlist/run.sh bist-fault $(NETLIST)
 
 # each bad input in tests/cases/netlist_faults must make its own check fail
 netlist-faults:

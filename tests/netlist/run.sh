@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Netlist simulation in the four-state simulator: run.sh scan|reset|bist [NETLIST]
+# Netlist simulation in the four-state simulator: run.sh scan|reset|bist|bist-fault [NETLIST]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,10 +12,11 @@ hook=${SIMULATE_HOOK:-$root/tools/simulate.sh}
 export SIM_THREADS=${NETSIM_THREADS:-4}
 
 case $check in
-  scan) bench=scan_tb; limit=600 ;;
-  reset) bench=reset_tb; limit=300 ;;
-  bist) bench=bist_tb; limit=600 ;;
-  *) echo "FAIL: unknown check '$check', expected scan, reset or bist"; exit 2 ;;
+  scan) bench=scan_tb; word=SCAN; limit=600 ;;
+  reset) bench=reset_tb; word=RESET; limit=300 ;;
+  bist) bench=bist_tb; word=BIST; limit=600 ;;
+  bist-fault) bench=bist_tb; word=BIST; limit=600 ;;
+  *) echo "FAIL: unknown check '$check', expected scan, reset, bist or bist-fault"; exit 2 ;;
 esac
 
 fail() {
@@ -43,11 +44,38 @@ if [ "$check" = scan ]; then
   fi
 fi
 
+# Faulty models by macro name, for bist-fault only. Each holds one stuck cell that the bench
+# places by instance.
+declare -A faulty_model=()
+defines=()
+if [ "$check" = bist-fault ]; then
+  faulty=$root/tests/mbist_fault
+  faulty_model=(
+    [RM_IHPSG13_2P_256x32_c2_bm_bist]=$faulty/faulty_sram_2p.v
+    [RM_IHPSG13_2P_256x16_c2_bm_bist]=$faulty/faulty_sram_2p.v
+    [RM_IHPSG13_1P_256x64_c2_bm_bist]=$faulty/faulty_sram_1p_256x64.v
+  )
+  for macro in "${!faulty_model[@]}"; do
+    [ -s "${faulty_model[$macro]}" ] || fail "no faulty model of $macro (${faulty_model[$macro]})"
+    grep -qE "^module $macro\b" "${faulty_model[$macro]}" || fail "${faulty_model[$macro]} has no module $macro"
+    grep -qE "^\s*$macro\s" "$netlist" || fail "no $macro in $netlist to take a stuck cell"
+  done
+  bank=${STUCK_BANK:-5}
+  fifo=${STUCK_FIFO:-2}
+  [[ "$bank" =~ ^[0-7]$ ]] || fail "STUCK_BANK=$bank, expected 0 to 7"
+  [[ "$fifo" =~ ^[0-3]$ ]] || fail "STUCK_FIFO=$fifo, expected 0 to 3"
+  defines=(-DSTUCK_BITS "-DSTUCK_BANK=$bank" "-DSTUCK_FIFO=$fifo")
+fi
+
 # File list: the bench, the netlist, and the models of the cells and of every macro it places
 macros=$(grep -oE '^\s*RM_IHPSG13_\w+' "$netlist" | tr -d ' \t' | sort -u)
 [ -n "$macros" ] || fail "no SRAM macro in $netlist"
+declare -A listed=()
 {
   echo "-DFUNCTIONAL"
+  for define in "${defines[@]}"; do
+    echo "$define"
+  done
   echo "+incdir+$out"
   echo "+incdir+$here"
   echo "$here/$bench.sv"
@@ -57,6 +85,12 @@ macros=$(grep -oE '^\s*RM_IHPSG13_\w+' "$netlist" | tr -d ' \t' | sort -u)
   fi
   echo "$netlist"
   for macro in $macros; do
+    model=${faulty_model[$macro]:-}
+    if [ -n "$model" ]; then
+      [ -n "${listed[$model]:-}" ] || echo "$model"
+      listed[$model]=1
+      continue
+    fi
     [ -f "$kit/sg13g2_sram/verilog/$macro.v" ] || echo "no model of $macro in the kit" >&2
     echo "-v $kit/sg13g2_sram/verilog/$macro.v"
   done
@@ -71,7 +105,6 @@ macros=$(grep -oE '^\s*RM_IHPSG13_\w+' "$netlist" | tr -d ' \t' | sort -u)
 # held to SIM_THREADS CPUs by affinity.
 command -v taskset > /dev/null || fail "no taskset to hold the run to $SIM_THREADS CPUs"
 cpus=$(python3 -c "import os; print(','.join(map(str, sorted(os.sched_getaffinity(0))[-$SIM_THREADS:])))")
-word=$(echo "$check" | tr a-z A-Z)
 log=$out/sim.log
 start=$(date +%s)
 status=0
