@@ -1,16 +1,19 @@
 Netlist simulations
 ===================
 
-Three short simulations run on the netlist that layout writes, with the kit's
+Four short simulations run on the netlist that layout writes, with the kit's
 cell models and the SRAM models of the kit compiled with ``FUNCTIONAL``. They
 show that every scan chain shifts, that no output is unknown once the resets
-have acted, and that the memory BIST passes when started through the TAP. All
-three run in the four-state simulator through ``tools/simulate.sh`` with zero
-delays, so they say nothing about timing. Sign-off runs the top-level
-testbench on the netlist as well, and these checks do not repeat it.
+have acted, that the memory BIST passes when started through the TAP, and that
+the same BIST reports a memory with a stuck bit. All four run in the
+four-state simulator through ``tools/simulate.sh`` with zero delays, so they
+say nothing about timing. Sign-off runs the top-level testbench on the netlist
+as well, and these checks do not repeat it.
 
-The checks are meant for the final routed netlist. Until it exists they run on
-the placed netlist.
+``make signoff`` runs them on the ECO netlist (``build/eco/nidd_topo.v``), the
+final one, with the chain order that placement wrote in the same run. Note
+that a chain order from another placement does not fit, because stitching
+follows the placed locations, and ``scan-sim`` then fails on the first link.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +30,9 @@ the placed netlist.
        three resets have acted, through a reset of each domain alone
    * - ``bist-sim``
      - A BIST run started over JTAG ends with done and no fail bit
+   * - ``bist-fault-sim``
+     - The same run, with a stuck bit in a claim bank, a FIFO and the noise
+       table, ends with done and exactly their three fail bits
    * - ``netlist-faults``
      - Every bad input in ``tests/cases/netlist_faults`` makes its check fail
 
@@ -125,6 +131,59 @@ alone and all 16 fail bits clear, and STATUS then shows idle and bist_done
 with tables_valid, bist_busy and bist_fail clear. The fail bits are decoded
 into memory names as the interface chapter assigns them.
 
+Memory BIST with stuck bits
+---------------------------
+
+A fail flag that never sets passes ``bist-sim``, so ``bist-fault-sim`` runs
+the same bench against memories that must fail. The netlist places each macro
+under its kit name, so the faulty models in ``tests/mbist_fault`` are modules
+of the same names, and ``run.sh`` lists them in place of the kit's models for
+three macro types. Each model holds one bit cell that can be stuck. The bench,
+compiled with ``STUCK_BITS``, places the faults after reset through the
+macros' instance names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 36 8 6 8 8
+
+   * - Memory
+     - Macro
+     - Instance
+     - Word
+     - Bit
+     - Stuck at
+     - Fail bit
+   * - claim bank 5
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``u_growth.g_bank[5].u_bank.u_sram.u_macro``
+     - 200
+     - 31
+     - 0
+     - 5
+   * - FIFO 2
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - ``u_growth.g_engine[2].u_engine.u_fifo.u_sram.u_macro``
+     - 99
+     - 9
+     - 1
+     - 10
+   * - noise table
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - ``u_ingest.u_noise.u_macro``
+     - 77
+     - 13
+     - 1
+     - 15
+
+``STUCK_BANK`` (0 to 7) and ``STUCK_FIFO`` (0 to 3) move the bank and FIFO
+faults to another instance. The noise table is the only macro of its type, and
+its model has the fault from time zero. The run passes when MBIST_STATUS ends
+with done, busy and refused clear and exactly the three fail bits (0x8420 by
+default), and STATUS then shows idle, bist_done and bist_fail. Any other fail
+bit, one of the three missing, a missing faulty model or a netlist without one
+of the three macro types fails the check. The adjacency macros keep the kit's
+model, because there is no faulty model of the 512x64 single-port macro.
+
 Bad inputs
 ----------
 
@@ -167,12 +226,19 @@ that the list does not name also fails the target.
      - bist
      - Bit 63 of the noise table's BIST write data tied low
      - Fail bit 15 (noise table) set
+   * - ``bank_fail_flag_low``
+     - bist-fault
+     - Data input of the status flop of fail bit 5 (claim bank 5) tied low
+     - Claim bank 5 passes with a stuck cell
+
+The last case passes ``bist-sim``, because a clean memory never sets the flag.
 
 Results
 -------
 
-On a copy of the placed netlist (``build/place``, 7 chains of 2,858 flops, one
-of 2,857, 210 on ``hclk`` and 93 on ``tck``):
+Run n08 on a copy of the ECO netlist of run r07 (commit a5f8987), with the
+chain order of its placement rebuilt at commit a0dc36f, since the build folder
+held a newer placement by then:
 
 .. list-table::
    :header-rows: 1
@@ -182,40 +248,37 @@ of 2,857, 210 on ``hclk`` and 93 on ``tck``):
      - Wall time
      - Result
    * - ``scan-sim``
-     - 12 s
-     - pass, 2,858 bits through each chain in 5,717 cycles, no chain inverted
+     - 6.7 s
+     - pass, 2,749 bits through each chain in 5,499 cycles, no chain inverted
    * - ``reset-sim``
-     - 2 s
-     - fail, ``scan_out[7:0]`` unknown (bits 0 and 2 to 7)
+     - 1.4 s
+     - pass, all 10 outputs known after each reset, 718 core cycles
    * - ``bist-sim``
-     - 5 s
+     - 4.3 s
      - pass, done 10,642 core cycles after the start, no fail bit
+   * - ``bist-fault-sim``
+     - 3.5 s
+     - pass, done after 10,642 core cycles with fail bits 0x8420
    * - ``netlist-faults``
-     - 34 s
-     - pass, all six bad inputs fail their checks
+     - 31 s
+     - pass, all seven bad inputs fail their checks
 
-The wall times were taken on a busy machine (load average 5 to 8). Every
-control output (``clu_valid``, ``clu_first``, ``clu_last``,
-``ahb_hreadyout``, ``ahb_hresp``, ``jtag_tdo``) stays known from its reset on,
-and so do ``clu_data``, ``ahb_hrdata`` and ``scan_out[9:8]``.
+The chains are four of 2,749 flops and four of 2,748 on ``core_clk``, 215 on
+``hclk`` and 93 on ``tck``. The wall times include the simulator's build and
+were taken with the machine's load average near 4.5.
 
-``reset-sim`` fails because chains 0 and 2 to 7 end on flops without a reset
-(for example ``u_seed_queue.sig_q[422]`` and
-``u_cluster_table.g_work[0].sums_q[21]``), and in functional mode ``scan_out``
-shows that flop. A later placement, with chains of 2,808 flops, gave the same
-results, except that ``scan_out[9:8]`` was unknown too, because chains 8 and 9
-end there on ``u_ahb_slave.host_stage[31]`` and ``u_tap.cmd_start``, which
-have no reset either. The miss stays in the check until the chains end on reset
-flops or ``scan_out`` is held at a known value outside test mode.
-
-``scan-sim`` also passed on a netlist of an earlier flow trial that had a
-clock tree and hold buffers on chain links (chains of 900 flops), so the
-simulator did not lose bits behind the tree there.
+On the placed netlist of an earlier run, ``reset-sim`` failed because most
+chains ended on flops without a reset (for example
+``u_seed_queue.sig_q[422]``), and in functional mode ``scan_out`` shows that
+flop. Placement now ends every chain on a flop with a reset, and the ECO
+netlist passes.
 
 What is not covered
 -------------------
 
 The checks run with zero delays and no SDF, so they do not show hold or setup
 in shift or at the SRAM pins. Scan capture is not simulated, and ATPG patterns
-are not applied. The routed netlist has not been run yet. It must be written
-without supply pins, because the kit's cell models have none.
+are not applied. The BIST fault run uses one stuck cell in each of three
+memories at a time and no faults of other kinds (coupling, address decoder or
+a stuck bit in an adjacency macro). The netlist must be written without supply
+pins, because the kit's cell models have none.
