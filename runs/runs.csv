@@ -18,3 +18,4 @@ e07_timing_eco,2026-12-22,a5f8987,timing ECO,0.039,0.0,0.088,,,,3751834,,r06_gri
 f07_signoff,2026-12-22,a5f8987,sign-off,0.119,0.0,0.073,,0,90159,3751834,,r06_grid_and_timing_eco.rst
 d08_notch_markers,2026-12-23,a0dc36f,router check,,,,,66,,,,d08_notch_markers.rst
 t08_mutants_and_dense_event,2026-12-23,2e2bd99,mutants,,,,,,,,,t08_mutants_and_dense_event.rst
+n08_netlist_tests,2026-12-23,6a8ae67,netlist simulations,,,,,,,,,n08_netlist_tests.rst
