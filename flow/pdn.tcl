@@ -26,7 +26,8 @@ set strap_top_pitch 40.0
 set strap_m5_width 1.4
 set strap_m5_pitch [expr {8 * $row_height}]
 set strap_m5_spacing [expr {4 * $row_height - $strap_m5_width}]
-set strap_m5_offset [expr {4.5 * $row_height - $strap_m5_width / 2.0}]
+# The offset places a strap's centre line, here midway between the rows' rails.
+set strap_m5_offset [expr {4.5 * $row_height}]
 
 # The mouth of the adjacency channel takes the engines' wires into both tables and overflowed
 # global routing on Metal5 once straps ran through it, so the straps leave it to signals.
@@ -42,7 +43,16 @@ proc macros_box {master_name} {
 lassign [macros_box RM_IHPSG13_1P_512x64_c2_bm_bist] lower_table upper_table
 set mouth_box [list [expr {[lindex $lower_table 0] - 120.0}] [lindex $lower_table 3] \
   [expr {[lindex $lower_table 0] + 140.0}] [lindex $upper_table 1]]
-set mouth_blockage [create_obstruction -region $mouth_box -layer Metal5]
+set strap_blockages [list [create_obstruction -region $mouth_box -layer Metal5]]
+
+# The gap between the bank pairs carries the right column's steal and response buses to the
+# drain beside the column gap, and its end at the right column still overflowed on Metal3 and
+# Metal5 by one to three tracks an edge, so the straps also leave the first 250 um of the gap
+# beside the right column. The rows there run on past the window and reach TopMetal1 outside it.
+set banks [macros_box RM_IHPSG13_2P_256x32_c2_bm_bist]
+set right_column_left [tcl::mathfunc::max {*}[lmap box $banks { lindex $box 0 }]]
+set pair_gap_box [list $right_column_left [lindex $banks 3 3] [expr {$right_column_left + 250.0}] [lindex $banks 4 1]]
+lappend strap_blockages [create_obstruction -region $pair_gap_box -layer Metal5]
 
 define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
@@ -55,15 +65,17 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM grids
 # Each macro's supply pins run upright on Metal4, VDD! in the lower third and VDDARRAY! above it
-# (mirrored for MX), so a 15 um pitch crosses both with several straps.
+# (mirrored for MX). A 30 um pitch still crosses both with straps of each net, and leaves Metal5
+# over the banks to the wires that cross the columns; at 15 um the gap between the bank pairs
+# overflowed, and the estimated drop was 0.2 mV lower.
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0
+add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-odb::dbObstruction_destroy $mouth_blockage
+foreach blockage $strap_blockages { odb::dbObstruction_destroy $blockage }
 
 check_power_grid -net VDD
 check_power_grid -net VSS

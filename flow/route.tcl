@@ -20,10 +20,14 @@ if {$route_from eq "cts"} {
   # The placement's adjustments (0.65 on Metal2, 0.5 on Metal3) left 18,800 tracks of overflow
   # against the reduced capacity, at the mouths of the bank channels, beside the noise table and
   # between the FIFOs and the adjacency tables. Lower ones give the router those tracks back.
+  # Metal3 is held to 85% of its tracks: run r07's detailed route filled its tightest place, at
+  # (1051, 576) um, to 130% of the 65% that 0.35 left, so 84.5%, without a marker.
   set_global_routing_layer_adjustment Metal2 0.45
-  set_global_routing_layer_adjustment Metal3 0.35
+  set_global_routing_layer_adjustment Metal3 0.15
   set_global_routing_layer_adjustment Metal4-Metal5 0.1
-  global_route -guide_file $build_dir/grt/route.guide \
+  # The router was still lowering the overflow at its fiftieth round (71 tracks, then 43), so it
+  # gets more rounds.
+  global_route -guide_file $build_dir/grt/route.guide -congestion_iterations 150 \
     -congestion_report_file $build_dir/grt/congestion.rpt -verbose
   estimate_parasitics -global_routing
   timing_summary $build_dir/grt/before_repair.tsv
@@ -35,6 +39,11 @@ if {$route_from eq "cts"} {
   repair_timing -setup -setup_margin 0.1 {*}$repair_options
   detailed_placement
   global_route -end_incremental -guide_file $build_dir/grt/route.guide \
+    -congestion_report_file $build_dir/grt/congestion.rpt
+
+  # The incremental routes of the repaired nets left some overflow where the first route had
+  # none, so the repaired netlist is routed again from the start.
+  global_route -guide_file $build_dir/grt/route.guide -congestion_iterations 150 \
     -congestion_report_file $build_dir/grt/congestion.rpt
 
   # Antennas
