@@ -64,7 +64,7 @@ All macros keep their pins on the bottom edge of their own outline, and no macro
      - 4 growth FIFOs as two facing pairs level with the bank pairs, then the 2 adjacency macros as one facing pair
      - engines in the FIFO channels, adjacency service, AHB, TAP and BIST along the bottom
    * - Short leg, lower right
-     - noise table, R0, 100 um in from the notch edge
+     - noise table, R0, 160 um in from the notch edge
      - ingest, multipliers and seed queue below it, at the notch corner
    * - Short leg, left
      - none
@@ -108,6 +108,10 @@ Keep-outs
 
 Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, the left mouths of the bank channels, 30 um at each end of the bank channels and the pair gap beside the column gap, and the mouth of the adjacency channel on the engines' side. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them.
 
+The gap between the bank pairs is held to 35% over its first 90 um on both sides of the column gap. Its end beside the right column carries the right column's steal and response buses towards the drain, which the placer puts in the column gap, and it was the tightest place of every global route (140% at (1037, 576) um with straps every four rows). Holding more of the gap, or the bank channels too, to 35%, widening the gap at the channels' expense, or widening the column gap at the crossbar's expense all moved the overflow to the channels' ends and made it larger (run record r08).
+
+The channel between the noise table and the notch edge is 160 um wide rather than the 100 um of other facing gaps. The routes between the tower pins and ingest run down it, and at 100 um it overflowed on the vertical layers by about 600 tracks between y = 1200 and 1400 um.
+
 Pins
 ----
 
@@ -142,11 +146,43 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 Power grid
 ----------
 
-The grid is built in two passes of pdngen. The first lays the Metal1 rails, TopMetal1 straps 12 um wide at a 40 um pitch (one VDD and one VSS strap per pitch, 60% of the layer against its density limit of 70%) with every rail tied straight up to them, and a grid over each SRAM. The via stacks from the rails are four cuts across, because a stack as wide as the strap took the Metal2 and Metal4 tracks beneath it and global routing overflowed by 55,600 tracks (run r06). The second pass adds Metal5 straps 4 um wide. Metal5 runs parallel to the rails, and pdngen refuses a core grid whose rails are crossed only by parallel straps, which is why it comes as a second pass over the grid already built. Each Metal5 strap lies exactly over a rail of its own net (VSS rails are on odd multiples of the row height, VDD rails on even ones), a VSS and a VDD strap seven rows apart, repeating every 16 rows (60.48 um). A strap over a rail of the other net would block that rail's vias.
+The grid is built in one pass of pdngen: Metal1 rails, Metal5 straps across, TopMetal1 straps up
+and down, and a grid over each SRAM. TopMetal1 straps are 12 um wide at a 40 um pitch (one VDD
+and one VSS strap per pitch, 60% of the layer against its density limit of 70%), and every rail
+is tied straight up to them by a via stack four cuts across. A stack as wide as the strap took
+the Metal2 and Metal4 tracks beneath it, and global routing overflowed by 55,600 tracks (run r06).
 
-The Metal5 straps leave out the crossbar gap between the bank columns and the FIFOs, which reaches up to the notch corner. The crossbar's signals use those tracks, and the rails there are still tied to TopMetal1 directly. Hot spots at the corner are to be cleared with TopMetal1 first. With the straps of runs r06 and r07 the drop still misses its limit: most of it builds up along the TopMetal1 strap under each feed point, and both middle feeds stand in this strip, where nothing but the rails spreads their current sideways (see the design review's later findings).
+TopMetal1 carries the current along the block, and Metal5 carries it across, between the
+TopMetal1 straps. Each Metal5 strap is 1.4 um wide and lies midway between two rails, so that it
+blocks neither rail's stack and keeps clear of the stacks' Metal5 landings (1.8 um already cut
+rails off). A VSS strap and a VDD strap four rows apart repeat every eight rows (30.24 um), so
+each net gets one strap every eight rows, and with their spacing the pair takes about an eighth
+of the Metal5 tracks. The straps run through the crossbar strip too: the
+routed layout of run r07 used at most 68 of about 143 Metal5 tracks in any 60 um of its height.
 
-Each SRAM's supply pins run upright on Metal4 (VDD! in the lower third, VDDARRAY! above it, mirrored for MX). Metal5 straps 2 um wide at a 15 um pitch cross the whole macro, so both pin groups get several straps, and join TopMetal1 above. VDDARRAY! is joined to VDD. TopMetal2 is left to the chip.
+The grid of runs r05 to r07 put its Metal5 straps over rails of their own net in a second pass,
+and pdngen left them without vias wherever the rails' stacks stood and then trimmed them, so only
+the straps over the SRAMs were built. With no Metal5 across the block, the rails and their
+stacks carried the current sideways, and widening the straps could not lower the drop. The
+breakdown and the grid trials that chose the present grid are in run record g08. On run r07's
+cells, the estimated drop went from 20.75 and 25.75 mV (VDD and VSS) to 12.6 and 14.4 mV with
+straps every eight rows, and to 10.0 and 11.5 mV with straps every four rows. The denser grid
+overflowed global routing on Metal3 (5,864 tracks), where the router moved the horizontal wires
+that had lost Metal5, so it was not kept.
+
+Two windows are left without core Metal5 straps, because global routing overflowed there with
+them. One is the mouth of the adjacency channel, from 120 um left of the tables to 140 um into
+the channel, where the engines' wires turn into both tables. The other is the first 250 um of
+the gap between the bank pairs beside the right column, which carries the right column's steal
+and response buses towards the drain in the column gap. The rows in both windows run on past
+them and reach TopMetal1 outside. Leaving the whole adjacency channel without straps raised the
+estimate to 22.5 mV, so only the mouth is kept clear.
+
+Each SRAM's supply pins run upright on Metal4 (VDD! in the lower third, VDDARRAY! above it,
+mirrored for MX). Metal5 straps 2 um wide at a 30 um pitch cross the whole macro, so both pin
+groups get straps of each net, and join TopMetal1 above. At a 15 um pitch they took Metal5 over
+the banks from the wires that cross the columns, for 0.2 mV less estimated drop. VDDARRAY! is
+joined to VDD. TopMetal2 is left to the chip.
 
 The chip feeds each rail at five points: the bottom-left, bottom-right and top-left corners, the notch's inner corner and the middle of the bottom edge. The floorplan script moves each point onto the nearest TopMetal1 strap of the net (at most one strap pitch away) and writes them to ``build/floorplan/power_sources.toml``, a ``[power]`` table with ``sources.VDD`` and ``sources.VSS`` that the sign-off configuration reads, with a copy as a table in ``power_sources.tsv``.
 
