@@ -144,20 +144,30 @@ Found in later work
    * - L6
      - After filler the router's own check counts 66 shorts on Metal2 and Metal3, where sign-off's routing check counts none and its DRC deck passes.
      - medium
-     - No fix needed. Every one of the 66 markers is a tower input pin (64 data bits, ``twr_sop`` and ``twr_valid``) on the notch's inner edges, where the router takes the die outside the L for an obstruction and counts the pin that ends on that edge as a short against it. The layout has no shape there, and sign-off's routing and DRC checks pass.
-     - Run r06 (drc.rpt of the finishing stage: 66 markers, all net against obstruction at x = 1898.88 um or y = 1186.92 um).
+     - No fix in the design: the router takes the notch for an obstruction with full spacing, so a pin that ends on the notch edge is a short and one that stops up to 0.21 um short of it a spacing fault, and a rectangular die with the same pins gives none. The pins stay on the edge, where the chip's wires meet them. A pending row with a 'tool:' reason lists it, and ``make notch-pins`` stands in: every tower pin inside the L and on a notch edge, and every router marker one of them.
+     - Runs r06 and d08 (drc.rpt of each routed stage: 66 markers at x = 1898.88 um or y = 1186.92 um), ``make notch-pins`` and its four bad inputs.
    * - L7
      - The first routed design misses setup by 63 ps on three endpoints, from an adjacency SRAM's read register to an engine's truncation flag, and recovery by 25 ps on one bank flop from core_rst_n.
      - medium
      - Fixed. The flow's extraction read 0.14 to 0.29 ns better than sign-off's, which scales the slow corner's capacitance by 1.12, so the flow now scales its own the same way and reads within 5 ps of sign-off. A timing ECO stage on the finished layout buffers slow edges with a 30% slew margin (one 560 fF net on the worst path), repairs setup and hold, and routes the changed nets. The recovery miss went with the rerouted layout.
      - Runs r06 (setup -0.153 ns on 2 endpoints before the ECO) and r07 (setup and recovery met in every mode and corner after it), sign-off's slack check.
    * - L8
-     - The static IR drop misses 1.6% on both rails (VDD 1.73%, VSS 2.14%). Wider straps did not change it, because most of the drop builds up along the TopMetal1 strap under each feed point, which carries 20 to 30 mA for its first few hundred microns before the thin Metal5 straps spread it.
+     - The static IR drop misses 1.6% on both rails (VDD 1.73%, VSS 2.14%, run r07). Both middle feed points stand in the crossbar strip, which had no Metal5 straps, and wider straps did not change the drop. The cause was that the grid had almost no Metal5 straps at all: they lay over rails, blocked those rails' stacks, and the generator dropped them, leaving only those over the SRAMs. The rails carried the current sideways.
      - high
-     - Open: local Metal5 straps around each tap, including the crossbar strip where the middle feeds stand, and the two middle VSS feeds on straps of their own.
-     - Runs r05, r06 and r07, sign-off's ir check and the current table of its report.
+     - Fixed. Metal5 straps now lie between the rails, 1.4 um wide every eight rows, built in one pass with the rails and TopMetal1, and run through the crossbar strip, whose measured Metal5 use leaves room for them. Two small windows beside congested channel ends are left to signals.
+     - Record g08 (breakdown by layer, grid trials: estimate 12.6 and 14.4 mV on r07's cells), run r09 (sign-off's ir check).
    * - L9
      - The dense event of 32 seven-tower clusters, 224 towers, truncates ranks 28 to 31 although the virus sustains 293.7 towers a window. An engine takes its next seed only once the current cluster has nothing left to expand and holds two, so it grows the clusters in pairs, and each pair waits about 19 cycles for its ring towers behind the seed claims' round trip. A pair takes 64 to 66 growth cycles and four pairs do not fit in 256.
      - low
      - No fix: the specified growth gives it, the RTL matches the model cycle for cycle, and the truncated records still hold all seven towers. The plan's throughput section derives the figure: 28 such clusters complete with four engines.
      - Model tests ``test_dense_event_completes_28_clusters`` (28 complete, 29 and 31 truncate ranks 28 up) and the listed miss ``test_dense_event_completes_every_cluster``; bench ``+test=dense`` (the four truncated records, EXPANDED 217, pass).
+   * - L10
+     - Global routing ended with 2,225 tracks of overflow (130% at (1051, 576) um) and detailed routing was started from there (runs r06 and r07).
+     - medium
+     - Reduced, not closed. Core Metal5 straps leave the end of the gap between the bank pairs beside the right column, the SRAM straps go from 15 to 30 um, the noise channel widens to 160 um, Metal3 is routed at 85% of its tracks as r07's detailed route filled it, and the repaired netlist is routed again from the start. 23 tracks remain, one on each of 23 edges beside bank 6, and detailed routing clears its markers in three rounds. Wider gaps and more keep-outs moved the overflow and raised it.
+     - Record r08 (fifteen global-route tries), run r09 (router markers after detailed routing).
+   * - L11
+     - The plan said each clock crossing is bounded by one period of the faster clock of the pair, but the constraints bound it by the receiving clock's period (20 ns into hclk, 50 ns into tck).
+     - low
+     - Fixed in the plan and the control chapter: the bound is one period of the receiving clock, as the constraints set it.
+     - Sign-off's crossings and slack checks on the constraints as written (run r09).
