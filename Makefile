@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -162,6 +162,15 @@ grid-trial:
 		|| { tail -20 $(BUILD)/grid_trial/ir.log; exit 1; }
 	cat $(BUILD)/grid_trial/ir/summary.tsv
 	if [ -f $(BUILD)/grid_trial/congestion.rpt ]; then grep -E "GRT-9010|GRT-9011" $(BUILD)/grid_trial/trial.log; fi
+
+# The kit's DRC deck with its extra rules, on the layout sign-off reads. The configuration leaves
+# them out because they take over an hour on one core at this size, so a copy with them turned on
+# is written into the build folder, and the run gets a folder of its own.
+drc-extra: $(ECO_DEF)
+	mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
+	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc -j 2 --out $(BUILD)/signoff_drc_extra
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \
