@@ -123,8 +123,10 @@ clock-report: $(ECO_DEF)
 DIE_SIZE = $$(awk '$$1 == "die_width" { width = $$2 } $$1 == "die_height" { height = $$2 } END { print width, height }' \
 	$(BUILD)/floorplan/outline.tsv)
 ir-maps:
-	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die $(DIE_SIZE)
-	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die $(DIE_SIZE)
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VDD.voltage.csv doc/ir_vdd.png --supply 1.2 --die $(DIE_SIZE) \
+		--sources $(BUILD)/floorplan/power_sources.tsv --net VDD --data doc/ir_vdd.csv
+	python3 flow/scripts/ir_map.py $(BUILD)/signoff/ir/VSS.voltage.csv doc/ir_vss.png --supply 0 --die $(DIE_SIZE) \
+		--sources $(BUILD)/floorplan/power_sources.tsv --net VSS --data doc/ir_vss.csv
 
 # pin and tap tables of the integration notes from the last whole sign-off run, named by SIGNOFF_RUN
 .PHONY: integration-tables
