@@ -72,7 +72,7 @@ All macros keep their pins on the bottom edge of their own outline, and no macro
 
 The FIFO pairs sit at the same heights as the bank pairs, so each engine channel lines up with a bank channel and claims run straight across on Metal3 and Metal5. The adjacency pair is centred between the two engine channels. Signals cannot cross a macro vertically (Metal5 is horizontal and TopMetal1 carries the grid), so the gaps between columns carry the vertical routes.
 
-.. list-table:: Macro positions from the first synthesis (lower-left corners, um)
+.. list-table:: Macro positions of run r09 (lower-left corners, um)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -81,27 +81,27 @@ The FIFO pairs sit at the same heights as the bank pairs, so each engine channel
      - y
      - Orientation
    * - Claim banks 0 to 3
-     - 177.60
-     - 98.28, 442.26, 672.84, 1,020.60
+     - 153.60
+     - 86.94, 415.80, 635.04, 960.12
      - MX, R0, MX, R0
    * - Claim banks 4 to 7
-     - 1,053.60
+     - 1,005.12
      - as banks 0 to 3
      - as banks 0 to 3
    * - Growth FIFOs of engines 0 to 3
-     - 2,328.00
+     - 2,182.56
      - as banks 0 to 3
      - as banks 0 to 3
    * - Adjacency 0 and 1
-     - 3,053.28
-     - 332.64, 733.32
+     - 2,859.84
+     - 306.18, 687.96
      - MX, R0
    * - Noise table
-     - 1,118.40
-     - 1,364.58
+     - 949.44
+     - 1,288.98
      - R0
 
-With these figures the bank channels are 208 um high, the gap between pairs 94 um, the gap between the bank columns 173 um, the crossbar gap 572 um and the gap between FIFOs and adjacency 306 um. Positions are snapped to the site grid in x and the row grid in y.
+With these figures the bank channels are 189 um high, the gap between pairs 84.5 um, the gap between the bank columns 148.7 um, the crossbar gap 474.7 um and the gap between FIFOs and adjacency 257.3 um. Positions are snapped to the site grid in x and the row grid in y.
 
 Keep-outs
 ---------
@@ -186,7 +186,7 @@ joined to VDD. TopMetal2 is left to the chip.
 
 The chip feeds each rail at five points: the bottom-left, bottom-right and top-left corners, the notch's inner corner and the middle of the bottom edge. The floorplan script moves each point onto the nearest TopMetal1 strap of the net (at most one strap pitch away) and writes them to ``build/floorplan/power_sources.toml``, a ``[power]`` table with ``sources.VDD`` and ``sources.VSS`` that the sign-off configuration reads, with a copy as a table in ``power_sources.tsv``.
 
-.. list-table:: Feed points from the first synthesis (TopMetal1, um)
+.. list-table:: Feed points of run r09 (TopMetal1, um)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -197,17 +197,19 @@ The chip feeds each rail at five points: the bottom-left, bottom-right and top-l
      - (34.80, 4.56)
      - (14.80, 4.15)
    * - Bottom right
-     - (3,994.80, 4.56)
-     - (3,974.80, 4.15)
+     - (3,754.80, 4.56)
+     - (3,774.80, 4.15)
    * - Top left
-     - (34.80, 2,505.36)
-     - (14.80, 2,505.77)
+     - (34.80, 2,369.28)
+     - (14.80, 2,369.69)
    * - Notch corner
-     - (1,994.80, 1,251.18)
-     - (2,014.80, 1,251.18)
+     - (1,874.80, 1,183.14)
+     - (1,894.80, 1,183.14)
    * - Bottom middle
-     - (1,994.80, 4.56)
-     - (2,014.80, 4.15)
+     - (1,914.80, 4.56)
+     - (1,894.80, 4.15)
+
+Both middle VSS points fall on the same strap, because the notch corner and the middle of the bottom edge share x = W/2 less the core margin. The strap is fed from both ends, and the Metal5 straps that now cross it carry the current sideways, so they were not moved apart.
 
 IHP needs no tap cells, so none are placed.
 
