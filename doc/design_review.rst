@@ -155,7 +155,7 @@ Found in later work
      - The static IR drop misses 1.6% on both rails (VDD 1.73%, VSS 2.14%, run r07). Both middle feed points stand in the crossbar strip, which had no Metal5 straps, and wider straps did not change the drop. The cause was that the grid had almost no Metal5 straps at all: they lay over rails, blocked those rails' stacks, and the generator dropped them, leaving only those over the SRAMs. The rails carried the current sideways.
      - high
      - Fixed. Metal5 straps now lie between the rails, 1.4 um wide every eight rows, built in one pass with the rails and TopMetal1, and run through the crossbar strip, whose measured Metal5 use leaves room for them. Two small windows beside congested channel ends are left to signals.
-     - Record g08 (breakdown by layer, grid trials: estimate 12.6 and 14.4 mV on r07's cells), run r09 (sign-off's ir check).
+     - Record g08 (breakdown by layer, grid trials: estimate 12.6 and 14.4 mV on r07's cells), run r09 (sign-off's ir check passes: VDD 1.10%, VSS 1.27%).
    * - L9
      - The dense event of 32 seven-tower clusters, 224 towers, truncates ranks 28 to 31 although the virus sustains 293.7 towers a window. An engine takes its next seed only once the current cluster has nothing left to expand and holds two, so it grows the clusters in pairs, and each pair waits about 19 cycles for its ring towers behind the seed claims' round trip. A pair takes 64 to 66 growth cycles and four pairs do not fit in 256.
      - low
@@ -165,9 +165,9 @@ Found in later work
      - Global routing ended with 2,225 tracks of overflow (130% at (1051, 576) um) and detailed routing was started from there (runs r06 and r07).
      - medium
      - Reduced, not closed. Core Metal5 straps leave the end of the gap between the bank pairs beside the right column, the SRAM straps go from 15 to 30 um, the noise channel widens to 160 um, Metal3 is routed at 85% of its tracks as r07's detailed route filled it, and the repaired netlist is routed again from the start. 23 tracks remain, one on each of 23 edges beside bank 6, and detailed routing clears its markers in three rounds. Wider gaps and more keep-outs moved the overflow and raised it.
-     - Record r08 (fifteen global-route tries), run r09 (router markers after detailed routing).
+     - Record r08 (fifteen global-route tries), run r09 (23 tracks of overflow, then only the 66 notch markers after detailed routing; sign-off's routing check passes).
    * - L11
      - The plan said each clock crossing is bounded by one period of the faster clock of the pair, but the constraints bound it by the receiving clock's period (20 ns into hclk, 50 ns into tck).
      - low
      - Fixed in the plan and the control chapter: the bound is one period of the receiving clock, as the constraints set it.
-     - Sign-off's crossings and slack checks on the constraints as written (run r09).
+     - Sign-off's crossings and slack checks on the constraints as written (run r09: crossings 11 of 11, slack 84 of 84).
