@@ -19,3 +19,7 @@ f07_signoff,2026-12-22,a5f8987,sign-off,0.119,0.0,0.073,,0,90159,3751834,,r06_gr
 d08_notch_markers,2026-12-23,a0dc36f,router check,,,,,66,,,,d08_notch_markers.rst
 t08_mutants_and_dense_event,2026-12-23,2e2bd99,mutants,,,,,,,,,t08_mutants_and_dense_event.rst
 n08_netlist_tests,2026-12-23,6a8ae67,netlist simulations,,,,,,,,,n08_netlist_tests.rst
+g08_grid_trials,2026-12-23,0448cce,drop estimate,,,,,,,,,g08_grid_redesign.rst
+r08_global_route,2026-12-23,3cf0087,global route,0.133,0.000,-0.031,23,,,,,r08_grid_and_congestion.rst
+r09_timing_eco,2026-12-23,f8d85ec,timing ECO,0.005,0.0,0.104,,66,,3739678,,r09_release.rst
+r09_signoff,2026-12-23,f8d85ec,sign-off,0.138,0.0,0.074,23,0,90159,3739678,,r09_release.rst
