@@ -32,7 +32,7 @@ The design is signed off. One `make signoff` from a clean checkout of commit f8d
 
 Figures come from the run named in the last column (runs/ and its table, runs/runs.csv). Run r09's records are in `runs/r09_release.rst`; the grid and routing work that led to it is in `runs/g08_grid_redesign.rst` and `runs/r08_grid_and_congestion.rst`. What is not closed, or was not checked:
 
-- Global routing still ends with 23 tracks of overflow, one track on each of 23 gcell edges beside the lower edge of claim bank 6, and detailed routing starts from there. It clears its own markers in three rounds. Fifteen floorplan, keep-out and grid tries took the overflow from 920 to 23 tracks but not to zero (design review L10).
+- Global routing still ends with 23 tracks of overflow, one track on each of 23 gcell edges beside the lower edge of claim bank 6, and detailed routing starts from there. It clears its own markers in three rounds. Fifteen floorplan, keep-out and grid tries took the overflow from 920 to 23 tracks but not to zero (`signoff/pending`, design review L10).
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes.
 - The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
 - Two mutants of the general draw survive in sign-off, in the BIST collars of one claim bank and one FIFO, which only a faulty memory can show. `tests/mbist_fault` at RTL and `make bist-fault-sim` on the netlist catch both.
