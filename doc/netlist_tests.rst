@@ -267,6 +267,12 @@ The chains are four of 2,749 flops and four of 2,748 on ``core_clk``, 215 on
 ``hclk`` and 93 on ``tck``. The wall times include the simulator's build and
 were taken with the machine's load average near 4.5.
 
+The whole sign-off run r09 (commit f8d85ec, from a clean checkout) ran the four
+checks on its own ECO netlist and chain order as part of ``make signoff``, and
+all four passed with the same figures: ten chains of up to 2,749 bits in 5,499
+shift cycles, ten outputs known after each reset, BIST done after 10,642 core
+cycles with no fail bit, and with fail bits 0x8420 on the stuck-bit models.
+
 On the placed netlist of an earlier run, ``reset-sim`` failed because most
 chains ended on flops without a reset (for example
 ``u_seed_queue.sig_q[422]``), and in functional mode ``scan_out`` shows that
