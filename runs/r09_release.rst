@@ -71,6 +71,7 @@ The kit's extra DRC rules
 
 ``make drc-extra`` runs the kit's deck with its extra rules on run r09's GDS, in a folder of its
 own (``build/signoff_drc_extra``), from a copy of the configuration with ``extra_rules = true``.
-It was started on run r09's build folder at two threads while the release run went on. It had
-not ended when this record was written, after more than an hour, so its result is not known and
-the extra rules stand unchecked.
+It was started on run r09's build folder at two threads while the release run went on. The main
+rules' front-end, back-end and well passes ran first. The extra deck then ran on one core for
+2 hours 15 minutes (134 minutes of CPU) without ending before this record was written, so its
+result is not known and the extra rules stand unchecked.
