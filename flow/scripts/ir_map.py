@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--data", help="CSV of the worst drop in each bin of --bin um")
     parser.add_argument("--bin", type=float, default=50.0)
     args = parser.parse_args()
+    if (args.sources is None) != (args.net is None):
+        parser.error("--sources and --net go together")
 
     xs, ys, drops = [], [], []
     with open(args.voltages) as handle:
