@@ -25,7 +25,7 @@ The design is signed off. One `make signoff` from a clean checkout of commit f8d
 | Die | at most 9,015,275 um2 (locked outline) | 3,797.76 by 2,373.84 um, 9,015,275 um2 | sign-off goals, run r09 |
 | DRC, LVS, antennas, routing | clean | KLayout DRC pass (extra rules left out, see below), LVS pass, 0 antenna faults, 0 router markers in sign-off's check | sign-off, run r09 |
 | Core clock tree | | 2.317 ns mean insertion, 0.291 ns spread at the slow corner | `make clock-report`, run r09 |
-| Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs) | `make equiv-rtl`, in CI |
+| Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs) | `make equiv-rtl` in CI on commit f90d89a |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | sign-off, run r09 |
 | Mutants | 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (95%) | sign-off, run r09 |
 | Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | bench `+test=dense` (listed miss) |
