@@ -28,7 +28,7 @@ The design is signed off. One `make signoff` from a clean checkout of commit f8d
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs) | `make equiv-rtl` in CI on commit f90d89a |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | sign-off, run r09 |
 | Mutants | 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (95%) | sign-off, run r09 |
-| Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | bench `+test=dense` (listed miss) |
+| Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | bench `+test=dense` in sign-off, run r09 (listed miss) |
 
 Figures come from the run named in the last column (runs/ and its table, runs/runs.csv). Run r09's records are in `runs/r09_release.rst`; the grid and routing work that led to it is in `runs/g08_grid_redesign.rst` and `runs/r08_grid_and_congestion.rst`. What is not closed, or was not checked:
 
