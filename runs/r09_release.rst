@@ -72,6 +72,18 @@ The kit's extra DRC rules
 ``make drc-extra`` runs the kit's deck with its extra rules on run r09's GDS, in a folder of its
 own (``build/signoff_drc_extra``), from a copy of the configuration with ``extra_rules = true``.
 It was started on run r09's build folder at two threads while the release run went on. The main
-rules' front-end, back-end and well passes ran first. The extra deck then ran on one core for
-2 hours 15 minutes (134 minutes of CPU) without ending before this record was written, so its
-result is not known and the extra rules stand unchecked.
+rules' front-end, back-end and well passes ran first, and the extra deck then ran on one core.
+
+It had not ended when the session that started it stopped, but the run went on and ended
+2 hours 32 minutes after its start. Its report was read at the start of the next session. The
+GDS it judged has the same checksum as the one that the whole run r09 read.
+
+::
+
+   PASS  drc  3 of 3 items passed   (report of build/signoff_drc_extra, 9,108.7 s)
+   deck: ran 862 KLayout rules
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 8739.32 seconds (12.7 GB)
+
+So release 1.0's GDS passes the kit's extra rules with no marker. Density was still not checked
+in that run.
