@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report clock-share clock-share-faults congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -119,6 +119,33 @@ clock-report: $(ECO_DEF)
 	python3 flow/scripts/clock_report.py $(ECO_DEF) --sdc constraints/func.sdc \
 		--spef '$(BUILD)/eco/$(TOP).{corner}.spef' --out $(BUILD)/clock_report --threads $(THREADS)
 
+# Clock cells' share of the workload power within 200 um of each rail's worst pin, from the last
+# whole sign-off run, and the drop estimated again with those cells at no power: the most that
+# spreading them could gain.
+clock-share:
+	test -f $(POWER_TABLE) || { echo "clock-share: no power table at $(POWER_TABLE)"; exit 1; }
+	rm -rf $(BUILD)/clock_share
+	mkdir -p $(BUILD)/clock_share
+	python3 flow/scripts/clock_power_share.py --def $(ECO_DEF) --power $(POWER_TABLE) \
+		--voltage VDD $(BUILD)/signoff/ir/VDD.voltage.csv --voltage VSS $(BUILD)/signoff/ir/VSS.voltage.csv --ground VSS \
+		--without $(BUILD)/clock_share/without_clock.tsv | tee $(BUILD)/clock_share/share.md
+	for table in with:$(POWER_TABLE) without:$(BUILD)/clock_share/without_clock.tsv; do \
+		BUILD_DIR=$(CURDIR)/$(BUILD) IR_STAGE=eco IR_POWER=$${table#*:} IR_OUT=$(CURDIR)/$(BUILD)/clock_share/$${table%%:*} \
+			openroad -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $(BUILD)/clock_share/$${table%%:*}.log 2>&1 \
+			|| { tail -20 $(BUILD)/clock_share/$${table%%:*}.log; exit 1; }; \
+		echo "estimate $${table%%:*} the clock cells near the worst pins:"; cat $(BUILD)/clock_share/$${table%%:*}/summary.tsv; \
+	done | tee -a $(BUILD)/clock_share/share.md
+
+clock-share-faults:
+	cases=tests/cases/clock_share_faults; status=0; \
+	while read -r name def_file power_file voltage_file; do \
+		case $$name in ''|\#*) continue ;; esac; \
+		if python3 flow/scripts/clock_power_share.py --def $$cases/$$def_file --power $$cases/$$power_file \
+			--voltage VDD $$cases/$$voltage_file > /dev/null 2>&1; then result=pass; else result=fail; fi; \
+		expected=fail; [ $$name = good ] && expected=pass; \
+		if [ $$result = $$expected ]; then echo "ok $$name: $$result"; else echo "WRONG $$name: $$result"; status=1; fi; \
+	done < $$cases/cases.txt; exit $$status
+
 # drop maps of both rails for the README, from the last whole sign-off run's tables
 DIE_SIZE = $$(awk '$$1 == "die_width" { width = $$2 } $$1 == "die_height" { height = $$2 } END { print width, height }' \
 	$(BUILD)/floorplan/outline.tsv)
@@ -168,10 +195,15 @@ grid-trial:
 # The kit's DRC deck with its extra rules, on the layout sign-off reads. The configuration leaves
 # them out because they take over an hour on one core at this size, so a copy with them turned on
 # is written into the build folder, and the run gets a folder of its own.
+# The extra deck ran 2.5 hours on one core on release 1.0's GDS. Fill adds to its work, so its
+# own run gets four times the patience of the whole sign-off, and no time-out stops it first.
+DRC_EXTRA_PATIENCE ?= 12
 drc-extra: $(ECO_DEF)
 	mkdir -p $(BUILD)/drc_extra
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
+		signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
+	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/drc_extra/$(TOP).toml
 	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc -j 2 --out $(BUILD)/signoff_drc_extra
 
 congestion-map: $(GRT_DB)
