@@ -50,7 +50,7 @@ FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
-.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report clock-share clock-share-faults congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
+.PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report clock-share clock-share-faults worst-paths worst-paths-faults congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
 	equiv-faults equiv-rtl-job early bench model model-tests picture test signoff versions clean
 
 # synthesis
@@ -145,6 +145,17 @@ clock-share-faults:
 		expected=fail; [ $$name = good ] && expected=pass; \
 		if [ $$result = $$expected ]; then echo "ok $$name: $$result"; else echo "WRONG $$name: $$result"; status=1; fi; \
 	done < $$cases/cases.txt; exit $$status
+
+# the worst setup and hold paths of the last whole sign-off run, over every mode and corner
+worst-paths:
+	python3 flow/scripts/worst_paths.py $(BUILD)/signoff/timing | tee $(BUILD)/signoff_worst_paths.md
+
+worst-paths-faults:
+	status=0; for case in good no_slack no_hold; do \
+		if python3 flow/scripts/worst_paths.py tests/cases/worst_paths_faults/$$case > /dev/null 2>&1; then result=pass; else result=fail; fi; \
+		expected=fail; [ $$case = good ] && expected=pass; \
+		if [ $$result = $$expected ]; then echo "ok $$case: $$result"; else echo "WRONG $$case: $$result"; status=1; fi; \
+	done; exit $$status
 
 # drop maps of both rails for the README, from the last whole sign-off run's tables
 DIE_SIZE = $$(awk '$$1 == "die_width" { width = $$2 } $$1 == "die_height" { height = $$2 } END { print width, height }' \
