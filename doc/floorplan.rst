@@ -103,6 +103,12 @@ The FIFO pairs sit at the same heights as the bank pairs, so each engine channel
 
 With these figures the bank channels are 189 um high, the gap between pairs 84.5 um, the gap between the bank columns 148.7 um, the crossbar gap 474.7 um and the gap between FIFOs and adjacency 257.3 um. Positions are snapped to the site grid in x and the row grid in y.
 
+.. figure:: layout_crossbar.png
+   :width: 100%
+   :alt: Crossbar strip of the routed layout of run r09
+
+   The crossbar strip in the routed layout of run r09 after the timing ECO, drawn by ``make picture`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+
 Keep-outs
 ---------
 
@@ -142,6 +148,12 @@ Pins
      - Metal2
 
 Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um apart on Metal2, 2.1 um on Metal3). Signals route on Metal2 to Metal5 and Metal1 is used only inside cells.
+
+.. figure:: layout_notch.png
+   :width: 100%
+   :alt: Notch corner of the routed layout of run r09
+
+   The notch's inner corner in the routed layout of run r09 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
 
 Power grid
 ----------

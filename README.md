@@ -4,6 +4,8 @@ Nidd-TOPO is the calorimeter topological clustering block of a radiation-toleran
 
 ![Routed layout of run r09 after the timing ECO](doc/layout.png)
 
+Routed layout of run r09 after the timing ECO, drawn by `make picture`. Standard cells are grey and brighter where they are denser, fill cells are left out, and each macro is outlined and named by its master. Metal5 straps are orange lines and TopMetal1 straps cyan lines, one pixel wide each. Pins on Metal3 are white and pins on Metal2 magenta, each with a tick out of the die. The floorplan chapter shows two windows of the same layout at the scale of single cells, the crossbar strip under Regions and macros and the notch corner under Pins.
+
 Static IR drop under the virus workload, run r09, drawn by `make ir-maps` (black none, yellow the rail's worst, white squares the feed points, cyan cross the worst pin; the worst drop of each 50 um bin is in `doc/ir_vdd.csv` and `doc/ir_vss.csv`):
 
 ![IR drop of VDD](doc/ir_vdd.png) ![IR drop of VSS](doc/ir_vss.png)
