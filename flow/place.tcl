@@ -69,6 +69,9 @@ stitch_scan_chains $build_dir/place/scan_chains.tsv
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $held { $inst setPlacementStatus PLACED }
 run_hook place_global
+
+# Spare cells, after the chains and before repair and legalization
+source $flow_dir/spares.tcl
 save_stage place_global
 
 # Port buffers and electrical repair

@@ -25,6 +25,8 @@ PIN_LAYERS = {"Metal2", "Metal3", "Metal4"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_MASTERS = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOPS = re.compile(r"^sg13g2_df")
+# Spare flops are plain and stay off the chains, since their clocks are tied low.
+SPARE = "spare_"
 # Each SRAM has its signal pins on the bottom edge of its own outline.
 PIN_EDGE = {"N": "bottom", "FS": "top"}
 
@@ -375,9 +377,12 @@ def check_layers(layout, settings, report):
 
 def check_chains(layout, chains, report):
     flops = {name for name, component in layout["components"].items() if SCAN_MASTERS.match(component["master"])}
-    plain = [name for name, component in layout["components"].items() if PLAIN_FLOPS.match(component["master"])]
+    plain = [name for name, component in layout["components"].items() if PLAIN_FLOPS.match(component["master"])
+             and not name.startswith(SPARE)]
+    spares = [name for name, component in layout["components"].items() if PLAIN_FLOPS.match(component["master"])
+              and name.startswith(SPARE)]
     report("scan_flops", not plain, f"{len(plain)} flops without scan, such as {plain[:3]}" if plain
-           else f"{len(flops)} scan flops")
+           else f"{len(flops)} scan flops, {len(spares)} spare flops")
 
     expected = sorted(number for numbers in CHAINS.values() for number in numbers)
     problems = []

@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+"""Checks the spare cells of a DEF and writes their table for the floorplan chapter."""
+import argparse
+import copy
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_floorplan import Unreadable, component_box, lef_sizes, notch_corner, read_chains, read_def  # noqa: E402
+
+SPARE = "spare_"
+TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
+TIE_FANOUT = 8
+BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+FIFO = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+ADJACENCY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+TOWER_REACH = 400.0
+CONTROL_BIN = 40.0
+CONTROL_PREFIXES = ("u_ahb_slave.", "u_tap.", "u_regs.", "u_event_ctrl.", "u_mbist.")
+
+
+def pin_directions():
+    """Signal pins of every standard cell with their direction, from the kit's cell LEF."""
+    path = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2" / "lef" / "sg13g2_stdcell.lef"
+    if not path.exists():
+        raise Unreadable(f"no LEF {path}")
+    directions = {}
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", path.read_text(), re.S | re.M):
+        pins = {}
+        for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
+            use = re.search(r"USE (\S+) ;", pin_body)
+            direction = re.search(r"DIRECTION (\S+) ;", pin_body)
+            if use and use.group(1) in ("POWER", "GROUND"):
+                continue
+            if not direction:
+                raise Unreadable(f"pin {pin} of {name} has no direction")
+            pins[pin] = direction.group(1)
+        directions[name] = pins
+    return directions
+
+
+# Regions
+
+def macro_boxes(layout, sizes, master):
+    return [(component_box(component, sizes), component["orient"]) for component in layout["components"].values()
+            if component["master"] == master and component["status"] != "UNPLACED"]
+
+
+def regions(layout, sizes):
+    """Named zones of the floorplan, found from the outline, the macros and the placed registers."""
+    banks = macro_boxes(layout, sizes, BANK)
+    fifos = macro_boxes(layout, sizes, FIFO)
+    adjacency = macro_boxes(layout, sizes, ADJACENCY)
+    corner = notch_corner(layout["die"])
+    if len(banks) != 8 or not fifos or not adjacency or corner is None:
+        raise Unreadable("the DEF lacks the claim banks, FIFOs, adjacency tables or the notch")
+    bank_right = max(box[2] for box, _ in banks)
+    fifo_left = min(box[0] for box, _ in fifos)
+    adjacency_left = min(box[0] for box, _ in adjacency)
+
+    # A bank channel lies between a bank facing up (MX, DEF FS) and the bank above it facing down
+    channels = []
+    columns = {}
+    for box, orient in banks:
+        columns.setdefault(box[0], []).append((box, orient))
+    for members in columns.values():
+        members.sort(key=lambda member: member[0][1])
+        for (lower, lower_orient), (upper, upper_orient) in zip(members, members[1:]):
+            if lower_orient == "FS" and upper_orient == "N":
+                channels.append((lower[0], lower[3], lower[2], upper[1]))
+
+    control = set()
+    for name, component in layout["components"].items():
+        if name.startswith(CONTROL_PREFIXES) and component["status"] != "UNPLACED":
+            control.add((int(component["x"] // CONTROL_BIN), int(component["y"] // CONTROL_BIN)))
+    if not control:
+        raise Unreadable("the DEF has no registers of the bus, TAP or register logic")
+
+    def region(x, y):
+        if abs(x - corner[0]) + abs(y - corner[1]) <= TOWER_REACH:
+            return "ingest corner"
+        if any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in channels):
+            return "bank channel"
+        if y < corner[1] and bank_right <= x < fifo_left:
+            return "crossbar"
+        if (int(x // CONTROL_BIN), int(y // CONTROL_BIN)) in control:
+            return "bus, TAP and registers"
+        if y >= corner[1]:
+            return "short leg"
+        if x < bank_right:
+            return "bank columns"
+        if x < adjacency_left:
+            return "engines"
+        return "adjacency"
+
+    return region
+
+
+# Checks
+
+def check_spares(layout, directions, chains):
+    """Returns (name, passed, detail) for each rule that the spares must keep."""
+    results = []
+    spares = {name: component for name, component in layout["components"].items() if name.startswith(SPARE)}
+    results.append(("spares_present", bool(spares), f"{len(spares)} spare cells" if spares else "the DEF has no spare cells"))
+
+    unknown = sorted({component["master"] for component in spares.values() if component["master"] not in directions})
+    if unknown:
+        raise Unreadable(f"no pins known for {' '.join(unknown)}")
+
+    # Net of every pin, and the pins of every net
+    net_of = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            if inst in spares:
+                net_of[(inst, pin)] = net
+
+    driving, untied, crowded = [], [], []
+    loads = {}
+    for name, component in sorted(spares.items()):
+        master = component["master"]
+        for pin, direction in directions[master].items():
+            net = net_of.get((name, pin))
+            if master in TIES:
+                if direction == "OUTPUT":
+                    members = [(inst, other) for inst, other in layout["nets"].get(net, []) if (inst, other) != (name, pin)]
+                    strangers = [f"{inst}/{other}" for inst, other in members if not inst.startswith(SPARE)]
+                    if strangers:
+                        driving.append(f"{name} ties {strangers[0]}")
+                    loads[name] = len(members)
+                continue
+            if direction == "OUTPUT":
+                if net is not None:
+                    driving.append(f"{name}/{pin} drives {net}")
+                continue
+            drivers = [inst for inst, other in layout["nets"].get(net, [])
+                       if inst in spares and spares[inst]["master"] in TIES and other == TIES[spares[inst]["master"]]]
+            if net is None or not drivers:
+                untied.append(f"{name}/{pin}")
+    crowded = [f"{name} drives {count}" for name, count in sorted(loads.items()) if count > TIE_FANOUT]
+    results.append(("outputs_open", not driving, "; ".join(driving[:4]) or "every spare output is open"))
+    results.append(("inputs_tied", not untied, f"{len(untied)} spare inputs not on a tie cell, such as {untied[:3]}"
+                    if untied else "every spare input on a tie cell of the spares"))
+    results.append(("tie_fanout", not crowded, "; ".join(crowded[:4]) or
+                    f"{len(loads)} tie cells, at most {max(loads.values(), default=0)} inputs each"))
+
+    if chains is not None:
+        chained = sorted(entry["instance"] for members in chains.values() for entry in members
+                         if entry["instance"].startswith(SPARE))
+        results.append(("outside_chains", not chained, f"{len(chained)} spares on a scan chain, such as {chained[:3]}"
+                        if chained else "no spare on any scan chain"))
+    return results
+
+
+# Faults
+
+def apply_fault(case, layout, chains):
+    """Plants one deliberate fault, described by a case file, in what was read."""
+    edit = case["edit"]
+    spares = sorted(name for name in layout["components"] if name.startswith(SPARE))
+    if edit == "remove_spares":
+        for name in spares:
+            del layout["components"][name]
+        for net, pins in layout["nets"].items():
+            layout["nets"][net] = [(inst, pin) for inst, pin in pins if not inst.startswith(SPARE)]
+    elif edit == "connect_output":
+        layout["nets"][case["net"]].append((case["instance"], case["pin"]))
+    elif edit == "untie_input":
+        for net, pins in layout["nets"].items():
+            layout["nets"][net] = [(inst, pin) for inst, pin in pins if (inst, pin) != (case["instance"], case["pin"])]
+    elif edit == "chain_spare":
+        if chains is None:
+            raise Unreadable("no chain order to plant a spare in")
+        members = chains[case["chain"]]
+        members.append(dict(members[-1], instance=case["instance"], position=members[-1]["position"] + 1))
+    elif edit == "load_tie":
+        net = next(net for net, pins in layout["nets"].items() if (case["instance"], case["pin"]) in pins)
+        others = [name for name in spares if layout["components"][name]["master"] not in TIES][:TIE_FANOUT]
+        layout["nets"][net].extend((name, "spare_extra") for name in others)
+    else:
+        raise Unreadable(f"unknown fault edit {edit}")
+
+
+# Table
+
+def write_table(path, layout, region, run, stage):
+    # A group takes the region of its centre, so that its cells are never split between two.
+    spares = {name: component for name, component in sorted(layout["components"].items()) if name.startswith(SPARE)}
+    members = {}
+    for name, component in spares.items():
+        members.setdefault(name.split("_")[1], []).append(component)
+    centres = {group: region(sum(cell["x"] for cell in cells) / len(cells), sum(cell["y"] for cell in cells) / len(cells))
+               for group, cells in members.items()}
+    rows = [(name, component["master"], component["x"], component["y"], centres[name.split("_")[1]])
+            for name, component in spares.items()]
+    groups = {}
+    for name, _, _, _, place in rows:
+        groups.setdefault(place, set()).add(name.split("_")[1])
+    lines = [f".. Generated by make spare-table (flow/scripts/spare_table.py) from the {stage} DEF of run {run}, "
+             "not edited by hand.", ""]
+    lines += [f".. list-table:: Spare groups by region, run {run}", "   :header-rows: 1", "   :widths: 50 25 25", "",
+              "   * - Region", "     - Groups", "     - Cells"]
+    for place in sorted(groups):
+        cells = sum(1 for row in rows if row[4] == place)
+        lines += [f"   * - {place}", f"     - {len(groups[place])}", f"     - {cells}"]
+    lines += ["", f".. list-table:: Spare cells of run {run} (lower-left corners)", "   :header-rows: 1", "   :widths: 30 25 15 15 15", "",
+              "   * - Instance", "     - Cell", "     - x (um)", "     - y (um)", "     - Region"]
+    for name, master, x, y, place in rows:
+        lines += [f"   * - ``{name}``", f"     - ``{master}``", f"     - {x:.2f}", f"     - {y:.2f}", f"     - {place}"]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--chains", help="chain order of the placement, one flop a line")
+    parser.add_argument("--rst", help="table to write when every check passes")
+    parser.add_argument("--run", help="run named in the table")
+    parser.add_argument("--stage", default="placed", help="stage of the DEF, named in the table")
+    parser.add_argument("--faults", help="folder of fault cases, each of which must fail the check it names")
+    args = parser.parse_args()
+
+    if args.rst and not args.run:
+        parser.error("--rst needs --run")
+    try:
+        sizes = lef_sizes()
+        directions = pin_directions()
+        layout = read_def(args.def_file)
+        chains = read_chains(args.chains) if args.chains else None
+        region = regions(layout, sizes)
+        results = check_spares(layout, directions, chains)
+    except (Unreadable, KeyError, ValueError, OSError) as error:
+        print(f"FAIL read: {error}")
+        return 1
+    failed = 0
+    for name, passed, detail in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        failed += not passed
+
+    missed = 0
+    if args.faults:
+        cases = sorted(Path(args.faults).glob("*.json"))
+        if not cases:
+            print(f"FAIL faults: no cases in {args.faults}")
+            missed += 1
+        for case_file in cases:
+            case = json.loads(case_file.read_text())
+            planted_layout, planted_chains = copy.deepcopy(layout), copy.deepcopy(chains)
+            try:
+                apply_fault(case, planted_layout, planted_chains)
+                outcome = check_spares(planted_layout, directions, planted_chains)
+            except (Unreadable, KeyError, ValueError, StopIteration, IndexError) as error:
+                print(f"FAIL fault {case_file.stem}: could not be planted ({error})")
+                missed += 1
+                continue
+            failing = [name for name, passed, _ in outcome if not passed]
+            if failing == [case["fails"]]:
+                print(f"PASS fault {case_file.stem}: {case['fails']} fails as it must")
+            else:
+                print(f"FAIL fault {case_file.stem}: {case['fails']} wanted to fail alone, failing: {failing or 'none'}")
+                missed += 1
+
+    if failed or missed:
+        return 1
+    if args.rst:
+        write_table(args.rst, layout, region, args.run, args.stage)
+        spares = sum(1 for name in layout["components"] if name.startswith(SPARE))
+        print(f"wrote {args.rst}: {spares} spare cells")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
