@@ -20,6 +20,16 @@ foreach port [[ord::get_db_block] getBTerms] {
   puts "clock: buffer added on port [$port getName]"
 }
 
+# With the spares in place, setup repair after the tree took the trst_n buffer's register back
+# onto the port. Each input port's net is now kept as it is, with its one buffer.
+set port_nets {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk hclk tck} || [$port getNet] eq "NULL"} continue
+  lappend port_nets [[$port getNet] getName]
+}
+set_dont_touch [get_nets $port_nets]
+puts "clock: [llength $port_nets] input port nets kept"
+
 # Trees
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaves are clustered by 8.
 # The registers behind one clock gate lie far apart, and a cluster span of 60 um left most leaf

@@ -52,19 +52,40 @@ def judge_printed(lines):
     return [f"{len(lines)} lines printed"] + lines[:10] if lines else []
 
 
-def judge_check_setup(lines):
+def tied_spare_clocks(lines):
+    """Clock pins of spare flops that a tie-low cell drives, from the spare_clocks section."""
+    tied = set()
+    for line in lines:
+        fields = line.split()
+        if len(fields) != 2:
+            raise ValueError(f"unparsed spare clock line: {line!r}")
+        if fields[1] == "sg13g2_tielo":
+            tied.add(fields[0])
+    return tied
+
+
+def judge_check_setup(lines, tied_spares=frozenset()):
+    """Spare flops' clocks are tied low on purpose, so those pins alone may stand unclocked."""
+    groups = []
     findings = []
     for line in lines:
         if INFO.match(line):
             continue
         match = HEADER.match(line)
         if match:
-            findings.append(f"{match.group(1)} {match.group(2)}")
-        elif ITEM.match(line):
-            if len(findings) < 20:
-                findings.append("  " + line.strip())
+            groups.append([int(match.group(1)), match.group(2), []])
+        elif ITEM.match(line) and groups:
+            groups[-1][2].append(line.strip())
         else:
             findings.append(f"unparsed line: {line!r}")
+    for count, kind, items in groups:
+        if kind == "unclocked register/latch pins" and items and len(items) == count:
+            items = [item for item in items if item not in tied_spares]
+            if not items:
+                continue
+            count = len(items)
+        findings.append(f"{count} {kind}")
+        findings.extend("  " + item for item in items[:20])
     return findings
 
 
@@ -145,9 +166,19 @@ def main():
         except (OSError, ValueError) as error:
             sections = {}
             results.append((f"report:{mode}", [str(error)]))
+        tied_spares = set()
+        if "spare_clocks" not in sections:
+            results.append((f"spares:{mode}", [f"section spare_clocks missing from {report}"]))
+        else:
+            try:
+                tied_spares = tied_spare_clocks(sections["spare_clocks"])
+            except ValueError as error:
+                results.append((f"spares:{mode}", [str(error)]))
         for section, (name, judge) in expected.items():
             if section not in sections:
                 results.append((name, [f"section {section} missing from {report}"]))
+            elif section == "check_setup":
+                results.append((name, judge(sections[section], tied_spares)))
             else:
                 results.append((name, judge(sections[section])))
 

@@ -66,6 +66,23 @@ section sdc [captured [list read_sdc $env(FLOW_CHECK_SDC)]]
 # unconstrained endpoints, missing delays and clocks
 section check_setup [captured {check_setup -verbose}]
 
+# Spare flops are meant to be unclocked: each clock pin named here, and the cell that drives it
+set spare_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} continue
+    set driver none
+    set net [$clock getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    lappend spare_clocks "[$inst getName]/CLK $driver"
+}
+section spare_clocks $spare_clocks
+
 if {$env(FLOW_CHECK_LAYOUT)} {
     set block [ord::get_db_block]
     set grid [[ord::get_db_tech] getManufacturingGrid]
