@@ -48,6 +48,7 @@ GRT_DB := $(BUILD)/grt/$(TOP).odb
 ROUTE_DEF := $(BUILD)/route/$(TOP).def
 FINISH_DEF := $(BUILD)/finish/$(TOP).def
 FINISH_NETLIST := $(BUILD)/finish/$(TOP).v
+FILL_GDS := $(BUILD)/fill/$(TOP).gds
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) SDC_FILE=constraints/func.sdc THREADS=$(THREADS) BUILD_DIR=$(CURDIR)/$(BUILD)
 
 .PHONY: synth floorplan place cts grt route finish eco ir-maps ir-estimate grid-trial drc-extra clock-report clock-share clock-share-faults worst-paths worst-paths-faults congestion-map flow-checks flow-faults floorplan-check floorplan-faults notch-pins notch-pins-faults equiv equiv-rtl equiv-layout \
@@ -209,13 +210,33 @@ grid-trial:
 # The extra deck ran 2.5 hours on one core on release 1.0's GDS. Fill adds to its work, so its
 # own run gets four times the patience of the whole sign-off, and no time-out stops it first.
 DRC_EXTRA_PATIENCE ?= 12
-drc-extra: $(ECO_DEF)
+drc-extra: $(ECO_DEF) $(FILL_GDS)
 	mkdir -p $(BUILD)/drc_extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
 		signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/drc_extra/$(TOP).toml
 	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc -j 2 --out $(BUILD)/signoff_drc_extra
+
+# Fill of the block's own layers by the kit's filler, on tiles of the L, with the density of the L
+# in the kit's windows. fill prints the table whatever it finds; density-check fails on any fault.
+FILL_JOBS ?= 3
+.PHONY: fill density-check density-faults
+fill: $(FILL_GDS)
+$(FILL_GDS): $(ECO_DEF) flow/fill.py flow/scripts/check_density.py
+	rm -rf $(BUILD)/fill
+	mkdir -p $(BUILD)/fill
+	python3 flow/fill.py $(BUILD)/eco/$(TOP).gds $(BUILD)/fill/partial.gds --work $(BUILD)/fill/tiles \
+		--jobs $(FILL_JOBS) 2>&1 | tee $(BUILD)/fill/fill.log
+	python3 flow/scripts/check_density.py $(BUILD)/fill/partial.gds --threads $(FILL_JOBS) --report \
+		--json $(BUILD)/fill/density.json 2>&1 | tee -a $(BUILD)/fill/fill.log
+	mv $(BUILD)/fill/partial.gds $@
+
+density-check: $(FILL_GDS)
+	python3 flow/scripts/check_density.py $< --threads $(FILL_JOBS)
+
+density-faults: $(FILL_GDS)
+	python3 flow/scripts/check_density.py $< --threads $(FILL_JOBS) --faults tests/cases/density_faults
 
 congestion-map: $(GRT_DB)
 	python3 flow/scripts/congestion_map.py $(BUILD)/grt/congestion.rpt $(BUILD)/cts/$(TOP).def \
@@ -327,12 +348,13 @@ bench:
 
 # The whole level: layout to GDS, the sign-off command, then the project's own scripts on the
 # final netlist. Each part runs even where an earlier one failed, and the target fails if any did.
-signoff: $(ECO_DEF)
+signoff: $(ECO_DEF) $(FILL_GDS)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim bist-fault-sim NETLIST=$(ECO_NETLIST) CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
 	$(MAKE) --no-print-directory notch-pins || status=1; \
+	$(MAKE) --no-print-directory density-check || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 

@@ -22,11 +22,16 @@ VIEW_CHECK := python3 flow/scripts/check_views.py --views $(VIEWS) --top $(TOP) 
 
 views: views-check
 
-# Layout and netlist as sign-off reads them. The links keep the ECO stage's files as they were
-# when the views were made, because that stage removes its folder before it writes a new one.
-$(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v: $(VIEWS)/%: $(ECO_DEF)
+# Layout and netlist as sign-off reads them: the filled GDS and the ECO stage's netlist. The
+# links keep the files as they were when the views were made, because each stage removes its
+# folder before it writes a new one.
+$(VIEWS)/$(TOP).gds: $(FILL_GDS)
 	mkdir -p $(VIEWS)
-	ln -f $(ECO_DIR)/$* $@
+	ln -f $< $@
+
+$(VIEWS)/$(TOP).v: $(ECO_DEF)
+	mkdir -p $(VIEWS)
+	ln -f $(ECO_DIR)/$(TOP).v $@
 
 # Parasitics
 # The kit's extraction rules are nominal, and the corners are scaled as in the layout flow, so the
