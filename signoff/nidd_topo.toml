@@ -6,7 +6,7 @@ patience = 3
 [files]
 synth = "build/synth/nidd_topo.v"
 def = "build/eco/nidd_topo.def"
-gds = "build/eco/nidd_topo.gds"
+gds = "build/fill/nidd_topo.gds"
 
 # Feed points of the chip grid: five TopMetal1 taps a rail, as the floorplan stage finds them on the
 # straps (power_sources.toml in its build folder); they move with the outline.
@@ -14,10 +14,12 @@ gds = "build/eco/nidd_topo.gds"
 sources.VDD = [["TopMetal1", 34.800, 4.560], ["TopMetal1", 3754.800, 4.560], ["TopMetal1", 34.800, 2369.280], ["TopMetal1", 1874.800, 1183.140], ["TopMetal1", 1914.800, 4.560]]
 sources.VSS = [["TopMetal1", 14.800, 4.150], ["TopMetal1", 3774.800, 4.150], ["TopMetal1", 14.800, 2369.690], ["TopMetal1", 1894.800, 1183.140], ["TopMetal1", 1894.800, 4.150]]
 
-# The kit's extra DRC rules take over an hour on a die of this size and run on one core. They are
-# left out, as at a release of over 10,000 cells, and every report says so.
+# The kit's extra DRC rules take two and a half hours on one core at this size. They are left
+# out, as at a release of over 10,000 cells, and make drc-extra runs them in a configuration of
+# its own. The density rules are judged on the filled GDS.
 [decks]
 extra_rules = false
+density = true
 
 [[mode]]
 name = "func"
