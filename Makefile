@@ -433,6 +433,7 @@ picture:
 # What CI runs: each part in order, timed, then a count. Parts joined by + run side by side with
 # their output kept until both end, which hides the fault proofs behind the early sign-off.
 TEST_PARTS := model-tests bench synth floorplan place flow-checks flow-faults floorplan-check floorplan-faults \
+	spare-table-faults clock-share-faults worst-paths-faults \
 	scan-sim reset-sim bist-sim netlist-faults equiv-rtl equiv-layout early+equiv-faults
 
 test:
