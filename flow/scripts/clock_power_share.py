@@ -13,6 +13,11 @@ def fail(message):
     sys.exit(f"clock_power_share: {message}")
 
 
+def plain(name):
+    """The DEF and the drop tables escape brackets (u_a\\[3\\]); the power table does not."""
+    return name.replace("\\", "")
+
+
 def clock_nets(def_path):
     """Instance pins on every net that the DEF marks USE CLOCK."""
     pins = set()
@@ -36,7 +41,7 @@ def clock_nets(def_path):
             head = text.split("+ ROUTED")[0].split("+ USE")[0]
             for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
                 if inst != "PIN":
-                    pins.add(inst)
+                    pins.add(plain(inst))
     if not in_nets:
         fail(f"{def_path} has no NETS section")
     if not pins:
@@ -53,7 +58,7 @@ def read_power(path):
                 fail(f"{path} has no column {field}")
         for row in reader:
             try:
-                power[row["instance"]] = (row["cell"], float(row["total_w"]))
+                power[plain(row["instance"])] = (row["cell"], float(row["total_w"]))
             except (TypeError, ValueError):
                 fail(f"{path}: unreadable row {row}")
     if not power:
@@ -74,10 +79,23 @@ def read_voltages(path):
                 float(row["Voltage"])
             except (TypeError, ValueError):
                 fail(f"{path}: unreadable row {row}")
-            positions.setdefault(row["Instance"], (x, y))
+            positions.setdefault(plain(row["Instance"]), []).append((x, y))
     if not positions:
         fail(f"{path} holds no pin")
     return positions
+
+
+def locate(power, positions):
+    """Each instance's points: its own pins, or a macro's grid nodes, named INSTANCE_NUMBER."""
+    nodes = {}
+    for name, points in positions.items():
+        base, _, number = name.rpartition("_")
+        if number.isdigit() and base in power and base not in positions:
+            nodes.setdefault(base, []).extend(points)
+    located = {}
+    for name in power:
+        located[name] = positions.get(name) or nodes.get(name) or []
+    return located
 
 
 def worst_pin(path, ground):
@@ -118,18 +136,23 @@ def main():
     print("|---|---|---|---|---|---|---|")
     removed = set()
     for net, path in args.voltage:
-        positions = read_voltages(path)
+        located = locate(power, read_voltages(path))
+        missing = sum(watts for name, (_, watts) in power.items() if not located[name])
+        if missing > 0.01 * total_all:
+            fail(f"{net}: {missing * 1e3:.2f} mW of the power table has no position in {path}")
         ground = net in args.ground
         drop, x, y, instance, volts = worst_pin(path, ground)
         near_total = 0.0
         near_clock = 0.0
         near_count = 0
-        for name, (cell, watts) in power.items():
-            if name not in positions:
+        for name, (cell, points) in ((name, (power[name][0], located[name])) for name in power):
+            if not points:
                 continue
-            px, py = positions[name]
-            if math.hypot(px - x, py - y) > args.radius:
+            # A macro counts by the share of its grid nodes within the radius
+            inside = sum(1 for px, py in points if math.hypot(px - x, py - y) <= args.radius)
+            if not inside:
                 continue
+            watts = power[name][1] * inside / len(points)
             near_total += watts
             if name in clock_cells:
                 near_clock += watts
@@ -147,7 +170,7 @@ def main():
             writer = csv.DictWriter(target, reader.fieldnames, delimiter="\t", lineterminator="\n")
             writer.writeheader()
             for row in reader:
-                if row["instance"] in removed:
+                if plain(row["instance"]) in removed:
                     for field in ("internal_w", "switching_w", "leakage_w", "total_w"):
                         if field in row:
                             row[field] = "0.0"
