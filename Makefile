@@ -143,7 +143,7 @@ clock-share-faults:
 		case $$name in ''|\#*) continue ;; esac; \
 		if python3 flow/scripts/clock_power_share.py --def $$cases/$$def_file --power $$cases/$$power_file \
 			--voltage VDD $$cases/$$voltage_file > /dev/null 2>&1; then result=pass; else result=fail; fi; \
-		expected=fail; [ $$name = good ] && expected=pass; \
+		expected=fail; case $$name in good*) expected=pass ;; esac; \
 		if [ $$result = $$expected ]; then echo "ok $$name: $$result"; else echo "WRONG $$name: $$result"; status=1; fi; \
 	done < $$cases/cases.txt; exit $$status
 
@@ -221,7 +221,7 @@ drc-extra: $(ECO_DEF) $(FILL_GDS)
 # Fill of the block's own layers by the kit's filler, on tiles of the L, with the density of the L
 # in the kit's windows. fill prints the table whatever it finds; density-check fails on any fault.
 FILL_JOBS ?= 3
-.PHONY: fill density-check density-faults
+.PHONY: fill fill-coupling density-check density-faults
 fill: $(FILL_GDS)
 $(FILL_GDS): $(ECO_DEF) flow/fill.py flow/scripts/check_density.py
 	rm -rf $(BUILD)/fill
@@ -231,6 +231,18 @@ $(FILL_GDS): $(ECO_DEF) flow/fill.py flow/scripts/check_density.py
 	python3 flow/scripts/check_density.py $(BUILD)/fill/partial.gds --threads $(FILL_JOBS) --report \
 		--json $(BUILD)/fill/density.json 2>&1 | tee -a $(BUILD)/fill/fill.log
 	mv $(BUILD)/fill/partial.gds $@
+
+# Setup and hold of the ECO layout with every metal filler tied to VSS, against none, since the
+# extraction that sign-off reads does not see fill
+fill-coupling: $(FILL_GDS)
+	rm -rf $(BUILD)/fill_coupling
+	mkdir -p $(BUILD)/fill_coupling
+	python3 flow/scripts/fill_boxes.py $(FILL_GDS) $(BUILD)/fill_coupling/boxes.txt
+	for mode in none vss; do \
+		$(LAYOUT_ENV) FILL_MODE=$$mode $(route) flow/fill_coupling.tcl > $(BUILD)/fill_coupling/$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD)/fill_coupling/$$mode.log; exit 1; }; \
+		echo "fill $$mode:"; cat $(BUILD)/fill_coupling/$$mode/summary.tsv; \
+	done | tee $(BUILD)/fill_coupling/summary.txt
 
 density-check: $(FILL_GDS)
 	python3 flow/scripts/check_density.py $< --threads $(FILL_JOBS)
