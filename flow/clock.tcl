@@ -21,7 +21,8 @@ foreach port [[ord::get_db_block] getBTerms] {
 }
 
 # With the spares in place, setup repair after the tree took the trst_n buffer's register back
-# onto the port. Each input port's net is now kept as it is, with its one buffer.
+# onto the port. Each input port's net is now kept as it is, with its one load, which hold
+# repair may still resize into a delay cell.
 set port_nets {}
 foreach port [[ord::get_db_block] getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk hclk tck} || [$port getNet] eq "NULL"} continue

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill of the block with the kit's filler, on tiles of the L."""
+"""Activ, GatPoly and Metal1 to Metal5 fill of the block by the kit's filler, on tiles of the L.
+
+The filler's TopMetal1 step runs too, but the grid leaves no gap wide enough for its fillers."""
 import argparse
 import os
 import subprocess
