@@ -25,7 +25,11 @@ global_route -start_incremental
 # Sign-off found three pins over their slew limit, and a 560 fF net with a 1.75 ns edge on the
 # worst setup path, which repair_timing leaves as it is. A 30% slew margin buffers both.
 repair_design -slew_margin 30
-repair_timing -setup -setup_margin 0.04 {*}$repair_options
+
+# Setup is repaired to 0.12 ns in this stage's own timing. Sign-off's extraction does not see the
+# metal fill, and with every filler tied to VSS the worst path lost 51 ps (make fill-coupling on
+# the spare cells' first layout), so the repair keeps room for it.
+repair_timing -setup -setup_margin 0.12 {*}$repair_options
 repair_timing -hold -hold_margin 0.04 {*}$repair_options
 
 # Legalizing
