@@ -152,7 +152,7 @@ worst-paths:
 	python3 flow/scripts/worst_paths.py $(BUILD)/signoff/timing | tee $(BUILD)/signoff_worst_paths.md
 
 worst-paths-faults:
-	status=0; for case in good no_slack no_hold; do \
+	status=0; for case in good no_slack no_hold no_paths missing_slack_middle; do \
 		if python3 flow/scripts/worst_paths.py tests/cases/worst_paths_faults/$$case > /dev/null 2>&1; then result=pass; else result=fail; fi; \
 		expected=fail; [ $$case = good ] && expected=pass; \
 		if [ $$result = $$expected ]; then echo "ok $$case: $$result"; else echo "WRONG $$case: $$result"; status=1; fi; \

@@ -5,15 +5,20 @@ import copy
 import json
 import os
 import re
+import statistics
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Unreadable, component_box, lef_sizes, notch_corner, read_chains, read_def  # noqa: E402
+from check_floorplan import (PLAIN_FLOPS, SCAN_MASTERS, Unreadable, component_box, lef_sizes,  # noqa: E402
+                             notch_corner, read_chains, read_def)
 
 SPARE = "spare_"
+SPARE_NAME = re.compile(r"spare_(\d{3})_(\w+)")
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 TIE_FANOUT = 8
+HIGH_PINS = ("RESET_B",)
+GROUP_REACH = 60.0
 BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 FIFO = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 ADJACENCY = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -59,6 +64,8 @@ def regions(layout, sizes):
         raise Unreadable("the DEF lacks the claim banks, FIFOs, adjacency tables or the notch")
     bank_right = max(box[2] for box, _ in banks)
     fifo_left = min(box[0] for box, _ in fifos)
+    # The crossbar strip spans the banks' height, as in the weighting of the spare placement
+    crossbar = (bank_right, min(box[1] for box, _ in banks), fifo_left, max(box[3] for box, _ in banks))
     adjacency_left = min(box[0] for box, _ in adjacency)
 
     # A bank channel lies between a bank facing up (MX, DEF FS) and the bank above it facing down
@@ -84,7 +91,7 @@ def regions(layout, sizes):
             return "ingest corner"
         if any(x1 <= x < x2 and y1 <= y < y2 for x1, y1, x2, y2 in channels):
             return "bank channel"
-        if y < corner[1] and bank_right <= x < fifo_left:
+        if crossbar[0] < x < crossbar[2] and crossbar[1] < y < crossbar[3]:
             return "crossbar"
         if (int(x // CONTROL_BIN), int(y // CONTROL_BIN)) in control:
             return "bus, TAP and registers"
@@ -101,11 +108,48 @@ def regions(layout, sizes):
 
 # Checks
 
+def check_groups(spares):
+    """Returns the failures of the group rule: every index from 000 up, each with the roles and cells of group 000."""
+    groups, strays = {}, []
+    for name, component in spares.items():
+        parsed = SPARE_NAME.fullmatch(name)
+        if not parsed:
+            strays.append(name)
+            continue
+        groups.setdefault(int(parsed.group(1)), {})[parsed.group(2)] = component["master"]
+    problems = [f"{name} is not named spare_NNN_ROLE" for name in sorted(strays)]
+    if len(groups) < 2:
+        problems.append(f"{len(groups)} spare groups, at least 2 wanted")
+    if not groups:
+        return groups, problems
+    problems += [f"group {index:03d} missing" for index in range(max(groups) + 1) if index not in groups]
+    if 0 not in groups:
+        return groups, problems
+    reference = groups[0]
+    for index, roles in sorted(groups.items()):
+        missing = sorted(set(reference) - set(roles))
+        extra = sorted(set(roles) - set(reference))
+        changed = sorted(role for role in set(roles) & set(reference) if roles[role] != reference[role])
+        if missing:
+            problems.append(f"group {index:03d} lacks {' '.join(missing)}")
+        if extra:
+            problems.append(f"group {index:03d} has extra {' '.join(extra)}")
+        problems += [f"spare_{index:03d}_{role} is {roles[role]}, not {reference[role]}" for role in changed]
+    return groups, problems
+
+
 def check_spares(layout, directions, chains):
     """Returns (name, passed, detail) for each rule that the spares must keep."""
     results = []
-    spares = {name: component for name, component in layout["components"].items() if name.startswith(SPARE)}
-    results.append(("spares_present", bool(spares), f"{len(spares)} spare cells" if spares else "the DEF has no spare cells"))
+    components = layout["components"]
+    spares = {name: component for name, component in components.items() if name.startswith(SPARE)}
+    groups, problems = check_groups(spares)
+    if not spares:
+        results.append(("spares_present", False, "the DEF has no spare cells"))
+    else:
+        results.append(("spares_present", not problems, "; ".join(problems[:4]) if problems else
+                        f"{len(groups)} groups 000 to {max(groups):03d} of {len(spares) // len(groups)} cells, "
+                        "each with the roles and cells of group 000"))
 
     unknown = sorted({component["master"] for component in spares.values() if component["master"] not in directions})
     if unknown:
@@ -118,7 +162,7 @@ def check_spares(layout, directions, chains):
             if inst in spares:
                 net_of[(inst, pin)] = net
 
-    driving, untied, crowded = [], [], []
+    driving, untied, wrong_level = [], [], []
     loads = {}
     for name, component in sorted(spares.items()):
         master = component["master"]
@@ -136,22 +180,65 @@ def check_spares(layout, directions, chains):
                 if net is not None:
                     driving.append(f"{name}/{pin} drives {net}")
                 continue
-            drivers = [inst for inst, other in layout["nets"].get(net, [])
+            drivers = [spares[inst]["master"] for inst, other in layout["nets"].get(net, [])
                        if inst in spares and spares[inst]["master"] in TIES and other == TIES[spares[inst]["master"]]]
+            wanted = "sg13g2_tiehi" if pin in HIGH_PINS else "sg13g2_tielo"
             if net is None or not drivers:
                 untied.append(f"{name}/{pin}")
+            elif drivers != [wanted]:
+                wrong_level.append(f"{name}/{pin} on {' '.join(drivers)}")
     crowded = [f"{name} drives {count}" for name, count in sorted(loads.items()) if count > TIE_FANOUT]
     results.append(("outputs_open", not driving, "; ".join(driving[:4]) or "every spare output is open"))
-    results.append(("inputs_tied", not untied, f"{len(untied)} spare inputs not on a tie cell, such as {untied[:3]}"
-                    if untied else "every spare input on a tie cell of the spares"))
+    tie_faults = [f"{len(untied)} spare inputs not on a tie cell, such as {untied[:3]}"] if untied else []
+    tie_faults += [f"{len(wrong_level)} spare inputs on the wrong level, such as {wrong_level[:3]}"] if wrong_level else []
+    results.append(("inputs_tied", not tie_faults, "; ".join(tie_faults) or
+                    f"{' and '.join(HIGH_PINS)} on a tie-high cell of the spares, every other spare input on a tie-low one"))
     results.append(("tie_fanout", not crowded, "; ".join(crowded[:4]) or
                     f"{len(loads)} tie cells, at most {max(loads.values(), default=0)} inputs each"))
 
+    # Group spread around its median origin
+    members = {}
+    for name, component in spares.items():
+        parsed = SPARE_NAME.fullmatch(name)
+        if parsed and component["status"] != "UNPLACED":
+            members.setdefault(parsed.group(1), []).append((name, component["x"], component["y"]))
+    scattered, widest = [], 0.0
+    for cells in members.values():
+        middle_x = statistics.median(x for _, x, _ in cells)
+        middle_y = statistics.median(y for _, _, y in cells)
+        for name, x, y in cells:
+            distance = abs(x - middle_x) + abs(y - middle_y)
+            widest = max(widest, distance)
+            if distance > GROUP_REACH:
+                scattered.append((distance, name))
+    scattered.sort(reverse=True)
+    unplaced = sorted(name for name, component in spares.items() if component["status"] == "UNPLACED")
+    spread = [f"{len(unplaced)} spare cells unplaced, such as {unplaced[:3]}"] if unplaced else []
+    if scattered:
+        spread.append(f"{len(scattered)} spare cells over {GROUP_REACH:.0f} um from their group's median, such as "
+                      + ", ".join(f"{name} at {distance:.1f} um" for distance, name in scattered[:4]))
+    results.append(("groups_together", not spread, "; ".join(spread) or
+                    f"every spare cell within {widest:.1f} um of its group's median (limit {GROUP_REACH:.0f} um)"))
+
+    # Scan logic
+    # The chain order is written before the spares are added, so it only catches a later step that
+    # chains them. The DEF's nets show a spare flop joined to scan logic at the stage read.
     if chains is not None:
         chained = sorted(entry["instance"] for members in chains.values() for entry in members
                          if entry["instance"].startswith(SPARE))
-        results.append(("outside_chains", not chained, f"{len(chained)} spares on a scan chain, such as {chained[:3]}"
-                        if chained else "no spare on any scan chain"))
+        results.append(("outside_chains", not chained, f"the chain order lists {len(chained)} spares, such as {chained[:3]}"
+                        if chained else "the chain order, written before the spares exist, lists no spare"))
+    flops = {name for name, component in spares.items()
+             if PLAIN_FLOPS.match(component["master"]) or SCAN_MASTERS.match(component["master"])}
+    shared = []
+    for net, pins in layout["nets"].items():
+        spare_pins = [f"{inst}/{pin}" for inst, pin in pins if inst in flops]
+        scan_pins = [f"{inst}/{pin}" for inst, pin in pins if inst not in spares and inst in components
+                     and SCAN_MASTERS.match(components[inst]["master"])]
+        if spare_pins and scan_pins:
+            shared.append(f"{spare_pins[0]} on {net} with {scan_pins[0]}")
+    results.append(("outside_scan_nets", not shared, "; ".join(sorted(shared)[:4]) if shared else
+                    f"the DEF's nets join no pin of the {len(flops)} spare flops to a scan flop pin"))
     return results
 
 
@@ -166,6 +253,25 @@ def apply_fault(case, layout, chains):
             del layout["components"][name]
         for net, pins in layout["nets"].items():
             layout["nets"][net] = [(inst, pin) for inst, pin in pins if not inst.startswith(SPARE)]
+    elif edit == "remove_cell":
+        del layout["components"][case["instance"]]
+        for net, pins in layout["nets"].items():
+            layout["nets"][net] = [(inst, pin) for inst, pin in pins if inst != case["instance"]]
+    elif edit == "move_cell":
+        component = layout["components"][case["instance"]]
+        component["x"] += case["dx"]
+        component["y"] += case["dy"]
+    elif edit == "swap_pins":
+        first, second = [(case["instance"], pin) for pin in case["pins"]]
+        first_net = next(net for net, pins in layout["nets"].items() if first in pins)
+        second_net = next(net for net, pins in layout["nets"].items() if second in pins)
+        layout["nets"][first_net] = [second if member == first else member for member in layout["nets"][first_net]]
+        layout["nets"][second_net] = [first if member == second else member for member in layout["nets"][second_net]]
+    elif edit == "join_scan_net":
+        flop = min(name for name, component in layout["components"].items()
+                   if SCAN_MASTERS.match(component["master"]) and not name.startswith(SPARE))
+        net = next(net for net, pins in layout["nets"].items() if (flop, case["scan_pin"]) in pins)
+        layout["nets"][net].append((case["instance"], case["pin"]))
     elif edit == "connect_output":
         layout["nets"][case["net"]].append((case["instance"], case["pin"]))
     elif edit == "untie_input":
@@ -257,11 +363,16 @@ def main():
                 print(f"FAIL fault {case_file.stem}: could not be planted ({error})")
                 missed += 1
                 continue
+            # A case names one check, or a list of checks that must fail together and alone
+            wanted = case["fails"] if isinstance(case["fails"], list) else [case["fails"]]
             failing = [name for name, passed, _ in outcome if not passed]
-            if failing == [case["fails"]]:
-                print(f"PASS fault {case_file.stem}: {case['fails']} fails as it must")
+            details = "; ".join(f"{name}: {detail}" for name, passed, detail in outcome if not passed)
+            if sorted(failing) == sorted(wanted):
+                verb = "fails" if len(wanted) == 1 else "fail"
+                print(f"PASS fault {case_file.stem}: {' and '.join(wanted)} {verb} as it must ({details})")
             else:
-                print(f"FAIL fault {case_file.stem}: {case['fails']} wanted to fail alone, failing: {failing or 'none'}")
+                print(f"FAIL fault {case_file.stem}: {' and '.join(wanted)} wanted to fail alone, "
+                      f"failing: {failing or 'none'}")
                 missed += 1
 
     if failed or missed:

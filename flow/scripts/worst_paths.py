@@ -6,19 +6,22 @@ import re
 import sys
 
 CHECK = re.compile(r"\((\w+) check against (rising|falling)-edge clock (\S+)\)")
+GATING = re.compile(r"\((?:(?:rising|falling) )?clock gating[- ](?:(?:setup|hold) )?check")
 
 
 def fail(message):
     sys.exit(f"worst_paths: {message}")
 
 
-def read_report(path, mode, corner):
+def read_report(path, kind, mode, corner):
     paths = []
     current = None
     with open(path) as handle:
         lines = handle.read().splitlines()
     for number, line in enumerate(lines):
         if line.startswith("Startpoint: "):
+            if current is not None:
+                fail(f"{path}:{number + 1}: the path from {current['start']} has no slack before the next one")
             current = {"mode": mode, "corner": corner, "start": line.split(": ", 1)[1].split(" (")[0],
                        "end": None, "check": None, "group": None}
         elif current is None:
@@ -29,6 +32,8 @@ def read_report(path, mode, corner):
             found = CHECK.search(text)
             if found:
                 current["check"] = found.group(1)
+            elif GATING.search(text):
+                current["check"] = f"clock gating {kind}"
             elif "output port" in text:
                 current["check"] = "output"
         elif line.startswith("Path Group: "):
@@ -43,6 +48,8 @@ def read_report(path, mode, corner):
             current = None
     if current is not None:
         fail(f"{path}: the last path has no slack")
+    if not paths:
+        fail(f"{path}: no paths")
     return paths
 
 
@@ -62,7 +69,7 @@ def main():
                 report = os.path.join(folder, f"{kind}.rpt")
                 if not os.path.isfile(report):
                     fail(f"no {kind} report in {folder}")
-                found[kind].extend(read_report(report, mode, corner))
+                found[kind].extend(read_report(report, kind, mode, corner))
     for kind, paths in found.items():
         if not paths:
             fail(f"no {kind} path in {args.timing}")
