@@ -119,16 +119,6 @@ unset_dont_use {sg13g2_dlygate*}
 detailed_placement
 check_placement -verbose
 check_gate_test_enables
-
-# Spare cells stay where this legalization put them. Later ones would pull a group apart (a
-# gate and its tie cell moved 170 um in the routing stage).
-set spare_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
-  $inst setPlacementStatus FIRM
-  incr spare_count
-}
-puts "place: $spare_count spare cells held in place"
 run_hook place_detailed
 
 # Timing reports

@@ -201,8 +201,8 @@ set group_height [expr {($slot_row + 2) * $row_height}]
 
 # Group places
 # Each group goes to the cell of its part nearest the part's weighted centre whose outline,
-# with a row left for the tie cells, is inside the core, clear of halos, margins and the groups
-# placed before it, and not yet filled by the placed cells.
+# with a row left for the tie cells, is inside the core, clear of halos and margins, and not
+# yet filled by the placed cells.
 set core_points [[$block getCoreAreaPolygon] getPoints]
 
 # Share of a box that the placed cells already fill
@@ -237,7 +237,6 @@ proc clear_place {cells centre_x centre_y} {
 }
 
 set places {}
-set group_gap [expr {round(20.0 * $dbu)}]
 set moved_out 0
 foreach part [split_cells $cells $spare_group_count] {
   set total 0.0
@@ -259,11 +258,6 @@ foreach part [split_cells $cells $spare_group_count] {
   }
   if {$found eq ""} { error "spares: no clear place for a group near ([expr {$centre_x / $um}], [expr {$centre_y / $um}]) um" }
   lappend places $found
-
-  # A chosen place is kept out for the groups after it, with a gap, so no two groups share it
-  lassign $found x1 y1
-  lappend keepouts [list [expr {$x1 - $group_gap}] [expr {$y1 - $group_gap}] \
-                      [expr {$x1 + $group_width + $group_gap}] [expr {$y1 + $group_height + $group_gap}]]
 }
 
 # Tie cells, each driving at most the kit's fanout limit
