@@ -23,3 +23,4 @@ g08_grid_trials,2026-12-23,0448cce,drop estimate,,,,,,,,,g08_grid_redesign.rst
 r08_global_route,2026-12-23,3cf0087,global route,0.133,0.000,-0.031,23,,,,,r08_grid_and_congestion.rst
 r09_timing_eco,2026-12-23,f8d85ec,timing ECO,0.005,0.0,0.104,,66,,3739678,,r09_release.rst
 r09_signoff,2026-12-23,f8d85ec,sign-off,0.138,0.0,0.074,23,0,90159,3739678,,r09_release.rst
+p10_spare_trials,2026-12-23,3ac4f17,timing ECO,0.038,0.0,0.079,29,66,,3789821,,p10_spare_trials.rst
