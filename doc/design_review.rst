@@ -104,6 +104,46 @@ Second review
      - Each reset port has a minimum and maximum release delay against its clock in the constraints and the integration notes, and recovery and removal are timed in every mode and corner.
      - Constraints give each reset an input delay against its clock; recovery and removal are timed in the full sign-off run, and both are met in every mode and corner in run r07.
 
+Review of release 1.0
+---------------------
+
+Release 1.0 (run r09) was read as the chip team would read it before tape-out. Each row names what release 1.1 did about it and the run that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The kit's extra DRC rules were never seen to finish on the release GDS, and sign-off's release bars leave them out at this size.
+     - high
+     - ``make drc-extra`` runs the extra deck on the filled GDS in a configuration of its own, with four times the whole sign-off's patience, and is started as soon as the layout exists.
+     - Record r09: release 1.0's GDS, 862 rules, no marker, 2 h 32 min on one core. Record r10: release 1.1's filled GDS (result there).
+   * - W2
+     - The block added no fill and its density was never checked, while its abstract blocks Metal1 to TopMetal1 over the whole L.
+     - high
+     - Fill by the kit's filler on six tiles of the L (``make fill``), the kit's density rules on in sign-off, and ``make density-check`` on the L alone. Not closed: the filled L still misses the kit's global minimum on Activ and Metal1 to Metal5 and the 25% window minimum on Metal1 to Metal5, each a pending row with its figure.
+     - Run r10: ``make density-check`` fails with 102 faults, listed; sign-off's main rules pass on the filled GDS, and its density rules stay open (170 markers, pending rows). ``make fill-coupling``: 38 ps of setup with every filler grounded, hold unchanged.
+   * - W3
+     - No spare cells, so any logic fix after tape-out needs new base layers.
+     - medium
+     - 96 groups of sixteen cells (eleven gates, a reset flop, four tie cells) placed after global placement by the weighted density of the logic, kept out of scan and from every repair.
+     - ``make spare-table-faults`` (nine faults), ``make flow-faults`` (untied spare clock), ``make equiv-layout`` (EQUIVALENT, the 96 spare flops unread), the netlist simulations and sign-off in run r10. ``make spare-table`` on run r10's ECO layout fails its grouping check (L17).
+   * - W4
+     - The layout picture was 480 pixels wide, and no record named the worst paths.
+     - low
+     - ``make picture`` draws the whole layout at 2,200 pixels and windows of the notch corner and the crossbar strip at cell scale; ``make worst-paths`` lists the worst setup and hold paths of a sign-off run.
+     - Pictures of run r10 in the README and the floorplan chapter; the five worst paths of each kind in record r10.
+   * - W5
+     - No document said whether clock buffers near the worst drop were considered.
+     - low
+     - ``make clock-share`` gives the clock cells' share of the power within 200 um of each rail's worst pin and estimates the drop again with those cells at no power, the most that spreading them could gain.
+     - Record r10: clock cells are 25% of the power within 200 um of each worst pin, and with all 28 at no power the drop falls by 0.4 mV (VDD) and 0.5 mV (VSS), 3%. They were not spread, since the drop follows the distance from the feed points.
+
 Found in later work
 -------------------
 
@@ -171,3 +211,33 @@ Found in later work
      - low
      - Fixed in the plan and the control chapter: the bound is one period of the receiving clock, as the constraints set it.
      - Sign-off's crossings and slack checks on the constraints as written (run r09: crossings 11 of 11, slack 84 of 84).
+   * - L12
+     - With the spare cells in place, setup repair after the clock tree took the buffer on trst_n out again and hung the TDO register straight on the port, and sign-off's electrical check failed on it in a trial layout.
+     - medium
+     - Fixed. Each input port's net is kept as it is once the clock stage has buffered it.
+     - Sign-off's electrical check, run r10 (37 of 37).
+   * - L13
+     - The flow's constraint check failed on the 96 spare flops, whose clocks are tied low and so unclocked.
+     - low
+     - Fixed in the check: an unclocked clock pin passes only when it belongs to a spare flop and a tie-low cell drives it.
+     - ``make flow-checks`` (12 of 12) and the fault case ``untied_spare_clock`` of ``make flow-faults``.
+   * - L14
+     - Sign-off's density rules take the die's bounding box as the chip, so they judge eight windows wholly in the notch at 0% and divide every global density by the box.
+     - medium
+     - No fix in the design: the notch is the chip's. Pending rows with a 'tool:' reason for AFil.g2 and TopMetal2, and ``make density-check`` judges the L alone in the kit's windows clipped to it.
+     - ``make density-faults`` (five planted faults, each caught); run r10.
+   * - L15
+     - Sign-off extracts from the DEF, so its timing sees no fill, and OpenROAD's extraction ignores fill written into the database as fill shapes.
+     - medium
+     - Margin measured rather than guessed: ``make fill-coupling`` times the ECO database with the same fill on VSS, the worst case for floating fill. On the first layout with spares the worst path lost 51 ps, so the timing ECO now repairs setup to 0.12 ns in its own timing.
+     - Scratch run on run r09's layout, and ``make fill-coupling`` on run r10's: 38 ps of setup with the fill grounded, against sign-off's +0.129 ns.
+   * - L16
+     - The kit's filler in its batch settings cannot raise the routed metal layers to the kit's density minimums, because most gaps between wires are narrower than its squares with their spacing.
+     - high
+     - Not fixed. Listed with each layer's figure in the pending rows and the README.
+     - ``make density-check`` on run r10's GDS (Metal2 21.5% over the L, 11.9% in the lowest window).
+   * - L17
+     - In release 1.1 two spare groups (85 and 86) were given the same place, and the routing stage's legalization moved a gate and a tie cell of group 4 about 170 um from their group.
+     - low
+     - Not fixed. Keeping each chosen place out for later groups and holding the spares after placement together left the timing ECO 69 ps short, and holding alone 89 ps, so the placement stays as it is.
+     - ``make spare-table`` on run r10's ECO layout (grouping fails for the two cells of group 4); record p10.

@@ -105,9 +105,9 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 
 .. figure:: layout_crossbar.png
    :width: 100%
-   :alt: Crossbar strip of the routed layout of run r09
+   :alt: Crossbar strip of the routed layout of run r10
 
-   The crossbar strip in the routed layout of run r09 after the timing ECO, drawn by ``make picture`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+   The crossbar strip in the routed layout of run r10 after the timing ECO, drawn by ``make picture`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
 
 Keep-outs
 ---------
@@ -151,9 +151,9 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 
 .. figure:: layout_notch.png
    :width: 100%
-   :alt: Notch corner of the routed layout of run r09
+   :alt: Notch corner of the routed layout of run r10
 
-   The notch's inner corner in the routed layout of run r09 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+   The notch's inner corner in the routed layout of run r10 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
 
 Power grid
 ----------
@@ -257,6 +257,281 @@ Placement
 ---------
 
 After stitching, global placement runs again, timing-driven and routability-driven at the real clock, followed by port buffers, electrical repair and detailed placement. Timing is reported at the slow corner in functional mode with the constraints' 5% derates and 0.25 ns setup uncertainty. The first synthesis placed with a worst setup slack of -5.38 ns (total -1,291 ns) and a worst hold slack of -0.48 ns, before any timing repair. An earlier run with the noise table further from the notch gave -4.72 ns, so placement alone moves the figure by more than half a nanosecond. The worst paths end in the seed queue's insertion network, which is deep in logic and whose nets of 0.1 to 0.3 pF are left to timing repair. Several SRAM read-data nets also carry 0.2 pF, so their first registers are placed far from the macros.
+
+Fill
+----
+
+The block fills its own Activ, GatPoly, Metal1 to Metal5 and TopMetal1 with the kit's KLayout filler and its three fill macros, run from the kit's installation. TopMetal2 is the chip's and gets no fill from the block. ``make fill`` runs ``flow/fill.py`` on the ECO stage's GDS and writes ``build/fill/nidd_topo.gds``. The kit's Activ and GatPoly step is slow on a die of this size, so the L is cut into six tiles (four columns by two rows of the bounding box, less the two in the notch). Each tile gets a scratch copy of the block that holds only the shapes within 10 um of it, an EdgeSeal frame whose hole is the tile, and no-fill shapes over the keep-outs below. The filler runs on three tiles at a time (``FILL_JOBS``), and only its filler shapes (datatype 22) are put back into the block's own top cell, flat. The TopMetal2 filler that the kit's TopMetal step draws is left behind with the scratch copy.
+
+.. list-table:: Keep-outs of the block's fill
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Keep-out
+     - Layers
+     - Reason
+   * - 3 um inside the L's edge
+     - all filled layers
+     - The chip can fill the notch and route along the edge at its own spacings, the widest of which is TopMetal1's 3 um
+   * - 1.6 um each side of a tile edge
+     - all filled layers
+     - Fill of two tiles stays 3.2 um apart
+   * - Every cell outline, row fillers and SRAMs included
+     - Activ, GatPoly
+     - Sign-off's decks take extra shapes in the top cell, but no device layer over a cell
+   * - Each SRAM's outline and 2 um around it
+     - Metal1 to Metal4
+     - The SRAM layout reaches Metal4, and its bit lines get no fill beside them
+   * - 3 um around each of the 254 signal pins
+     - Metal1 to Metal5
+     - The chip's wires join the pins there
+
+The filler keeps its own rules beside what is drawn: 0.42 um from metal on Metal1 to Metal5, 3 um from TopMetal1, and the Activ and GatPoly distances to gates, contacts and well edges. The TopMetal1 grid leaves 16 um between straps, which is too narrow for the 5 by 10 um TopMetal1 filler at 3 um from both straps, so TopMetal1 stays as the grid draws it.
+
+``flow/scripts/check_density.py`` measures each layer as the kit's density deck adds it up (drawn, filler and mask shapes less slits), over the L and in the kit's 800 um windows at a 400 um step, with the extra column and row of windows that end on the box's far edges. Each window is clipped to the L, so a window that lies wholly in the notch is not judged, and one that overlaps it is judged on its part inside the L. Any shape outside the L fails it, and so does a layout without the die outline. The limits are read from the kit's rule values at run time. ``make fill`` prints its table, ``make density-check`` fails on any fault, and ``make density-faults`` plants each case of ``tests/cases/density_faults`` (Activ and Metal2 filler over a whole window, a TopMetal1 sheet over a quarter of the box, one filler in the notch, the outline left out). Each case must fail its rule, and that rule must hold on the layout as it is. On the filled layout below all five fail as they must (5.4 minutes at three threads).
+
+.. list-table:: Density over the L before and after ``make fill``, release 1.1 (run r10, 37 windows a layer)
+   :header-rows: 1
+   :widths: 16 14 14 18 20 18
+
+   * - Layer
+     - Before fill
+     - After fill
+     - Windows after fill
+     - Windows outside the limits
+     - Limits (global, window)
+   * - Activ
+     - 33.1%
+     - 34.25%
+     - 30.7 to 37.0%
+     - none
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 21.6%
+     - 22.4%
+     - 16.1 to 28.5%
+     - not judged
+     - 15% or more
+   * - Metal1
+     - 27.2%
+     - 28.5%
+     - 21.3 to 32.7%
+     - 3 (4 before)
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 14.1%
+     - 21.5%
+     - 11.9 to 30.8%
+     - 26 (37)
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 18.7%
+     - 24.1%
+     - 15.6 to 32.5%
+     - 20 (32)
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 16.9%
+     - 23.3%
+     - 15.1 to 31.6%
+     - 21 (35)
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 18.2%
+     - 23.8%
+     - 20.0 to 27.3%
+     - 26 (37)
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 59.4%
+     - 59.4%
+     - 56.2 to 60.0%
+     - not judged
+     - 25 to 70%
+
+In run r10 the fill added 447,535 fillers, among them 433,744 on Metal1 to Metal5, none on TopMetal1, and the same number on Activ as on GatPoly. The kit's filler took 207 to 284 s a tile, and each of its sessions used up to 4.3 GB. At three tiles at a time ``make fill`` took about 14 minutes, 9.2 for the fill and the rest for the density table, and at four the fill took 9.4 minutes on release 1.0's layout, since six tiles need two rounds either way. No shape lies outside the L. On release 1.0's layout, filled the same way, sign-off's DRC with the density rules (34 minutes at four jobs) found no marker of the main rules, the kit's fill rules among them.
+
+The block does not meet the kit's density rules on its own. Activ stays below the 35% global minimum, because it can only be filled in the SRAM halos and the edge margin, and every routed metal layer stays below the 35% global minimum and below 25% in most windows. The kit's metal filler places 1 um and 3.5 um squares 1.5 um (Metal1, Metal2) or 2 um (Metal3 to Metal5) apart and 0.42 um from drawn metal, and the gaps between the routed wires are mostly narrower than a square with its spacing. The lowest windows are those of the short leg, with Metal2 at 11.9% in the window at (0, 1200) um in run r10. The kit's filler can place its squares closer together only from its interactive dialog, which its batch mode does not offer.
+
+Sign-off's own density rules (``[decks] density``) cannot judge the L. On release 1.0's filled layout, sign-off ran the kit's density deck on a copy of the GDS to which it adds a prBoundary (189/0) of the die's bounding box, so the deck took 9,015,275 um2 as the chip's area and laid its windows over the whole box. It divided every global density by the box (Activ 25.6%, Metal1 21.2%) and judged the eight windows that lie wholly in the notch, from x = 2,000, 2,400, 2,800 and 2,997.76 um and y = 1,200 and 1,573.84 um, at 0% on every layer. Its AFil.g2 markers are all in the notch or on windows that reach into it, although no Activ window of the L is below 25%. The block's GDS carries the L only on the DIEAREA layer (189/4), which the deck does not read.
+
+We also ran the kit's deck by hand on a copy of the filled GDS with the L itself as its prBoundary (25 minutes on four threads). Its global figures then agree with ``check_density.py`` within 0.02 points (Activ 34.12%, Metal2 21.57%), but it still selects a window that reaches into the notch by the window's whole area. It flagged seven Activ windows under AFil.g2 whose part inside the L is at 30.7 to 35.7%, and seven more Metal1 windows than the check does. So a prBoundary of the L is not enough, and the check stands in for the block's density.
+
+The fill is in the GDS alone, and sign-off extracts its parasitics from the DEF, so its timing does not see the fill. Fill put into the database as fill shapes (a DEF ``FILLS`` section) would not change that: OpenROAD's ``extract_parasitics`` wrote the same SPEF, apart from its date, with and without the 428,054 fillers, whether they were created in the session or read from a DEF. The router's own extraction does count them (+0.21% of the total capacitance, worst setup slack +0.004 ns), but sign-off does not use it. To bound the effect, ``make fill-coupling`` puts the same squares on ``VSS`` as special wires in a scratch session of the ECO database, which is the worst case for floating fill, and extracts and times it as the ECO stage does (pattern rules, slow corner at 1.12 times and fast at 0.88 times their capacitance, mode func). It was first run by hand on release 1.0's layout, where the worst path lost 3 ps, and then on the first layout with spare cells, where the worst path, from claim bank 0's steal queue to the drain's correction register across the crossbar strip, lost 51 ps. The timing ECO now repairs setup to 0.12 ns in its own timing to keep room for it.
+
+.. list-table:: Grounded fill against none, ``make fill-coupling`` on release 1.1 (run r10), the ECO stage's own timing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Without fill
+     - Fill on ``VSS``
+   * - Total net capacitance, nominal
+     - 1,659.49 pF
+     - 1,671.82 pF (+0.74%)
+   * - Nets that gain capacitance
+     -
+     - 64,343 of 120,949
+   * - Largest rise of one net, nominal
+     - 107.2 fF
+     - 127.8 fF (+19%)
+   * - Setup, slow corner, worst slack
+     - +0.153 ns
+     - +0.115 ns
+   * - Hold, slow and fast corners, worst slack
+     - +0.267 ns, +0.076 ns
+     - +0.261 ns, +0.078 ns
+
+With grounded fill the worst path is again the one from claim bank 0 to the drain, 38 ps below the worst slack without fill. Sign-off reads the layout without fill, so its setup slack must keep at least that much, and run r10's does (README). OpenROAD's extraction sees the same squares as ``VSS`` wires, so grounded fill in the DEF is the way to let sign-off time it.
+
+Spare cells
+-----------
+
+A logic fix after tape-out should need new metal masks only, so the placement stage adds 96 groups of unused cells that a metal-only change can wire in. The group is chosen for the fixes that this block is likeliest to need: a missed term or a wrong polarity in the control logic, a changed condition in the claim decision, and a select or a late flag in the record path.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - an extra enable or qualifier term, and with the NOR the base of any small function
+   * - ``sg13g2_nor2_1``
+     - 2
+     - the same for active-low terms, such as a valid masked by a stall
+   * - ``sg13g2_inv_2``
+     - 2
+     - a polarity fix, with drive for a few loads
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an AND-OR term, the shape of a claim condition (rank test and owner test, or a bypass)
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - the dual OR-AND term
+   * - ``sg13g2_xor2_1``
+     - 1
+     - one bit of a rank or address comparison, or a polarity under control
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select in the record path or in the claim bypass
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater for a long net across the crossbar
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - a register with reset, for a delayed flag or a missing pipeline stage
+   * - ``sg13g2_tielo``
+     - 3
+     - the other inputs, eight at most on each (the kit's fanout limit)
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flop's reset, held inactive
+
+A group holds 12 spare gates and 4 tie cells in 190.5 um2, three rows of about 18 um with the tie cells in a fourth. The 96 groups add 1,152 spare gates and 384 tie cells (18,289 um2). Against the 86,115 logic cells of release 1.0's sign-off, the gates are 1.34% and all 1,536 cells 1.78%.
+
+Spreading
+~~~~~~~~~
+
+``flow/spares.tcl`` places the groups by the density of the logic after the timing-driven global placement. Every placed cell counts once, and twice where fixes are likeliest:
+
+- in the crossbar strip, between the right bank column and the FIFOs,
+- in the bank channels, each between a bank facing up and the bank above it facing down,
+- within 400 um of the notch's inner corner (Manhattan distance), where ingest takes the tower input,
+- in any 40 um bin that holds a register of the AHB slave, the TAP, the register file, the event control or the BIST controller.
+
+The zones are found from the macros, the outline and the register names. In run p10 they held 31,202 of the 105,875 placed cells. The weighted cells are cut in two across the longer side, at the share of the groups that each side gets, until each part holds one group. Every group therefore serves an equal weight of logic, and the groups lie closer together where logic is dense or fix-prone. A group goes to the cell of its part nearest the part's weighted centre where its outline is inside the core, clear of every macro halo, at least 150 um from every partial blockage, and where the placed cells fill at most 45% of its 10 um bins. A part with no such place takes the nearest one outside it (9 parts in run p10).
+
+The margin and the fill limit keep the groups out of the channel mouths and the column gap, where the turning routes run, and out of logic that legalization would have to push aside. Global routing beside the column gap is close to its limit, and the overflow there moved by tens of tracks with small changes of the placement elsewhere. The settings are the best of those tried, from the same floorplan at four threads:
+
+.. list-table:: Placement settings of the spares tried, against the flow without them
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Groups placed
+     - Global route overflow (tracks)
+     - Setup slack after the timing ECO (ns)
+   * - none (the flow of run r09, same global routes)
+     - 23
+     - +0.005
+   * - clear of halos and blockages only
+     - 107
+     - not run
+   * - 90 um from partial blockages
+     - 44
+     - not run
+   * - 150 um from partial blockages
+     - 19
+     - -0.239 (4 endpoints)
+   * - as above, and none between two bank pairs
+     - 334
+     - -0.183 (17 endpoints)
+   * - 150 um, bins at most 35% filled
+     - 92
+     - not run
+   * - 150 um, bins at most 45% filled (run p10, kept)
+     - 29
+     - +0.038
+
+Tie-offs and protection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate is tied low and the flop's reset is tied high, so nothing toggles under the virus workload. The flop's clock is tied low with the rest, which keeps it off the clock tree: ``core_clk`` has 22,042 sinks in run p10 as in run r09, and the tree builder never stops on a spare. Outputs are left open. Every instance and net begins with ``spare_`` and carries dont_touch, which the database keeps from stage to stage. In run p10 all 1,536 spare cells reached the ECO stage with their cells and their 2,784 pin connections unchanged. Timing repair neither sized, buffered nor removed them, and filler went around them. Legalization in the later stages moved 238 of them, by 33.5 um at most. In release 1.1 (run r10, the same placement at eight threads) it moved two cells of group 4, a NAND gate and a tie cell, by about 170 um in the routing stage, so they lie 189 um and 185 um from their group. They can still be used, but a fix that takes them needs longer wires. Holding the spares in place after the placement stage cost the timing ECO 89 ps of setup, and was taken back (run record p10). The groups are added after the chains are stitched and nothing stitches again later, so no spare flop is on a chain. The spare flops stay plain ``sg13g2_dfrbp_1``, because a scan flop would have nothing to shift.
+
+Checks and views
+~~~~~~~~~~~~~~~~
+
+``make spare-table SPARE_RUN=NAME SPARE_STAGE=STAGE`` checks the spares of a stage's DEF and writes the table below, which names every check that fails. The checks are that every group from 000 up is there with the cells of group 000, that no spare output drives a net, that the flop's reset is on a tie-high cell of the spares and every other input on a tie-low one, that no tie cell drives more than eight inputs, that every cell lies within 60 um of its group's median position, and that no spare is on a scan chain or shares a net with a scan flop. ``make spare-table-faults`` plants each fault in what it read (``tests/cases/spare_faults``) and passes only if each makes its own check fail, and CI runs it on the placed DEF. ``make spare-picture SPARE_RUN=NAME`` draws the groups over the placed logic.
+
+On the ECO layout of release 1.1 every check passes but the grouping, for the two cells of group 4 above. Groups 85 and 86 were also given the same place, because a chosen place was not kept out for the groups after it, and legalization set their cells side by side. Keeping chosen places out together with holding the spares cost the timing ECO 69 ps, so release 1.1 keeps the placement as it is, and both stand as weaknesses in the README.
+
+.. figure:: spares.png
+
+   Spare groups of release 1.1, run r10 (red squares, one for each group) over the logic of that run (grey, darker where denser), the macros (blue) and the partial blockages (orange outlines), drawn by ``make spare-picture SPARE_STAGE=eco`` from the ECO DEF.
+
+.. list-table:: Run p10 against the flow without spares (run r09's global routes and ECO, rebuilt at four threads)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Without spares
+     - Run p10
+   * - Setup slack after placement (ns)
+     - 0.736
+     - 0.718
+   * - Setup slack after the clock trees (ns)
+     - 0.581
+     - 0.590
+   * - Setup slack on the global routes (ns)
+     - 0.133
+     - 0.091
+   * - Global route overflow (tracks)
+     - 23
+     - 29
+   * - Setup slack after the timing ECO, extracted (ns)
+     - +0.005
+     - +0.038
+   * - Hold slack after the timing ECO, fast corner (ns)
+     - 0.104
+     - 0.079
+   * - Cell area after the timing ECO (um2)
+     - 3,739,678
+     - 3,789,821
+   * - Router markers after the timing ECO
+     - 66
+     - 66
+   * - Sign-off setup slack, every mode and corner (ns)
+     - +0.138
+     - +0.008
+   * - Sign-off hold slack (ns)
+     - +0.074
+     - +0.073
+
+The sign-off figures without spares are run r09's. Those of run p10 come from sign-off's structure, equivalence, timing, clock, constraint and electrical checks on its ECO layout, which all passed but the port buffer check. In run p10 ``trst_n`` drove the TAP's TDO register directly, because the clock stage ended with that register on the port again after it had put a buffer there.
+
+.. include:: generated/spares.rst
 
 Checks
 ------
