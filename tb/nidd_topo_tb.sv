@@ -1052,6 +1052,15 @@ module nidd_topo_tb;
       int polls;
       real start_ns;
       real cycles;
+      int noise_words_checked [2] = '{0, 255};
+      int adjacency_words_checked [4] = '{0, 301, 514, 1023};
+
+      // Zero words in the noise table and in both adjacency macros
+      foreach (noise_words_checked[i])
+        write_table_word(NOISE_BASE, noise_words_checked[i], 64'h0);
+      foreach (adjacency_words_checked[i])
+        write_table_word(ADJACENCY_BASE, adjacency_words_checked[i], 64'h0);
+
       bus_write(ADDR_CTRL, CTRL_TABLES_LOADED);
       check_status(6'b011111, 6'b000011, "before BIST");
       start_ns = $realtime;
@@ -1103,6 +1112,14 @@ module nidd_topo_tb;
       check_status(6'b111111, 6'b001001, "after BIST");
       bus_check(ADDR_CTRL, 32'h7, 32'h0, "CTRL after BIST");
       bus_refused(ADDR_CTRL, 1'b1, 3'd2, CTRL_ENABLE, "enable after BIST (tables invalid)");
+
+      // March C- ends the all-one background with down r1,w0, so a whole run leaves
+      // every word of every memory all ones. A run that never reached the memories
+      // leaves the zero words above, and with no fail bit set it would pass otherwise.
+      foreach (noise_words_checked[i])
+        check_table_word(NOISE_BASE, noise_words_checked[i], '1, "noise after BIST");
+      foreach (adjacency_words_checked[i])
+        check_table_word(ADJACENCY_BASE, adjacency_words_checked[i], '1, "adjacency after BIST");
     endtask
 
     // A BIST start while an event is in flight is refused, then trst_n falls in the
