@@ -136,7 +136,19 @@ current, and not by the power near the worst pins. The clock buffers were not sp
 Release run
 -----------
 
-(filled in below once ``signoff run --release`` on the same build folder has ended)
+``signoff run signoff/nidd_topo.toml --release`` ran on the same build folder, with its own output
+folder, after the whole run had ended. It took 38 minutes at eight threads, beside the extra DRC
+run below, and gave the same figures (setup +0.12921 ns, hold +0.062425 ns, 147.97 mW). A release
+allows nothing open, so the density rules that the whole run left open fail it:
+
+::
+
+   FAIL  drc          3 of 16 items passed
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF FAIL nidd_topo (not signed off): 28 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed as a release. Release 1.1 is declared on this layout with that verdict
+and its open density rules, each a row of ``signoff/pending`` with its figure.
 
 The kit's extra DRC rules
 -------------------------

@@ -33,7 +33,7 @@ Release 1.1 is the current layout: the same RTL as release 1.0, laid out again w
 | Core clock tree | | 2.384 ns mean insertion, 0.380 ns spread at the slow corner | 2.317 ns, 0.291 ns |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist with its 96 unread spare flops against synthesis | the same |
 | Coverage | 90% of lines and branches | 98.1% of lines, 95.5% of branches | the same |
-| Mutants | 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (95%) | the same |
+| Mutants | 85% caught | 28 of 30 (93.3%), control logic 19 of 20 (95%); 20 of 20 with the bench of commit ddca7b3 | 28 of 30, 19 of 20 |
 | Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | the same (listed miss) |
 
 Figures come from the run named in the column head unless the cell names a target (runs/ and its table, runs/runs.csv). Run r10's record is `runs/r10_release.rst`, and the trials behind the spare placement are in `runs/p10_spare_trials.rst`. What is not closed, or was not checked:
@@ -45,17 +45,17 @@ Figures come from the run named in the column head unless the cell names a targe
 - Global routing ends with 19 tracks of overflow on 16 gcell edges beside the lower edge of claim bank 6, and detailed routing starts from there and clears its own markers (`signoff/pending`, design review L10).
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes.
 - The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
-- Mutants 20 and 22 of the general draw survive in sign-off, in the BIST collars of one claim bank and one FIFO, which only a faulty memory can show. `tests/mbist_fault` at RTL and `make bist-fault-sim` on the netlist catch both. Mutant 103 of the control draw, the BIST controller's case match for its flush state stuck at 1, survives too, in run r09 as in run r10, and no test covers it yet.
+- Mutants 20 and 22 of the general draw survive in sign-off, in the BIST collars of one claim bank and one FIFO, which only a faulty memory can show. `tests/mbist_fault` at RTL and `make bist-fault-sim` on the netlist catch both. Mutant 103 of the control draw, the BIST controller's case match for its flush state stuck at 1, survived in runs r09 and r10. Since commit ddca7b3 the bench reads back memory words after BIST and catches it: `signoff run --only bench,mutants` on that commit's bench gave 20 of 20 caught in the control draw (the release's layout is unchanged by it).
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there; `doc/integration.rst` gives the split.
 
 ## Releases
 
 | Release | Commit of RTL and layout | Sign-off run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only | spare cells, the block's own fill, density and the kit's extra rules run |
+| 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.1 is the RTL and layout of commit 1919269. Its `signoff run --release` result and the extra DRC rules' result are in `runs/r10_release.rst`. The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows and make targets that do not touch the layout.
+Release 1.1 is the RTL and layout of commit 1919269. It is declared with its density misses open: `signoff run --release` on its layout passed every check but `drc`, which fails on the same density rules that the whole run left open (`runs/r10_release.rst`). The extra DRC rules' result is in the same record. The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows and make targets that do not touch the layout.
 
 Release 1.0 stays buildable: `git checkout f8d85ec`, then `make signoff` in that checkout with an empty build folder, rebuilds it and its figures (run r09, 33 minutes at eight threads), and `make drc-extra` there runs the kit's extra rules on it.
 
