@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle 0.2 um wide and 1.2 um long that touches the die edge, on every fifth track of its layer (2.4 um apart on Metal2 and 2.1 um on Metal3). The tower input sits on both inner edges of the notch and ends exactly on the notch edge, where the chip's wires join it. The table below gives the centre of each pin. A bus whose bits are evenly spaced takes one row, with the centre of its first bit and the step from each bit to the next. For example, ``twr_data[5]`` is at x = 1,983.28 - 5 x 2.40 = 1,971.28 um and y = 1,186.32 um. The supply pins are the TopMetal1 straps of the grid, described under Power.
 
-``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r09, the signed-off layout of commit f8d85ec.
+``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r10, the layout of release 1.1 at commit 1919269, which sign-off leaves open only on the kit's density rules (section Fill).
 
 .. include:: generated/pins.rst
 
@@ -76,7 +76,7 @@ Clocks and resets
 
 Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. In scan shift all three clocks run at 25 MHz.
 
-The block's own ``core_clk`` tree has a mean insertion delay of 2.317 ns with a spread of 0.291 ns over its registers at the slow corner, and 0.941 ns with a spread of 0.123 ns at the fast corner (``make clock-report`` on run r09). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
+The block's own ``core_clk`` tree has a mean insertion delay of 2.384 ns with a spread of 0.380 ns over its registers at the slow corner, and 0.979 ns with a spread of 0.179 ns at the fast corner (``make clock-report`` on run r10). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
 Ports and budgets
 -----------------
@@ -122,13 +122,13 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and the chip feeds each from its grid by five taps: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. Every TopMetal1 strap of the block is a pin of its net (the supply table under Pins), and TopMetal2 is left to the chip over the whole block. The chip joins its TopMetal2 grid to the straps through TopVia2.
 
-Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r09 keeps the points of run r07.
+Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r10 keeps the points of run r07.
 
-``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r09 at the virus workload, whose power is 147.9 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries 34% of the rail (42.1 mA), so the chip's grid must be strongest there.
+``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r10 at the virus workload, whose power is 148.0 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries 34% of the rail (42.3 mA), so the chip's grid must be strongest there.
 
 .. include:: generated/taps.rst
 
-Of the 147.9 mW of run r09, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
+Of the 148.0 mW of run r10, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
 
 Drop budget
 ~~~~~~~~~~~
@@ -146,22 +146,29 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - ``VSS`` (mV)
      - ``VDD`` at 1.25 times
      - ``VSS`` at 1.25 times
-   * - Run r09, sign-off
-     - 13.2 (1.10%)
-     - 15.2 (1.27%)
-     - 16.5 (1.37%)
-     - 19.1 (1.59%)
+   * - Run r10, sign-off
+     - 13.6 (1.14%)
+     - 15.5 (1.29%)
+     - 17.0 (1.42%)
+     - 19.4 (1.62%)
 
-Run r09 meets sign-off's 1.6% on both rails. Its worst ``VDD`` pin is at (1,177.5, 567.5) um with 13.19 mV, and the worst ``VSS`` drop of 15.24 mV is shared by the pins of one row at y = 616 um from x = 1,188 to 1,224 um. The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 7.5 mV (0.63%) on ``VDD`` and 4.9 mV (0.41%) on ``VSS``, which meets the example split above (c = 0.4%) on both rails.
+Run r10 meets sign-off's 1.6% on both rails. Its worst ``VDD`` pin is at (1,142.5, 604.5) um with 13.64 mV, and the worst ``VSS`` drop of 15.51 mV is shared by the pins of one row at y = 616 um from x = 1,141 to 1,157 um. The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 7.0 mV (0.58%) on ``VDD`` and 4.6 mV (0.38%) on ``VSS``. That meets the example split above (c = 0.4%) on ``VDD`` but not on ``VSS``, where the block's 1.29% is above the 1.28% that the split allows.
 
-The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 52.7 mA of run r09 at 1.25 times the virus power drops 3.2 mV in such an array alone, which is over 40% of the chip's 7.5 mV on that rail, so a longer array along the strap is advised there.
+The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 52.8 mA of run r10 at 1.25 times the virus power drops 3.2 mV in such an array alone, which is over 40% of the chip's 7.0 mV on that rail, so a longer array along the strap is advised there.
 
 Fill
 ----
 
 Every free site of the rows is filled with the kit's plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) at the finishing stage and again after the timing ECO. No decap cells are used, because the kit's decap cells break the Metal1 spacing rule M1.b beside the routed wires, so the block adds no decoupling of its own beyond its cells and SRAMs.
 
-The flow adds no metal, Activ or GatPoly fill, and sign-off's DRC runs without the kit's density rules. No density figure of the block exists, and whether its layers meet the rules on their own is not known. The TopMetal1 grid covers 60% of the area it spans by its design (two 12 um straps in every 40 um), below the 70% maximum, but that has not been checked by a density run either. The chip's fill must therefore cover the block on every layer. It must work on the block's GDS, because the abstract blocks Metal1 to TopMetal1 over the whole L and a fill step that reads it would leave the block empty. The chip's density check must then include the block, in particular:
+The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5 and TopMetal1, drawn by the kit's filler after the timing ECO (the floorplan chapter, section Fill). Every filler shape lies in the block's top cell on datatype 22, at least 3 um inside the L's edge and 3 um clear of every signal pin on Metal1 to Metal5. The block draws nothing on TopMetal2 and nothing in the notch. The chip's fill must therefore work as follows:
+
+- Over the L, the chip adds no fill on Activ, GatPoly or Metal1 to TopMetal1. The abstract blocks these layers over the whole L, so a fill step that reads the abstract keeps out of the L by itself. One that reads the block's GDS must be given the L as a keep-out on them.
+- TopMetal2 over the L is the chip's, with its grid, the TopVia2 arrays at the taps and its fill. The block has no TopMetal2, so the chip's TopMetal2 fill over the L counts towards TM2.c (25% global). It must keep the kit's fill spacing to the chip's own TopMetal2 and its TopVia2 arrays.
+- The notch belongs to the chip, which fills it on every layer. Because the block's fill keeps 3 um inside the edge, the chip's fill and wires can come up to the L's edge at the kit's fill spacings, the widest of which is TopMetal1's 3 um (TM1Fil.b, TM1Fil.c).
+- The chip's wires join the signal pins from outside the L. Nothing of the block's fill lies within 3 um of a pin.
+
+The block alone does not meet the kit's density rules, as the table in the floorplan chapter shows for release 1.1 (run r10). Over the L, Activ is at 34.25% against the 35% global minimum, and Metal1 to Metal5 are at 21.5 to 28.5% against 35%. Metal1 to Metal5 are below the 25% window minimum in 3 to 26 of the 37 windows of the L (800 by 800 um at a 400 um step, clipped to the L). The global rules (AFil.g, M1.j to M5.j) are met if the chip's own area raises the die's average enough. The window rules (M1Fil.h to M5Fil.h) are not, because a window that lies mostly inside the L sees only the block's metal. The chip's density check must read the block's GDS and judge the whole die, and the chip team must either accept those windows or have the block filled more densely than the kit's filler does in its batch mode.
 
 .. list-table:: Density rules of the kit that the filled chip must meet over the block
    :header-rows: 1
@@ -183,12 +190,17 @@ The flow adds no metal, Activ or GatPoly fill, and sign-off's DRC runs without t
      - TM1.c, TM1.d, TM2.c, TM2.d (global)
      - 25 to 70%
 
-The chip's TopMetal2 over the block is its own grid and fill. Fill on TopMetal2 must keep the kit's spacing to the chip's grid and the TopVia2 arrays at the taps.
+The TopMetal1 grid covers 59.4% of the L in run r10 (56.2 to 60.0% in a window), within TM1.c and TM1.d.
 
 Test
 ----
 
 Ten scan chains are stitched by location: chains 0 to 7 on ``core_clk``, chain 8 on ``hclk`` and chain 9 on ``tck``. ``test_mode`` is 1 in shift and capture, and it routes every reset copy that crosses a domain straight from its pin. Memory BIST runs from the TAP. The IDCODE value 0x00000001 is a placeholder that chip integration replaces with the chip's own.
+
+Metal-only changes
+------------------
+
+The block holds 96 groups of spare cells, whose instances and nets are named ``spare_`` and which the floorplan chapter describes, so that a logic fix after tape-out can be made in metal alone. Such a change keeps every cell where it is and every base layer (Activ, GatPoly, the implants and Cont), and redraws Metal1 to Metal5 with Via1 to Via4 around the cells it touches, with the block's own fill drawn again on those layers. TopMetal1 and the grid stay as they are. To take a spare gate into use, the wires from its group's tie cell to its inputs are cut, each input is wired to its new net, and its open output is wired to the loads. A spare flop is clocked from the nearest leaf buffer of its domain's tree that drives fewer than eight registers, and its reset is moved from the tie cell to the domain's reset. Such a flop is on no scan chain, because it has no scan input. The outline, the pins and the abstract stay as they are, but the GDS, the netlist, the timing models and the SPEF are delivered again, after the changed layout has passed sign-off.
 
 Hand-off views
 --------------
@@ -274,7 +286,7 @@ The chip must treat the models as follows:
 
 The flat figures are the worst path from each input and to each output, for each edge and for setup and hold, written as JSON lines to ``build/views/CORNER/ports.jsonl``. The setup of an input at the clock port is the data path delay plus the library setup time, less the capture clock's latency and its reconvergence credit, and the hold follows in the same way. The clock-to-output time is the arrival at the port less the launching edge. The model's tables are read at the clock port's slew, at each input's own slew and at each output's 15 fF load, and its clock-to-output times are scaled by the derates of the session's constraints. Arcs under a path exception are left out of the comparison and listed.
 
-Results of ``make views`` on the ECO database of run r09, worst difference of the model from flat timing:
+Results of ``make views`` on the ECO database of run r10, worst difference of the model from flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -287,18 +299,18 @@ Results of ``make views`` on the ECO database of run r09, worst difference of th
      - Clock to output, early
    * - slow
      - 542, 448
-     - +13.6 ps
-     - +5.5 ps
-     - +3.8 ps
+     - +8.7 ps
+     - +6.6 ps
+     - -3.4 ps
    * - typ
      - 542, 448
-     - -11.6 ps
-     - +2.7 ps
-     - +3.0 ps
+     - +12.7 ps
+     - -4.1 ps
+     - -2.6 ps
    * - fast
      - 542, 448
-     - +11.9 ps
-     - -4.3 ps
-     - +3.3 ps
+     - -8.3 ps
+     - -4.4 ps
+     - -3.2 ps
 
-The largest setup and hold differences are on ``ahb_hwrite`` at the slow corner, ``scan_in[9]`` at the typical corner and ``trst_n`` at the fast corner. In the same run the ``ports`` check found the LEF's 254 signal pins equal to the netlist's ports, and ``pin_edges`` found 121 pins on the bottom edge, 67 on the left edge and 66 on the notch. ``make views-faults`` plants each case of ``tests/cases/views_faults`` in the views it has read, and every case must make its check fail: a tower pin on the bottom edge, a missing cluster pin, blockage in the notch and on TopMetal2, a tap without its strap, an input without its gate area, a setup arc 50 ps late, the router's model with its load axis unmoved, and the slow model handed over as the fast one. On the views of run r09 all nine fail as they must.
+The largest setup and hold differences are on ``ahb_haddr[3]`` at the slow corner, ``ahb_haddr[11]`` at the typical corner and ``jtag_tdi`` at the fast corner. In the same run the ``ports`` check found the LEF's 254 signal pins equal to the netlist's ports, and ``pin_edges`` found 121 pins on the bottom edge, 67 on the left edge and 66 on the notch. ``make views-faults`` plants each case of ``tests/cases/views_faults`` in the views it has read, and every case must make its check fail: a tower pin on the bottom edge, a missing cluster pin, blockage in the notch and on TopMetal2, a tap without its strap, an input without its gate area, a setup arc 50 ps late, the router's model with its load axis unmoved, and the slow model handed over as the fast one. On the views of run r10 all nine fail as they must.
