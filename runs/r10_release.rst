@@ -153,4 +153,19 @@ and its open density rules, each a row of ``signoff/pending`` with its figure.
 The kit's extra DRC rules
 -------------------------
 
-(filled in below once ``make drc-extra`` on the filled GDS has ended)
+``make drc-extra`` ran the kit's deck with its extra rules and the density rules on release 1.1's
+filled GDS, in its own configuration with a patience of 12, from 09:37 to 12:05 on the working
+build (the same layout as run r10, above), at two jobs beside the whole run and the release run.
+The check took 8,922 s, of which the extra deck took 7,941 s on one core and 12.9 GB.
+
+::
+
+   pass deck: ran 862 KLayout rules, density
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 7940.57 seconds
+   SIGNOFF PARTIAL nidd_topo (not signed off): 0 passed; open: drc
+
+The extra rules, the kit's fill-to-fill and fill-to-metal rules among them, found no marker on the
+filled GDS with its spare cells. The open items are the same density rules as in the whole run,
+each a row of ``signoff/pending``. Release 1.0's GDS, without fill, had also passed the extra
+rules (record r09).

@@ -28,7 +28,7 @@ Release 1.1 is the current layout: the same RTL as release 1.0, laid out again w
 | SRAM macros | 15 | 15 | 15 |
 | Die | at most 9,015,275 um2 (locked outline) | 3,797.76 by 2,373.84 um, 9,015,275 um2 | the same |
 | DRC, LVS, antennas, routing | clean | main DRC rules pass, 170 density markers (open), LVS pass, 0 antenna faults, 0 markers in sign-off's routing check | DRC pass without density, LVS, antennas and routing clean |
-| The kit's extra DRC rules | | see the run record r10 | 862 rules, no marker (2 h 32 min) |
+| The kit's extra DRC rules | | 862 rules, no marker on the filled GDS (`make drc-extra`, 2 h 29 min, the extra deck 2 h 12 min on one core) | 862 rules, no marker (2 h 32 min) |
 | Density of the L after fill | the kit's rules | Activ 34.25%, Metal1 to Metal5 21.5 to 28.5% against 35%; 96 windows of Metal1 to Metal5 below 25% (`make density-check`, fails) | no fill, not checked |
 | Core clock tree | | 2.384 ns mean insertion, 0.380 ns spread at the slow corner | 2.317 ns, 0.291 ns |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist with its 96 unread spare flops against synthesis | the same |
@@ -55,7 +55,7 @@ Figures come from the run named in the column head unless the cell names a targe
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.1 is the RTL and layout of commit 1919269. It is declared with its density misses open: `signoff run --release` on its layout passed every check but `drc`, which fails on the same density rules that the whole run left open (`runs/r10_release.rst`). The extra DRC rules' result is in the same record. The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows and make targets that do not touch the layout.
+Release 1.1 is the RTL and layout of commit 1919269. It is declared with its density misses open: `signoff run --release` on its layout passed every check but `drc`, which fails on the same density rules that the whole run left open (`runs/r10_release.rst`). The kit's extra DRC rules found no marker on its filled GDS (`make drc-extra`, same record). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows and make targets that do not touch the layout.
 
 Release 1.0 stays buildable: `git checkout f8d85ec`, then `make signoff` in that checkout with an empty build folder, rebuilds it and its figures (run r09, 33 minutes at eight threads), and `make drc-extra` there runs the kit's extra rules on it.
 
