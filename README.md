@@ -6,13 +6,13 @@ Nidd-TOPO is the calorimeter topological clustering block of a radiation-toleran
 
 Routed layout of release 1.1 (run r10) after the timing ECO, drawn by `make picture PICTURE_RUN=r10` from the ECO stage's DEF, so the metal fill, which is in the GDS alone, is not drawn. Standard cells are grey and brighter where they are denser, fill cells are left out, and each macro is outlined and named by its master. Metal5 straps are orange lines and TopMetal1 straps cyan lines, one pixel wide each. Pins on Metal3 are white and pins on Metal2 magenta, each with a tick out of the die. The floorplan chapter shows two windows of the same layout at the scale of single cells, the crossbar strip under Regions and macros and the notch corner under Pins, and the spare groups under Spare cells.
 
-Static IR drop under the virus workload, run r09, drawn by `make ir-maps` (black none, yellow the rail's worst, white squares the feed points, cyan cross the worst pin; the worst drop of each 50 um bin is in `doc/ir_vdd.csv` and `doc/ir_vss.csv`):
+Static IR drop under the virus workload, run r10, drawn by `make ir-maps` (black none, yellow the rail's worst, white squares the feed points, cyan cross the worst pin; the worst drop of each 50 um bin is in `doc/ir_vdd.csv` and `doc/ir_vss.csv`):
 
 ![IR drop of VDD](doc/ir_vdd.png) ![IR drop of VSS](doc/ir_vss.png)
 
 ## Targets and results
 
-Release 1.1 is the current layout: the same RTL as release 1.0, laid out again with 96 spare-cell groups and the block's own metal and device fill, with the kit's density rules and extra DRC rules run on it. One `make signoff` from a clean checkout of commit 1919269 with an empty build folder and an empty home (run r10, about 65 minutes at eight threads) rebuilt the layout from the RTL and ended with SIGNOFF OPEN: 28 checks passed, and only `drc` is open, on the kit's density rules, each failing rule a row of `signoff/pending`. The lock check, which needs the locked files beside the checkout, passed in the working checkout. The project's own clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check and hand-off views passed in the same run, and its density check of the L failed, as listed below. Release 1.0's figures stay beside them.
+Release 1.1 is the current layout: the same RTL as release 1.0, laid out again with 96 spare-cell groups and the block's own metal and device fill, with the kit's density rules and extra DRC rules run on it. One `make signoff` from a clean checkout of commit 1919269 with an empty build folder and an empty home (run r10, 70 minutes at eight threads) rebuilt the layout from the RTL and ended with SIGNOFF OPEN: 28 checks passed, and only `drc` is open, on the kit's density rules, each failing rule a row of `signoff/pending`. The lock check, which needs the locked files beside the checkout, passed in the working checkout. The project's own clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check and hand-off views passed in the same run, and its density check of the L failed, as listed below. Release 1.0's figures stay beside them.
 
 | Target | Specification | Release 1.1, run r10 | Release 1.0, run r09 |
 |---|---|---|---|
