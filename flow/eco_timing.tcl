@@ -28,9 +28,9 @@ repair_design -slew_margin 30
 
 # Setup is repaired to 0.12 ns in this stage's own timing. Sign-off's extraction does not see the
 # metal fill, and with every filler tied to VSS the worst path lost 51 ps (make fill-coupling on
-# the spare cells' first layout), so the repair keeps room for it. Asked for 0.12 ns at once, the
-# repair took back every change on one layout where a few endpoints stayed short of it, so a
-# first pass aims at 0.04 ns as before.
+# the spare cells' first layout), so the repair keeps room for it. A single repair to 0.12 ns
+# took back every change on one trial layout, so the release 1.0 pass at 0.04 ns still runs
+# first. On the released layout both orders end at the same slack.
 repair_timing -setup -setup_margin 0.04 {*}$repair_options
 repair_timing -setup -setup_margin 0.12 {*}$repair_options
 repair_timing -hold -hold_margin 0.04 {*}$repair_options

@@ -1,3 +1,4 @@
+# Hand-written input of make clock-share-faults, not a layout of the flow
 VERSION 5.8 ;
 DESIGN tiny ;
 UNITS DISTANCE MICRONS 1000 ;

@@ -55,7 +55,7 @@ Figures come from the run named in the column head unless the cell names a targe
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.1 is the RTL and layout of commit 1919269. It is declared with its density misses open: `signoff run --release` on its layout passed every check but `drc`, which fails on the same density rules that the whole run left open (`runs/r10_release.rst`). The kit's extra DRC rules found no marker on its filled GDS (`make drc-extra`, same record). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows, the bench (ddca7b3) and make targets, none of which touches the layout.
+Release 1.1 is the RTL and layout of commit 1919269. It is declared with its density misses open: `signoff run --release` on its layout passed every check but `drc`, which fails on the same density rules that the whole run left open (`runs/r10_release.rst`). The kit's extra DRC rules found no marker on its filled GDS (`make drc-extra`, same record). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows, the bench (ddca7b3), a comment in the timing ECO script and make targets, none of which touches the layout.
 
 Release 1.0 stays buildable: `git checkout f8d85ec`, then `make signoff` in that checkout with an empty build folder, rebuilds it and its figures (run r09, 33 minutes at eight threads), and `make drc-extra` there runs the kit's extra rules on it.
 
