@@ -44,6 +44,49 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_size 8 -sink_clustering_max_diameter 300 {*}$tree_options
 run_hook clock_tree
 
+# Clock gate outputs
+# The gates are one-times cells that stay beside their enable logic, and the tree builder puts
+# the first buffer of a gate's branch amid its registers. Where the gate's wire to its loads is
+# long its edge was 0.37 to 0.38 ns at the slow corner, against the constraints' 0.3 ns on clock
+# paths. Where a gate's loads see more than 0.2 ns on estimated wires, that buffer moves beside
+# the gate, so that the long wire hangs on a strong driver; a gate that drives its registers
+# itself gets a new buffer there.
+proc max_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set gate_slew_aim 0.2
+estimate_parasitics -placement
+set mended {}
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set slew [max_load_slew $net]
+  if {$slew <= $gate_slew_aim} continue
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? "" : [$iterm getInst]} }] {}]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    [lindex $loads 0] setLocation $x $y
+    set how "its buffer [[lindex $loads 0] getName] moved beside it"
+  } else {
+    set um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location [list [expr {$x / $um}] [expr {$y / $um}]] \
+      -buffer_name gate_buffer -net_name gate_buffer_net
+    set how "a buffer added beside it"
+  }
+  lappend mended [format "%s (%.3f ns): %s" [$gate getName] $slew $how]
+}
+estimate_parasitics -placement
+foreach line $mended { puts "clock: gate $line" }
+puts "clock: [llength $mended] clock gate outputs mended"
+
 # The port budgets follow the tree, so the constraints are read again once it is built.
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -60,7 +103,7 @@ report_clock_latency -digits 3 > $build_dir/cts/latency_before_repair.rpt
 # flow's own on the first routed layout.
 set repair_options {}
 run_hook repair_options
-repair_design
+repair_slews
 repair_timing -hold -hold_margin 0.1 {*}$repair_options
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
 detailed_placement

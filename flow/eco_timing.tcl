@@ -24,7 +24,7 @@ global_route -start_incremental
 # Slews
 # Repair keeps 20% below the constraints' transition limits, so that the rerouted wires and the
 # metal fill, which the extraction does not see, keep the edges within them.
-repair_design -slew_margin 20
+repair_slews -slew_margin 20
 
 # Setup
 # Two passes, to 0.04 and then 0.12 ns in this stage's own timing, as in release 1.1. Each runs as

@@ -65,6 +65,19 @@ puts "place: [llength $held] read registers held at their macro pins"
 # Scan chains by location
 stitch_scan_chains $build_dir/place/scan_chains.tsv
 
+# Tie cells
+# Synthesis ties every constant pin to one cell: 20,924 reset pins of registers without a reset
+# on one tie-high, and 180 scan enables and some macro pins on one tie-low. Repair grew those
+# constant nets into trees of one-times buffers, which the router's timing gives no edge, while
+# sign-off's timer read 1.8 ns edges on them. Each load gets a tie cell of its own beside it, on
+# the first placement and ahead of the timed one, whose own repair buffers long nets, and repair
+# then joins ties that stand close, up to the fanout limit. The spares' ties are kept.
+foreach tie_pin {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+  lassign [split $tie_pin /] tie_cell tie_port
+  set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout $tie_library/$tie_cell/$tie_port
+}
+
 # Timing-driven placement at the real clock
 global_placement -timing_driven -routability_driven -density $density
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -75,11 +88,11 @@ source $flow_dir/spares.tcl
 save_stage place_global
 
 # Port buffers and electrical repair
-# buffer_ports also puts a buffer on scan_en, which repair_design then grows into a tree for
-# its thousands of scan flop and clock gate loads.
+# buffer_ports also puts a buffer on scan_en, which repair then grows into a tree for its
+# thousands of scan flop and clock gate loads.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_slews
 
 # Timing before setup repair
 proc timing_summary {file_name} {

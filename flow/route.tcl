@@ -31,7 +31,7 @@ if {$route_from eq "cts"} {
 
   # Repair on the global routes
   global_route -start_incremental
-  repair_design
+  repair_slews
   repair_timing -hold -hold_margin 0.1 {*}$repair_options
   repair_timing -setup -setup_margin 0.1 {*}$repair_options
   detailed_placement

@@ -78,6 +78,21 @@ proc set_layers {} {
 # Parasitics
 source $platform_dir/setRC.tcl
 
+# Repair of slew, load and fanout with the test ports switching
+# The functional mode holds scan_en and test_mode at 0, so their nets carry no edge in the
+# router's timing, and it left their buffer trees with 1.9 ns edges that sign-off's timer reads
+# on the same wires. Repair therefore runs with both ports free, and the case analysis of the
+# functional mode is put back after it.
+set test_ports {scan_en test_mode}
+proc repair_slews {args} {
+  if {[file tail $::sdc_file] ni {func.sdc nidd_topo.sdc}} {
+    error "repair_slews puts back the functional mode's case analysis, but the stage reads $::sdc_file"
+  }
+  unset_case_analysis [get_ports $::test_ports]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports $::test_ports]
+}
+
 # Stage hooks for the router's own commands, kept with the tool files
 proc run_hook {stage} {
   set hook $::root_dir/tools/hooks/$stage.tcl
