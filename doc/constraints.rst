@@ -125,11 +125,38 @@ SRAM inputs have a limit of 0.595 ns in their own views, which stays in force
 on top of the constraints, so the nets into the macros are held to that.
 
 The clock limit follows from sign-off's bar of 150 ps at the clock pins at the
-typical corner. The slow corner's cell delays are about twice the typical
-ones, so 0.3 ns at the slow corner matches that bar. The tree builder already
-keeps every clock pin well under it (run r10 had no clock pin over 0.2 ns at
-the slow corner), so the limit guards the tree against later changes rather
-than shaping it.
+typical corner. Release 1.2's first layout (run r11) measured the ratio of the
+two corners on one clock net: 0.37 ns at the slow corner was 214.6 ps at the
+typical one, a ratio of 0.58, so 0.3 ns at the slow corner is about 174 ps at
+the typical one and does not by itself hold the bar. The constraints keep
+0.3 ns, the limit that the electrical check reads at every corner, and the tree
+builder holds the registers' clock pins to 0.26 ns at the slow corner, which is
+150 ps by that ratio.
+
+Constant nets
+^^^^^^^^^^^^^
+
+The router's timing gives a net that is constant in the timed mode no edge at
+all, while sign-off's timer computes the edge of every net from its driver and
+load. In run r11 every one of the 287 data pins over 1.0 ns lay on such a net:
+
+- The tie-high of the 20,924 reset pins of registers without a reset (every
+  register of the kit has a reset pin), which synthesis gives one tie cell and
+  which repair had grown into chains of one-times buffers for the fanout limit.
+- The scan enable tree, which every mode holds constant by case analysis
+  (0 in the functional and capture modes, 1 in shift).
+
+The flow now gives each constant pin a tie cell of its own beside it, after the
+first placement and ahead of the timed one, and repair joins ties that stand
+close, up to the fanout limit. Every slew repair runs with ``scan_en`` and
+``test_mode`` free of their case analysis, so that their trees are repaired to
+the limits, and puts the functional mode's values back after it.
+
+Clock gates are one-times cells that stay beside their enable logic, and where
+the tree builder put a branch's first buffer far away, the gate's output edge
+was 0.37 ns at the slow corner. After the trees are built, the flow moves that
+buffer beside the gate, or adds one there, wherever a gate's loads see more
+than 0.2 ns on estimated wires.
 
 The timing ECO repairs with a 20% margin below these limits, to 0.8 ns on data
 nets, because the nets it reroutes and the metal fill, which the extraction
