@@ -147,7 +147,7 @@ Release 1.0 (run r09) was read as the chip team would read it before tape-out. E
 Review of release 1.1
 ---------------------
 
-Release 1.1 (run r10) was read again before tape-out. Release 1.2 is the same RTL laid out again with these rows worked, and run r11 is its release run.
+Release 1.1 (run r10) was read again before tape-out. Release 1.2 is the same RTL laid out again with these rows worked. Run r11 was its first layout, which left X4 open; run r12 is its release run, on the layout that closes X4.
 
 .. list-table::
    :header-rows: 1
@@ -162,27 +162,27 @@ Release 1.1 (run r10) was read again before tape-out. Release 1.2 is the same RT
      - After the kit's filler, Metal1 to Metal5 were at 21.5 to 28.5% of the L against 35%, 96 windows were below 25%, and Activ was at 34.25%.
      - high
      - Metal fill by the router's density fill with the project's rules file (``flow/fill_rules.json``, shapes from 5 um down to the 1 um minimum at the kit's 0.42 um spacings), Activ and GatPoly fill by an own step that places the largest legal shape first. The nets of paths under 0.35 ns keep fill 1.5 um away on their layer and 0.5 um on the layers beside it. ``make density-check`` also checks every fill rule that the kit gives a value for.
-     - Run r11: every layer within its global and window limits over the L (Metal2 41.6%, lowest window 30.3%; Activ 36.1%), ``make density-check`` passes; ``make density-faults`` catches eight planted faults, three of them new (narrow filler, close fillers, no boundary). ``make fill-coupling`` on run r11's layout: no setup cost on the worst path (its data path 5 ps slower, its clock skew 41 ps better), hold unchanged at the fast corner.
+     - Run r12: every layer within its global and window limits over the L (Metal2 40.7%, lowest window Metal4 at 28.7%; Activ 36.1%), ``make density-check`` passes; ``make density-faults`` on run r12's fill catches all eight planted faults, three of them new (narrow filler, close fillers, no boundary). ``make fill-coupling`` on run r12's layout: grounded fill costs 37 ps on the worst path (+0.123 to +0.086 ns in the flow's timing), which sign-off's setup slack covers; on run r11's layout it cost nothing on the worst path.
    * - X2
      - The hand-off GDS carried the L only on the die-area layer, so sign-off's density deck divided every global density by the bounding box with the notch.
      - medium
      - The filled GDS carries the L on prBoundary. The kit's global density rules now take the L's area (6,761,456 um2) and pass. Rows starting with 'tool:' stay for windows that reach into the notch (AFil.g2, MxFil.h) and for TopMetal2.
-     - Run r11's DRC: no global density marker; every window marker lies over the notch, where ``make density-check`` clips the window to the L and finds it above 25%.
+     - Runs r11 and r12: no global density marker; every window marker lies over the notch, where ``make density-check`` clips the window to the L and finds it above 25%. Sign-off's version 1.6d judges these windows as before (run r12, and its DRC alone on run r11's GDS).
    * - X3
      - ``make spare-table`` failed its grouping check on release 1.1: groups 85 and 86 shared a place, and legalization moved two cells of group 4 by 170 um.
      - medium
      - Each group's place is snapped to the rows and reserved, so no later group can take it, and every spare cell is FIRM from placement to the end. The spare check fails on overlapping groups and on a spare cell left free to move. The ECO swing behind the earlier cost was found: a setup pass whose steps were all taken back still stripped the wires of about 1,000 nets of growth engine 3, and routing them again moved the worst slack by 34 to 103 ps. Each ECO setup pass now runs as a trial and is taken back with its wires unless it gains.
-     - ``make spare-table`` on run r11's ECO layout passes, ``make spare-table-faults`` catches eleven planted faults; record p10.
+     - ``make spare-table`` on the ECO layouts of runs r11 and r12 passes, ``make spare-table-faults`` on run r12's catches all eleven planted faults; record p10.
    * - X4
      - No constraint set a maximum transition, so repair worked to the library's 2.507 ns.
      - medium
-     - 1.0 ns on data nets and 0.3 ns on clock nets in every mode, derived in the constraints chapter, and ``max_slew_ns`` in the configuration. Repair after placement, after the trees, at global routing and in the ECO works to them. Not closed: the router's timer reads the long nets behind repair's one-times buffers at a fraction of their edge, so 287 pins stay over 1.0 ns at the slow corner in sign-off (pending row). Upsizing their drivers in the ECO cleared them but left setup at -0.48 ns on growth engine 3, so it was taken out.
-     - Run r11: sign-off's electrical check fails on the slew items only (pending row); the five worst setup and hold paths are in record r11.
+     - 1.0 ns on data nets and 0.3 ns on clock nets in every mode, derived in the constraints chapter, and ``max_slew_ns`` in the configuration. Repair after placement, after the trees, at global routing and in the ECO works to them. On the first layout (run r11) 287 pins stayed over 1.0 ns: every one lay on a net that the functional mode holds constant (the one tie-high of 20,924 register resets, grown by repair into chains of one-times buffers, and the scan enable tree), which the router's timing gives no edge. Each constant pin now gets a tie cell of its own beside it, every slew repair runs with ``scan_en`` and ``test_mode`` free, clock gates with a slow output get their first buffer beside them, and the tree builder holds register clock pins to 0.26 ns at the slow corner (constraints chapter, Constant nets).
+     - Run r12: sign-off's electrical and clocks checks pass with no pending row; the five worst setup and hold paths are in record r12.
    * - X5
      - Mutants 20 and 22 survived because sign-off never ran the stuck-bit BIST bench.
      - low
      - The stuck-bit bench runs as an extra bench of the top (``tests/mbist_fault/tb_bist_one_run.sv``, five runs), with the two-port SRAM stand-ins in place of the kit's models in that bench alone. An extra bench counts for coverage and mutants, not at a release.
-     - ``signoff run --only bench,mutants``: 30 of 30 caught in the general draw (28 before), 20 of 20 in control logic; with its faults switched off the two survive again. Run r11.
+     - ``signoff run --only bench,mutants``: 30 of 30 caught in the general draw (28 before), 20 of 20 in control logic; with its faults switched off the two survive again. Runs r11 and r12.
 
 Found in later work
 -------------------

@@ -105,9 +105,9 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 
 .. figure:: layout_crossbar.png
    :width: 100%
-   :alt: Crossbar strip of the routed layout of run r11
+   :alt: Crossbar strip of the routed layout of run r12
 
-   The crossbar strip in the routed layout of run r11 (release 1.2) after the timing ECO, drawn by ``make picture PICTURE_RUN=r11`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+   The crossbar strip in the routed layout of run r12 (release 1.2) after the timing ECO, drawn by ``make picture PICTURE_RUN=r12`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
 
 Keep-outs
 ---------
@@ -151,9 +151,9 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 
 .. figure:: layout_notch.png
    :width: 100%
-   :alt: Notch corner of the routed layout of run r11
+   :alt: Notch corner of the routed layout of run r12
 
-   The notch's inner corner in the routed layout of run r11 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+   The notch's inner corner in the routed layout of run r12 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
 
 Power grid
 ----------
@@ -297,9 +297,9 @@ The router leaves fill out of fill obstructions, so the check that follows the f
 
 .. figure:: fill_window.png
    :width: 100%
-   :alt: Metal2 and Metal3 wires and their fill in a 40 by 25 um window of run r11
+   :alt: Metal2 and Metal3 wires and their fill in a 40 by 25 um window of run r12
 
-   A window of 40 by 25 um of the filled GDS of run r11, from (400, 1800) to (440, 1825) um in the short leg, drawn by ``make fill-window``. Metal2 wires (blue, vertical) and Metal3 wires (red, horizontal) are solid, and the fill of each layer is hatched in a lighter shade of its colour. The fill shapes take the room that the wires leave.
+   A window of 40 by 25 um of the filled GDS of run r12, from (400, 1800) to (440, 1825) um in the short leg, drawn by ``make fill-window``. Metal2 wires (blue, vertical) and Metal3 wires (red, horizontal) are solid, and the fill of each layer is hatched in a lighter shade of its colour. The fill shapes take the room that the wires leave.
 
 Activ and GatPoly fill
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -385,9 +385,9 @@ The kit's main DRC deck (``run_drc.py`` with ``--disable_extra_rules``, density 
 
 The kit's density deck (``run_drc.py`` in its density mode, 21 minutes at two threads) reads the L from prBoundary as the chip's area (6,761,456 um2), and its global figures agree with ``check_density.py`` within 0.01 points on every layer. It marks TM2.c, TopMetal2 at 0% of the L, which is the chip's layer, and 34 windows (AFil.g2 7, M1Fil.h to M5Fil.h 6, 6, 6, 5 and 4). Every marked window reaches into the notch, and the deck's own ratio for each, taken over the window's part inside the L, is 29.3 to 50.4%, above the 25% minimum, with a gap of zero in its report. No window that lies wholly in the L is marked. These markers stay with the chip, which fills the notch.
 
-Release 1.2 (run r11) is filled by the same steps. Its ECO layout comes out within every limit as well, and ``check_density.py`` passes with no fault, both in ``make fill`` and in the run's ``make density-check``:
+Release 1.2 (run r12, and its first layout, run r11) is filled by the same steps. Its ECO layout comes out within every limit as well, and ``check_density.py`` passes with no fault, both in ``make fill`` and in the run's ``make density-check``:
 
-.. list-table:: Density over the L of run r11 (release 1.2) with the fill above (37 windows a layer)
+.. list-table:: Density over the L of run r12 (release 1.2) with the fill above (37 windows a layer)
    :header-rows: 1
    :widths: 16 14 20 20 14 16
 
@@ -398,47 +398,47 @@ Release 1.2 (run r11) is filled by the same steps. Its ECO layout comes out with
      - Fill shapes
      - Fill area (um2)
    * - Activ
-     - 36.11%
-     - 31.34%
-     - 40.91%
-     - 22,645
-     - 208,560
+     - 36.08%
+     - 32.91%
+     - 39.94%
+     - 21,819
+     - 204,468
    * - GatPoly
-     - 22.57%
-     - 16.13%
-     - 28.60%
-     - 6,266
-     - 64,818
+     - 22.61%
+     - 16.98%
+     - 25.94%
+     - 6,517
+     - 67,941
    * - Metal1
-     - 46.03%
-     - 43.14%
-     - 50.25%
-     - 147,645
-     - 1,273,067
+     - 45.86%
+     - 43.54%
+     - 47.92%
+     - 148,302
+     - 1,262,609
    * - Metal2
-     - 41.64%
-     - 30.30%
-     - 57.30%
-     - 199,858
-     - 1,865,478
+     - 40.75%
+     - 30.07%
+     - 49.57%
+     - 200,791
+     - 1,792,940
    * - Metal3
-     - 41.26%
-     - 32.14%
-     - 56.81%
-     - 142,421
-     - 1,507,532
+     - 39.86%
+     - 32.76%
+     - 49.93%
+     - 138,500
+     - 1,402,567
    * - Metal4
-     - 45.80%
-     - 32.68%
-     - 62.43%
-     - 160,487
-     - 1,944,115
+     - 43.98%
+     - 28.73%
+     - 55.40%
+     - 157,622
+     - 1,804,586
    * - Metal5
-     - 51.22%
-     - 37.27%
-     - 64.11%
-     - 169,140
-     - 2,230,940
+     - 49.41%
+     - 37.01%
+     - 62.07%
+     - 155,972
+     - 2,060,903
    * - TopMetal1
      - 59.69%
      - 58.80%
@@ -446,7 +446,7 @@ Release 1.2 (run r11) is filled by the same steps. Its ECO layout comes out with
      - 182
      - 18,200
 
-The lowest windows of run r11 are again Metal2 in the window at (1600, 1200) um, at 30.3%, and Metal3 and Metal4 at 32.1 and 32.7% in the windows at (400, 1200) and (0, 1200) um in the short leg. No result of the kit's DRC or density decks on the filled layout of run r11 is given here.
+The lowest window of run r12 is Metal4 at 28.7% in the window at (0, 1200) um in the short leg, then Metal2 at 30.1% in the window at (1600, 1200) um; run r11's lowest were Metal2 there at 30.3% and Metal3 and Metal4 at 32.1 and 32.7% in the short leg. Sign-off's density deck on run r12's filled GDS marks TM2.c and 38 windows (AFil.g2 7, M1Fil.h to M5Fil.h 6, 7, 7, 6 and 5), every one reaching into the notch, and its own marker text gives each one's coverage over the part inside the L at 30.1% or more (record r12).
 
 Why the kit's filler fell short
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,7 +548,7 @@ The dense fill at 0.42 um from every wire took 194 ps from the worst path when g
 
 With the late nets kept clear, grounded fill takes 53 ps from the worst path, again the one from claim bank 0 to the drain. Sign-off reads the layout without fill, so its setup slack must keep at least that much. Floating fill couples less than grounded fill, but how much less is not measured. The fill adds 7.4% to the total net capacitance, ten times as much as the kit's filler did, so every later timing change must be judged with ``make fill-coupling`` after ``make fill``, not by sign-off alone.
 
-On the ECO layout of release 1.2 (run r11) the keep-out around late nets covered 246 nets and 2,650 wire shapes. There grounded fill gave the worst path 40 ps more slack rather than less:
+On release 1.2's first ECO layout (run r11) the keep-out around late nets covered 246 nets and 2,650 wire shapes. There grounded fill gave the worst path 40 ps more slack rather than less:
 
 .. list-table:: Grounded fill against none, ``make fill-coupling`` on the ECO layout of run r11, the ECO stage's own timing
    :header-rows: 1
@@ -571,6 +571,8 @@ On the ECO layout of release 1.2 (run r11) the keep-out around late nets covered
      - +0.273 ns, +0.099 ns
 
 The worst path is the same in both, from ``answer_offset[5]`` to ``dphi_step[41]`` inside growth engine 3, and no longer the one from claim bank 0 to the drain. The fill slows its data path by 5 ps, but it also delays the capture clock by 137 ps and the launch clock by only 96 ps, so the skew is 41 ps better. Sign-off reads the layout without fill, which on run r11 is the worse of the two cases.
+
+On the release layout (run r12) grounded fill costs 37 ps again: +0.123 ns without fill and +0.086 ns with every filler on ``VSS``, both on paths from claim bank 7's ``steal_count[3]`` to the drain's ``correction`` registers. Hold goes from +0.218 and +0.086 ns to +0.185 and +0.082 ns at the slow and fast corners. Sign-off's setup slack on that layout is +0.102 ns, so it holds the measured cost.
 
 Spare cells
 -----------
@@ -668,19 +670,19 @@ Tie-offs and protection
 
 Every input of a spare gate is tied low and the flop's reset is tied high, so nothing toggles under the virus workload. The flop's clock is tied low with the rest, which keeps it off the clock tree: ``core_clk`` has 22,042 sinks in run p10 as in run r09, and the tree builder never stops on a spare. Outputs are left open. Every instance and net begins with ``spare_`` and carries dont_touch, which the database keeps from stage to stage. In run p10 all 1,536 spare cells reached the ECO stage with their cells and their 2,784 pin connections unchanged. Timing repair neither sized, buffered nor removed them, and filler went around them. The groups are added after the chains are stitched and nothing stitches again later, so no spare flop is on a chain. The spare flops stay plain ``sg13g2_dfrbp_1``, because a scan flop would have nothing to shift.
 
-Each group is given a place of its own. ``flow/spares.tcl`` snaps the chosen outline to whole rows and sites, keeps it out for the groups placed after it, and sets every spare cell FIRM there, so no legalization, repair, clock tree or ECO step of the later stages can move it. On the ECO layout of release 1.2 (run r11) all 1,536 spare cells are fixed, every one lies within 13.8 um of its group's median position, and no two group outlines overlap. Release 1.1 (run r10) held the spares only at placement, because holding them to the end had cost the timing ECO 89 ps of setup in that flow (run record p10). Its routing stage then moved two cells of group 4 by about 170 um, and groups 85 and 86 were given one place.
+Each group is given a place of its own. ``flow/spares.tcl`` snaps the chosen outline to whole rows and sites, keeps it out for the groups placed after it, and sets every spare cell FIRM there, so no legalization, repair, clock tree or ECO step of the later stages can move it. On the ECO layouts of release 1.2 (runs r11 and r12) all 1,536 spare cells are fixed, every one lies within 13.8 um of its group's median position, and no two group outlines overlap. Release 1.1 (run r10) held the spares only at placement, because holding them to the end had cost the timing ECO 89 ps of setup in that flow (run record p10). Its routing stage then moved two cells of group 4 by about 170 um, and groups 85 and 86 were given one place.
 
 Checks and views
 ~~~~~~~~~~~~~~~~
 
 ``make spare-table SPARE_RUN=NAME SPARE_STAGE=STAGE`` checks the spares of a stage's DEF and writes the table below, which names every check that fails. The checks are that every group from 000 up is there with the cells of group 000, that no spare output drives a net, that the flop's reset is on a tie-high cell of the spares and every other input on a tie-low one, that no tie cell drives more than eight inputs, that every cell lies within 60 um of its group's median position, that no two group outlines overlap, that every spare cell is fixed in place, and that no spare is on a scan chain or shares a net with a scan flop. ``make spare-table-faults`` plants each fault in what it read (``tests/cases/spare_faults``) and passes only if each makes its own check fail, and CI runs it on the placed DEF. ``make spare-picture SPARE_RUN=NAME`` draws the groups over the placed logic.
 
-On the ECO layout of release 1.2 (``make spare-table SPARE_RUN=r11 SPARE_STAGE=eco``) every check passes, and the table below names no failed check. On that of release 1.1 the grouping check failed for the two cells of group 4 above.
+On the ECO layout of release 1.2 (``make spare-table SPARE_RUN=r12 SPARE_STAGE=eco``) every check passes, and the table below names no failed check. On that of release 1.1 the grouping check failed for the two cells of group 4 above.
 
 .. figure:: spares.png
-   :alt: Spare groups of run r11 over the placed logic
+   :alt: Spare groups of run r12 over the placed logic
 
-   Spare groups of release 1.2, run r11 (red squares, one for each group) over the logic of that run (grey, darker where denser), the macros (blue) and the partial blockages (orange outlines), drawn by ``make spare-picture SPARE_RUN=r11 SPARE_STAGE=eco`` from the ECO DEF.
+   Spare groups of release 1.2, run r12 (red squares, one for each group) over the logic of that run (grey, darker where denser), the macros (blue) and the partial blockages (orange outlines), drawn by ``make spare-picture SPARE_RUN=r12 SPARE_STAGE=eco`` from the ECO DEF.
 
 .. list-table:: Run p10 against the flow without spares (run r09's global routes and ECO, rebuilt at four threads)
    :header-rows: 1

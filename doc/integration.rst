@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle 0.2 um wide and 1.2 um long that touches the die edge, on every fifth track of its layer (2.4 um apart on Metal2 and 2.1 um on Metal3). The tower input sits on both inner edges of the notch and ends exactly on the notch edge, where the chip's wires join it. The table below gives the centre of each pin. A bus whose bits are evenly spaced takes one row, with the centre of its first bit and the step from each bit to the next. For example, ``twr_data[5]`` is at x = 1,983.28 - 5 x 2.40 = 1,971.28 um and y = 1,186.32 um. The supply pins are the TopMetal1 straps of the grid, described under Power.
 
-``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r11, the layout of release 1.2 at commit f511271. Its whole sign-off run ended SIGNOFF OPEN, with the density windows that reach into the notch, TopMetal2's minimum and the clock and data transitions open (record r11).
+``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r12, the layout of release 1.2 at commit 62e2f5f. Its whole sign-off run ended SIGNOFF FAIL on the check of recorded figures alone (the routed wire length, since recorded again), with the density windows that reach into the notch and TopMetal2's minimum open as rows starting with 'tool:'; every other check passed (record r12).
 
 .. include:: generated/pins.rst
 
@@ -76,7 +76,7 @@ Clocks and resets
 
 Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. In scan shift all three clocks run at 25 MHz.
 
-The block's own ``core_clk`` tree has a mean insertion delay of 2.077 ns with a spread of 0.433 ns over its registers at the slow corner, and 0.848 ns with a spread of 0.160 ns at the fast corner (``make clock-report`` on run r11). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
+The block's own ``core_clk`` tree has a mean insertion delay of 2.074 ns with a spread of 0.506 ns over its registers at the slow corner, and 0.845 ns with a spread of 0.193 ns at the fast corner (``make clock-report`` on run r12). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
 Ports and budgets
 -----------------
@@ -122,13 +122,13 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and the chip feeds each from its grid by five taps: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. Every TopMetal1 strap of the block is a pin of its net (the supply table under Pins), and TopMetal2 is left to the chip over the whole block. The chip joins its TopMetal2 grid to the straps through TopVia2.
 
-Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r11 keeps the points used since run r07.
+Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r12 keeps the points used since run r07.
 
-``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r11 at the virus workload, whose power is 146.7 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries 34% of the rail (41.8 mA), so the chip's grid must be strongest there.
+``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r12 at the virus workload, whose power is 146.6 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries 34% of the rail (41.2 mA), so the chip's grid must be strongest there.
 
 .. include:: generated/taps.rst
 
-Of the 146.7 mW of run r11, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
+Of the 146.6 mW of run r12, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
 
 Drop budget
 ~~~~~~~~~~~
@@ -146,15 +146,20 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - ``VSS`` (mV)
      - ``VDD`` at 1.25 times
      - ``VSS`` at 1.25 times
+   * - Run r12, sign-off
+     - 13.1 (1.09%)
+     - 14.8 (1.24%)
+     - 16.3 (1.36%)
+     - 18.6 (1.55%)
    * - Run r11, sign-off
      - 13.8 (1.15%)
      - 15.6 (1.30%)
      - 17.3 (1.44%)
      - 19.5 (1.63%)
 
-Run r11 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.83 mV is shared by six pins of one row at y = 589 um from x = 1,150 to 1,159 um, and the worst ``VSS`` drop of 15.61 mV by eight pins of the row at y = 616 um from x = 1,152 to 1,174 um, both in the gap between the bank pairs beside the right column. The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 6.7 mV (0.56%) on ``VDD`` and 4.5 mV (0.37%) on ``VSS``. That meets the example split above (c = 0.4%) on ``VDD`` but not on ``VSS``, where the block's 1.30% is above the 1.28% that the split allows.
+Run r12 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.06 mV is at ``rebuffer53381`` at (2,826.7, 514.5) um, in the long leg's right part beside the single-port SRAMs, and its worst ``VSS`` drop of 14.85 mV at ``rebuffer26111`` at (1,184.8, 616.4) um, in the gap between the bank pairs beside the right column, where run r11's worst pins of both rails lay. The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 7.7 mV (0.64%) on ``VDD`` and 5.4 mV (0.45%) on ``VSS``. That meets the example split above (c = 0.4%) on both rails; run r11's ``VSS`` at 1.30% did not.
 
-The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 52.2 mA of run r11 at 1.25 times the virus power drops 3.2 mV in such an array alone, which is nearly half of the chip's 6.7 mV on that rail, so a longer array along the strap is advised there.
+The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 51.5 mA of run r12 at 1.25 times the virus power drops 3.1 mV in such an array alone, two fifths of the chip's 7.7 mV on that rail, so a longer array along the strap is advised there.
 
 Fill
 ----
@@ -169,19 +174,19 @@ The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5 and Top
 - The chip's wires join the signal pins from outside the L. Nothing of the block's fill lies within 3 um of a pin.
 - A window of the chip's density check that reaches into the notch sees the block's part at the densities below and the chip's part at the chip's own. The chip's fill of the notch must keep each such window within the kit's limits.
 
-The block meets the kit's density rules over the L by itself (``make density-check`` on run r11, windows of 800 by 800 um at a 400 um step, clipped to the L):
+The block meets the kit's density rules over the L by itself (``make density-check`` on run r12, windows of 800 by 800 um at a 400 um step, clipped to the L):
 
 ========== ======== ============ ============
 Layer      Global   Lowest       Highest
                     window       window
 ========== ======== ============ ============
-Activ      36.11%   31.34%       40.91%
-GatPoly    22.57%   16.13%       28.60%
-Metal1     46.03%   43.14%       50.25%
-Metal2     41.64%   30.30%       57.30%
-Metal3     41.26%   32.14%       56.81%
-Metal4     45.80%   32.68%       62.43%
-Metal5     51.22%   37.27%       64.11%
+Activ      36.08%   32.91%       39.94%
+GatPoly    22.61%   16.98%       25.94%
+Metal1     45.86%   43.54%       47.92%
+Metal2     40.75%   30.07%       49.57%
+Metal3     39.86%   32.76%       49.93%
+Metal4     43.98%   28.73%       55.40%
+Metal5     49.41%   37.01%       62.07%
 TopMetal1  59.69%   58.80%       60.00%
 ========== ======== ============ ============
 
@@ -205,7 +210,7 @@ TopMetal1  59.69%   58.80%       60.00%
      - TM1.c, TM1.d, TM2.c, TM2.d (global)
      - 25 to 70%
 
-The TopMetal1 grid and its fill cover 59.7% of the L in run r11, within TM1.c and TM1.d.
+The TopMetal1 grid and its fill cover 59.7% of the L in run r12, within TM1.c and TM1.d.
 
 Test
 ----

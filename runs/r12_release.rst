@@ -1,0 +1,159 @@
+r12: release 1.2, with the transitions mended
+==============================================
+
+Release 1.2's first layout (run r11) left 287 data pins over the 1.0 ns transition limit and
+three clock pins over sign-off's 150 ps. This run lays the same RTL out again with the flow of
+commits 84982c4 and fcdea86, which mend both at their cause (below), and is release 1.2's
+release run.
+
+Commit fcdea86 was cloned into an empty folder with an empty build folder and an empty home, and
+``make fill`` built the layout and its fill at eight threads in 30 minutes. Its ECO layout is the
+same file, byte for byte, as that of the trial of the same flow that came before it. ``make
+drc-extra`` then started on the filled GDS, and beside it ``make signoff THREADS=3`` ran the
+sign-off command at three jobs, then the project's clock report, netlist simulations, notch pin
+check, density check and hand-off views. Before that second call the checkout was brought to
+62e2f5f, which removes the two transition rows from ``signoff/pending`` and changes nothing that
+the layout reads. A first ``make signoff`` call, on fcdea86 with those rows still in place, was
+stopped after 15 minutes, since a trial had shown that the rows no longer had anything to hold.
+
+::
+
+   PASS  electrical   37 of 37 items passed
+           slew/func/slow_1p08V_125C: 0 pins over; worst rebuffer23311/A 0.8807 ns (at most 1)
+   PASS  clocks       44 of 44 items passed
+           slew/func/typ_1p20V_25C: 109.6 ps (at most 150), 0 of 22296 pins over
+   PASS  slack        84 of 84 items passed
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 1.0887 % (at most 1.6), 13.1 mV
+           drop/VSS: 1.2371 % (at most 1.6), 14.8 mV
+   PASS  mutants      2 of 2 items passed
+   OPEN  drc          3 of 10 items passed
+   FAIL  record       19 of 20 items passed
+           fail wire_length_um: 1.0503e+07, recorded as 1.0075e+07 (within 2.02e+05)
+   SIGNOFF FAIL nidd_topo (not signed off): 28 passed; failed: record; open: drc; not applicable: frozen, rebuilt, levels, faults
+
+The verdict is SIGNOFF FAIL, on the check that holds the main figures to those recorded in
+``runs/signoff.csv``: the routed wire length grew by 4.2%, over the 2% that the check allows,
+because the file had not been recorded again for the new layout. Its routing figures were then
+recorded with ``signoff run --only routing --record`` on the same build folder, and the file is
+committed. Every other check passed, and the open ``drc`` items are the density windows that
+reach into the notch (AFil.g2 and M1Fil.h to M5Fil.h, 5 to 7 a layer) and TopMetal2's global
+minimum, each a pending row starting with 'tool:'. The lock check passed.
+
+The deck's own marker text gives, for each of its 38 window markers, the window's area inside the
+L and the coverage over that area, and every one is above the 25% minimum (the lowest Metal2 at
+30.1% in the window from (1600, 1200) um). Sign-off's version 1.6d, run with ``--only drc`` on run
+r11's GDS in this session, flagged the same windows as before.
+
+Transitions
+-----------
+
+Run r11's flow was built again at the start of this session, and OpenSTA on its finishing
+stage's slow parasitics listed 306 pins over 1.0 ns. All but two lay on a net that the functional
+mode holds constant, which the router's timing gives no edge at all (0 ns at the output of
+``rebuffer2397``, a one-times buffer on a 0.29 pF net, where OpenSTA reads 1.82 ns):
+
+- 146 were reset pins of registers without a reset, every one of which synthesis tied to one
+  tie-high cell (20,924 pins). Repair had split that net for the fanout limit into chains of up
+  to 30 buffers and inverters, most of them one-times cells.
+- 81 were scan enable pins, on the tree that every mode holds constant by case analysis.
+- Most of the rest were the buffers of those two trees. The last two were inputs of two logic
+  gates at 1.02 ns, which the router's timing did see.
+
+Placement now gives every constant pin its own tie cell beside it (22,647 tie-high and 483
+tie-low cells), after the first placement and ahead of the timed one, and repair joins ties that
+stand close, up to the fanout limit (17,903 joined again; 5,583 ties in the ECO netlist with the
+spares' 384). Every slew repair runs with ``scan_en`` and ``test_mode`` free of their case
+analysis. The worst data edge in sign-off is now 0.881 ns.
+
+The clock pins were behind gates whose output wire to the first buffer of their branch was long.
+After the trees are built, the flow moves that buffer beside the gate, or adds one there, where
+the gate's loads see more than 0.2 ns on estimated wires (four gates on this layout), and the
+tree builder holds the registers' clock pins to 0.26 ns at the slow corner. The worst clock pin
+is now 109.6 ps at the typical corner, for 311 more clock buffers than before on the trial.
+
+Figures
+-------
+
+===================================== ======================= ======================= =======================
+Figure                                Run r10 (release 1.1)   Run r11 (1.2, first)    Run r12 (release 1.2)
+===================================== ======================= ======================= =======================
+setup slack, worst mode and corner    +0.129 ns               +0.209 ns               +0.102 ns
+hold slack, worst mode and corner     +0.062 ns               +0.079 ns               +0.022 ns
+setup with every filler grounded      +0.115 ns (flow)        +0.149 ns (flow)        +0.086 ns (flow)
+worst data transition, slow corner    not limited             1.867 ns                0.881 ns
+worst clock pin slew, typical corner  under 150 ps            214.6 ps                109.6 ps
+static drop, VDD                      13.6 mV (1.14%)         13.8 mV (1.15%)         13.1 mV (1.09%)
+static drop, VSS                      15.5 mV (1.29%)         15.6 mV (1.30%)         14.8 mV (1.24%)
+power, virus workload                 148.0 mW                146.7 mW                146.6 mW
+placed cells                          121,257                 122,608                 121,290
+routed wire                           not recorded here       not recorded here       10.50 m
+sign-off verdict                      OPEN (density)          OPEN                    FAIL (record), drc open
+===================================== ======================= ======================= =======================
+
+Worst paths
+-----------
+
+``make worst-paths`` on the run's timing folder, over every mode and corner:
+
+====== ===== ====== ============================================== ===========================================
+Slack  Check Corner Start                                          End
+====== ===== ====== ============================================== ===========================================
++0.102 setup slow   u_growth.g_bank[7].u_bank.steal_count[3]       u_growth.u_drain.correction[44]
++0.104 setup slow   u_growth.g_bank[7].u_bank.steal_count[3]       u_growth.u_drain.correction[59]
++0.194 gate  slow   u_growth.u_adjacency.g_macro[1].u_sram.rdata   growth engine 3's ``g_ready[0]`` clock gate
++0.197 setup slow   u_growth.g_bank[7].u_bank.steal_count[3]       u_growth.u_drain.correction[61]
++0.213 setup slow   u_growth.g_engine[3].u_engine.answer[1]        u_growth.g_engine[3].u_engine.dphi_step[43]
++0.022 hold  fast   twr_data[30]                                   twr_data_q[30]
++0.023 hold  fast   twr_data[17]                                   twr_data_q[17]
++0.041 hold  fast   twr_data[28]                                   twr_data_q[28]
++0.055 hold  fast   twr_data[23]                                   twr_data_q[23]
++0.057 hold  fast   twr_data[25]                                   twr_data_q[25]
+====== ===== ====== ============================================== ===========================================
+
+Both margins are below release 1.1's (+0.129 and +0.062 ns), and each loss lies on one path:
+
+- Setup: the worst path runs from claim bank 7's steal count across the crossbar strip to the
+  drain's correction register, the same kind of path that bound r10 and r11 (bank 6 there). The
+  flow's own timing after the ECO read it at +0.123 ns, and with every filler grounded at +0.086
+  ns (``make fill-coupling``, 37 ps), so sign-off's +0.102 ns still holds the measured cost of the
+  fill. The step paths of growth engine 3, which bound r11's next four, come fifth at +0.213 ns.
+- Hold: the tower data inputs. Their budget counts from the register that the constraints take
+  for the mean arrival of ``core_clk``, whose clock arrives at 0.906 ns at the fast corner, while
+  the clock of ``twr_data_q[30]`` arrives at 1.051 ns, behind a deeper branch of the tree. The
+  input buffer's 0.109 ns then leaves 22 ps against the 50 ps of uncertainty and the register's
+  hold time. The flow's own timing after the ECO read the fast corner's hold at +0.086 ns, so the
+  flow and sign-off place that reference arrival 64 ps apart on this layout; this was found by
+  reading the report and not mended.
+
+Fill and density
+----------------
+
+``make density-check`` on the filled GDS, over the L in the kit's 800 um windows clipped to it:
+
+=========== ========== ============ ============ ===========
+Layer       Global     Lowest       Highest      Fill shapes
+                       window       window
+=========== ========== ============ ============ ===========
+Activ       36.08%     32.91%       39.94%       21,819
+GatPoly     22.61%     16.98%       25.94%       6,517
+Metal1      45.86%     43.54%       47.92%       148,302
+Metal2      40.75%     30.07%       49.57%       200,791
+Metal3      39.86%     32.76%       49.93%       138,500
+Metal4      43.98%     28.73%       55.40%       157,622
+Metal5      49.41%     37.01%       62.07%       155,972
+TopMetal1   59.69%     58.80%       60.00%       182
+=========== ========== ============ ============ ===========
+
+The lowest window is Metal4 at 28.7%, at (0, 1200) um in the short leg. ``make density-faults``
+on this fill caught all eight planted faults. ``make fill-coupling``: +0.123 ns with no fill and
++0.086 ns with every filler on VSS, on the same start point (bank 7's ``steal_count[3]``, ending
+at ``correction[44]`` and ``correction[59]``). Hold goes from +0.086 to +0.082 ns at the fast
+corner and from +0.218 to +0.185 ns at the slow one.
+
+Spares
+------
+
+``make spare-table SPARE_RUN=r12 SPARE_STAGE=eco`` passes every check (96 groups of 16 cells, each
+on its own place, every spare cell fixed), and ``make spare-table-faults SPARE_STAGE=eco`` caught
+all eleven planted faults.
