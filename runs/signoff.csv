@@ -16,4 +16,4 @@ nidd_topo,power_mw,147.685
 nidd_topo,setup_slack_ns,0.119082
 nidd_topo,synth_cells,90159
 nidd_topo,timed_endpoints,192256
-nidd_topo,wire_length_um,1.00754e+07
+nidd_topo,wire_length_um,1.05025e+07
