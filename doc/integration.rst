@@ -306,7 +306,7 @@ The chip must treat the models as follows:
 
 The flat figures are the worst path from each input and to each output, for each edge and for setup and hold, written as JSON lines to ``build/views/CORNER/ports.jsonl``. The setup of an input at the clock port is the data path delay plus the library setup time, less the capture clock's latency and its reconvergence credit, and the hold follows in the same way. The clock-to-output time is the arrival at the port less the launching edge. The model's tables are read at the clock port's slew, at each input's own slew and at each output's 15 fF load, and its clock-to-output times are scaled by the derates of the session's constraints. Arcs under a path exception are left out of the comparison and listed.
 
-Results of ``make views`` on the ECO database of run r11, worst difference of the model from flat timing:
+Results of ``make views`` on the ECO database of run r12, worst difference of the model from flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -319,18 +319,18 @@ Results of ``make views`` on the ECO database of run r11, worst difference of th
      - Clock to output, early
    * - slow
      - 542, 448
-     - +10.0 ps
-     - +5.5 ps
-     - -3.6 ps
+     - +9.8 ps
+     - +3.4 ps
+     - -4.1 ps
    * - typ
      - 542, 448
-     - -7.8 ps
-     - +3.9 ps
-     - -2.4 ps
+     - +12.1 ps
+     - -3.3 ps
+     - -2.7 ps
    * - fast
      - 542, 448
-     - -9.8 ps
-     - +4.7 ps
-     - -2.4 ps
+     - -6.4 ps
+     - +4.5 ps
+     - -1.5 ps
 
 Each corner leaves out one arc under a path exception, from ``core_rst_n`` to the data input of ``u_ahb_slave.u_sync.stage_q[1]``, a register of the AHB slave's reset synchronizer. In the same run the ``ports`` check found the LEF's 254 signal pins equal to the netlist's ports, and ``pin_edges`` found 121 pins on the bottom edge, 67 on the left edge and 66 on the notch. ``make views-faults`` plants each case of ``tests/cases/views_faults`` in the views it has read, and every case must make its check fail: a tower pin on the bottom edge, a missing cluster pin, blockage in the notch and on TopMetal2, a tap without its strap, an input without its gate area, a setup arc 50 ps late, the router's model with its load axis unmoved, and the slow model handed over as the fast one. On the views of run r10 all nine fail as they must. They were not planted in the views of run r11.

@@ -157,3 +157,27 @@ Spares
 ``make spare-table SPARE_RUN=r12 SPARE_STAGE=eco`` passes every check (96 groups of 16 cells, each
 on its own place, every spare cell fixed), and ``make spare-table-faults SPARE_STAGE=eco`` caught
 all eleven planted faults.
+
+The project's own checks
+------------------------
+
+The same ``make signoff`` call ran them after the sign-off command, and each passed:
+
+::
+
+   PASS scan-sim: 10 chains, 2749 bits each, 5499 shift cycles, 9 s, netlist .../build/eco/nidd_topo.v
+   PASS reset-sim: 10 outputs known after each reset, 718 core cycles, 2 s
+   PASS bist-sim: done after 10642 core cycles, fail bits 0x0000 as expected, 5 s
+   PASS bist-fault-sim: done after 10642 core cycles, fail bits 0x8420 as expected, 5 s
+   PASS router_markers: 66 markers, each a tower pin touching the notch edge
+   check_density: PASS, 0 faults
+   PASS timing_slow: 542 setup and hold arcs and 448 clock-to-output arcs within 15 ps of flat timing
+        and the report's rounding, worst +9.8 ps at the inputs, +3.4 ps late and -4.1 ps early at the outputs
+
+The router's check still counts 66 markers at the tower pins on the notch edges, so its pending
+row stays. The core clock tree (``make clock-report``) has a mean insertion delay of 2.074 ns with
+a spread of 0.506 ns at the slow corner (r11: 2.077 and 0.433 ns), and 0.845 and 0.193 ns at the
+fast corner. The spread is wider, while the worst clock pin slew fell from 214.6 to 109.6 ps.
+
+``make views-faults`` on this run's views: the eight checks pass on the views as built, and each
+of the nine planted faults makes its own check fail (17 passed, 0 failed).
