@@ -2,64 +2,63 @@
 
 Nidd-TOPO is the calorimeter topological clustering block of a radiation-tolerant trigger processor ASIC, in IHP SG13G2 at 120.24 MHz. It takes one event of 1,024 tower energies every 288 core cycles, ranks the 32 most significant seeds, grows them through a programmable neighbour table on four growth engines that share eight claim banks, and sends one 64-bit record per cluster, in rank order, exactly 560 cycles after the event's first word. The block holds 15 SRAM macros and is set up over AHB-Lite, with memory BIST through a JTAG TAP.
 
-![Routed layout of release 1.2, run r11, after the timing ECO](doc/layout.png)
+![Routed layout of release 1.2, run r12, after the timing ECO](doc/layout.png)
 
-Routed layout of release 1.2 (run r11) after the timing ECO, drawn by `make picture PICTURE_RUN=r11` from the ECO stage's DEF, so the metal fill, which is in the GDS alone, is not drawn. Standard cells are grey and brighter where they are denser, fill cells are left out, and each macro is outlined and named by its master. Metal5 straps are orange lines and TopMetal1 straps cyan lines, one pixel wide each. Pins on Metal3 are white and pins on Metal2 magenta, each with a tick out of the die. The floorplan chapter shows two windows of the same layout at the scale of single cells, the crossbar strip under Regions and macros and the notch corner under Pins, the spare groups under Spare cells, and a window of the fill in the short leg, drawn from the GDS by `make fill-window`, under Fill.
+Routed layout of release 1.2 (run r12) after the timing ECO, drawn by `make picture PICTURE_RUN=r12` from the ECO stage's DEF, so the metal fill, which is in the GDS alone, is not drawn. Standard cells are grey and brighter where they are denser, fill cells are left out, and each macro is outlined and named by its master. Metal5 straps are orange lines and TopMetal1 straps cyan lines, one pixel wide each. Pins on Metal3 are white and pins on Metal2 magenta, each with a tick out of the die. The floorplan chapter shows two windows of the same layout at the scale of single cells, the crossbar strip under Regions and macros and the notch corner under Pins, the spare groups under Spare cells, and a window of the fill in the short leg, drawn from the GDS by `make fill-window`, under Fill.
 
-Static IR drop under the virus workload, run r11, drawn by `make ir-maps` (black none, yellow the rail's worst, white squares the feed points, cyan cross the worst pin; the worst drop of each 50 um bin is in `doc/ir_vdd.csv` and `doc/ir_vss.csv`):
+Static IR drop under the virus workload, run r12, drawn by `make ir-maps` (black none, yellow the rail's worst, white squares the feed points, cyan cross the worst pin; the worst drop of each 50 um bin is in `doc/ir_vdd.csv` and `doc/ir_vss.csv`):
 
 ![IR drop of VDD](doc/ir_vdd.png) ![IR drop of VSS](doc/ir_vss.png)
 
 ## Targets and results
 
-Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid out again with a fill designed for the routed gaps, the L drawn on the kit's boundary layer, every spare group held at its own place, and transition limits in the constraints. It was built by `make signoff` from a clean checkout of commit f511271 with an empty build folder and an empty home (run r11). The layout, the fill and the project's own checks finished in 37 minutes; the sign-off command was killed twice for lack of memory beside the kit's extra DRC deck, and its whole run was made again on the same build folder with three jobs, beside the extra deck (67 minutes). It ended with SIGNOFF OPEN: 27 checks passed, and `drc`, `clocks` and `electrical` are open, each failing item a row of `signoff/pending`. The lock check passed with the locked files beside the checkout. The project's own clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check, density check and hand-off views passed in the same run. Releases 1.1 and 1.0 stay beside it.
+Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid out again with a fill designed for the routed gaps, the L drawn on the kit's boundary layer, every spare group held at its own place, and transition limits in the constraints that every data and clock pin meets. Its first layout (commit f511271, run r11) left 287 data pins and 3 clock pins over those limits; the layout of commit 62e2f5f mends them at their cause and is the release. It was built from a clean checkout of commit fcdea86 with an empty build folder and an empty home: `make fill` at eight threads (30 minutes), then `make signoff THREADS=3` beside the kit's extra DRC rules, after the checkout was brought to 62e2f5f, which changes only `signoff/pending` (run r12, `runs/r12_release.rst`). The sign-off command ended with SIGNOFF FAIL on one check, `record`, because `runs/signoff.csv` still held the earlier layout's wire length (4.2% shorter, 2% allowed); its routing figures were recorded again for this layout and committed. Every other check passed but `drc`, whose open items are the density windows that reach into the notch and TopMetal2's minimum, each a pending row starting with 'tool:'. The lock check passed. `signoff run --release` was started on the same build folder after the whole run, beside the extra rules, and had not ended when this was written. The project's clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check, density check and hand-off views passed in the same run.
 
-| Target | Specification | Release 1.2, run r11 | Release 1.1, run r10 | Release 1.0, run r09 |
+| Target | Specification | Release 1.2, run r12 | Release 1.1, run r10 | Release 1.0, run r09 |
 |---|---|---|---|---|
-| Core clock, setup | 8.316 ns at the slow corner with 5% OCV and 0.25 ns uncertainty | +0.209 ns worst over every mode and corner, extracted without fill | +0.129 ns | +0.138 ns |
-| Setup with every filler grounded | | no cost on the worst path in the flow's timing (+0.109 ns without fill, +0.149 ns with it; data path 5 ps slower, clock skew 41 ps better) | +0.115 ns, 38 ps below | not measured |
+| Core clock, setup | 8.316 ns at the slow corner with 5% OCV and 0.25 ns uncertainty | +0.102 ns worst over every mode and corner, extracted without fill (bank 7 to the drain, record r12) | +0.129 ns | +0.138 ns |
+| Setup with every filler grounded | | +0.086 ns in the flow's timing, 37 ps below +0.123 ns without fill, on the same path; sign-off's +0.102 ns holds that cost | +0.115 ns, 38 ps below | not measured |
 | Recovery and removal | met | met in every mode and corner | met | met |
-| Hold, including SRAM inputs (R11) | met at every corner | +0.079 ns worst | +0.062 ns | +0.074 ns |
-| Transitions | 1.0 ns data, 0.3 ns clock (constraints chapter) | 287 data pins over 1.0 ns at the slow corner, worst 1.867 ns (open); 3 clock pins over sign-off's 150 ps at the typical corner, worst 214.6 ps (open) | no limit set | no limit set |
-| Static IR drop | 1.6% per rail at the virus power (2% at 1.25 times it) | VDD 1.15% (13.8 mV), VSS 1.30% (15.6 mV) | VDD 1.14%, VSS 1.29% | VDD 1.10%, VSS 1.27% |
-| Power, virus workload | | 146.7 mW (typical corner; SRAMs 58.6 mW from their typical views) | 148.0 mW | 147.9 mW |
+| Hold, including SRAM inputs (R11) | met at every corner | +0.022 ns worst (tower data inputs, record r12) | +0.062 ns | +0.074 ns |
+| Transitions | 1.0 ns data, 0.3 ns clock (constraints chapter) | met: worst data edge 0.881 ns at the slow corner, worst clock pin 109.6 ps at the typical corner | no limit set | no limit set |
+| Static IR drop | 1.6% per rail at the virus power (2% at 1.25 times it) | VDD 1.09% (13.1 mV), VSS 1.24% (14.8 mV) | VDD 1.14%, VSS 1.29% | VDD 1.10%, VSS 1.27% |
+| Power, virus workload | | 146.6 mW (typical corner; SRAMs 58.6 mW from their typical views) | 148.0 mW | 147.9 mW |
 | Growth efficiency under the power virus | at least 0.85 of peak | 0.860 (293.71 of 341.33 towers per window) | 0.860 | 0.860 |
-| Cells | about 32,000 planned, 96,000 logic cells in synthesis at most | 90,159 in synthesis, 86,115 logic cells, 122,608 placed with fill and spares | 90,159, 86,115, 121,257 | 90,159, 86,115, 116,931 |
+| Cells | about 32,000 planned, 96,000 logic cells in synthesis at most | 90,159 in synthesis, 86,115 logic cells, 121,290 placed with fill and spares | 90,159, 86,115, 121,257 | 90,159, 86,115, 116,931 |
 | Spare cells | | 96 groups of 16 cells, each group on its own place and held from placement to the end (`make spare-table` passes) | 96 groups, two cells drifted and two groups shared a place | none |
 | SRAM macros | 15 | 15 | 15 | 15 |
 | Die | at most 9,015,275 um2 (locked outline) | 3,797.76 by 2,373.84 um, 9,015,275 um2 | the same | the same |
-| DRC, LVS, antennas, routing | clean | the kit's main rules pass; 33 density window markers, each a window reaching into the notch, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | main rules pass, 170 density markers, LVS, antennas and routing clean | DRC pass without density, LVS, antennas and routing clean |
-| The kit's extra DRC rules | | no marker on the filled GDS (`make drc-extra`, 2 h 40 min, the extra deck 2 h 32 min on one core) | no marker (2 h 29 min) | no marker (2 h 32 min) |
-| Density of the L after fill | the kit's rules | every layer within its global and window limits (`make density-check` passes): Activ 36.1%, Metal1 to Metal5 41.3 to 51.2%, lowest window Metal2 30.3% | Activ 34.25%, Metal1 to Metal5 21.5 to 28.5%, 96 windows below 25% | no fill, not checked |
-| Core clock tree | | 2.077 ns mean insertion, 0.433 ns spread at the slow corner | 2.384 ns, 0.380 ns | 2.317 ns, 0.291 ns |
+| DRC, LVS, antennas, routing | clean | the kit's main rules pass; 38 density window markers, each a window reaching into the notch whose own text gives its coverage inside the L above 25%, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | main rules pass, 170 density markers, LVS, antennas and routing clean | DRC pass without density, LVS, antennas and routing clean |
+| The kit's extra DRC rules | | `make drc-extra` started on the filled GDS at the start of run r12 and had not ended when this was written | no marker (2 h 29 min) | no marker (2 h 32 min) |
+| Density of the L after fill | the kit's rules | every layer within its global and window limits (`make density-check` passes): Activ 36.1%, Metal1 to Metal5 39.9 to 49.4%, lowest window Metal4 28.7% | Activ 34.25%, Metal1 to Metal5 21.5 to 28.5%, 96 windows below 25% | no fill, not checked |
+| Core clock tree | | 2.074 ns mean insertion, 0.506 ns spread at the slow corner | 2.384 ns, 0.380 ns | 2.317 ns, 0.291 ns |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist with its spare flops against synthesis | the same | the same |
 | Coverage | 90% of lines and branches | 98.3% of lines, 95.8% of branches with the stuck-bit bench (98.1% and 95.5% by the design's own bench, which binds at a release) | 98.1% of lines, 95.5% of branches | the same |
-| Mutants | 85% caught | 30 of 30 (100%), control logic 20 of 20, with the stuck-bit bench (93.3% of the general draw by the design's own bench) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Mutants | 85% caught | 30 of 30 (100%), control logic 20 of 20, with the stuck-bit bench | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 | Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | the same | the same (listed miss) |
 
-Figures come from the run named in the column head unless the cell names a target (runs/ and its table, runs/runs.csv). Run r11's record is `runs/r11_release.rst`, and the spare and ECO trials behind it are in `runs/p10_spare_trials.rst`. What is not closed, or was not checked:
+Figures come from the run named in the column head unless the cell names a target (runs/ and its table, runs/runs.csv). Run r12's record is `runs/r12_release.rst`, that of the first 1.2 layout is `runs/r11_release.rst`, and the spare and ECO trials behind them are in `runs/p10_spare_trials.rst`. What is not closed, or was not checked:
 
-- 287 data pins stay over the 1.0 ns transition limit at the slow corner (25 at the typical one), each behind one of 39 one-times buffers or inverters that setup repair put on a long net. The router's timer reads those edges at a fraction of their value (0.13 ns for a 1.867 ns pin), so no repair stage sees them. Upsizing their drivers in the timing ECO, from a list made by the static timer that sign-off uses, cleared them but left setup at -0.48 ns on growth engine 3's step paths, so it was taken out (`signoff/pending`, design review X4).
-- Three clock pins of claim bank 0's steal queue, behind one clock gate, are over sign-off's 150 ps clock slew at the typical corner (214.6 ps); the flow's own report shows the gate's long output wire at 0.37 ns against 0.3 ns, and no repair stage mended it (`signoff/pending`).
-- The kit's density deck judges every 800 um window over its whole area, so the windows that reach into the notch count the notch as empty and fail AFil.g2 and M1Fil.h to M5Fil.h, and it holds the block to the chip's TopMetal2 minimum. Those rows of `signoff/pending` start with 'tool:'; `make density-check`, which clips each window to the L, stands in and passes (design review X2).
-- Setup is +0.209 ns in sign-off, above r10's +0.129 ns, while the flow's own timing after the ECO read +0.109 ns. Its worst paths run through growth engine 3's step logic, whose cells lie in two clusters 300 um apart with the answer registers 840 um away, so their wires take 1.4 to 2.0 ns and move by tens of picoseconds with small changes of placement (record p10). The timing ECO cannot size its way out of such paths.
-- Global routing ends with 6 tracks of overflow on 6 gcell edges, and detailed routing starts from there and clears its own markers (`signoff/pending`).
-- The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes.
+- Both timing margins are below release 1.1's (+0.129 and +0.062 ns). Setup's worst path runs from claim bank 7's steal count across the crossbar strip to the drain (+0.102 ns), and grounded fill costs it 37 ps in the flow's timing, which the margin holds. Hold's worst are the tower data inputs (+0.022 ns at the fast corner): their registers' clock arrives 145 ps after the register that the port budgets count from, and the flow's own timing read that corner's hold at +0.086 ns, so the flow and sign-off place that reference 64 ps apart; this was read in the reports and not mended (record r12).
+- The kit's density deck flags the 800 um windows that reach into the notch (AFil.g2 and M1Fil.h to M5Fil.h), although its own marker text gives each one's coverage inside the L above 25%, and it holds the block to the chip's TopMetal2 minimum. Those rows of `signoff/pending` start with 'tool:'; `make density-check`, which clips each window to the L, stands in and passes (design review X2). Sign-off's version 1.6d judges them as before.
+- Global routing of run r12 stops with 158 tracks over the adjusted capacity on 146 gcell edges, each with real tracks free; detailed routing starts from there and clears its own markers (`signoff/pending`).
+- The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes (run r12).
 - The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
-- The stuck-bit BIST bench now runs in sign-off as an extra bench of the top, so mutants 20 and 22 are caught there; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds.
+- The stuck-bit BIST bench runs in sign-off as an extra bench of the top, so mutants 20 and 22 are caught there; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds.
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there; `doc/integration.rst` gives the split.
 
 ## Releases
 
 | Release | Commit of RTL and layout | Sign-off run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | f511271 | r11 (`runs/r11_release.rst`) | SIGNOFF OPEN (density windows in the notch, clock and data transitions); as a release not run | fill designed for the routed gaps, the L on prBoundary, spares held, transition limits |
+| 1.2 | 62e2f5f | r12 (`runs/r12_release.rst`) | SIGNOFF FAIL on `record` alone (the recorded wire length, since recorded again), `drc` open on the notch's density windows; as a release not finished when this was written | transitions met at their cause: a tie cell for each constant pin, slew repair with the test ports free, clock gate outputs on a strong driver |
+| 1.2, first layout | f511271 | r11 (`runs/r11_release.rst`) | SIGNOFF OPEN (density windows in the notch, clock and data transitions); as a release not run | fill designed for the routed gaps, the L on prBoundary, spares held, transition limits; superseded by 62e2f5f |
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.2 is the RTL and layout of commit f511271, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` was not run on this layout: the whole run took 67 minutes at three jobs, and a release allows nothing open, so it could only fail on the open items above. The kit's extra DRC rules found no marker on its filled GDS (`make drc-extra`, same record). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, pending rows and the `fill-window` make target, none of which touches the layout.
+Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` was started on the same build folder after the whole run, beside the extra rules, and had not ended when this was written. The kit's extra DRC rules on its filled GDS had not ended when this was written (`make drc-extra`). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures and pending rows, none of which touches the layout.
 
-Each release stays buildable from its commit: `git checkout f511271` (1.2), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
+Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
 
 ## Use
 
