@@ -58,7 +58,7 @@ Figures come from the run named in the column head unless the cell names a targe
 
 Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` was started on the same build folder after the whole run, beside the extra rules, and had not ended when this was written. The kit's extra DRC rules on its filled GDS had not ended when this was written (`make drc-extra`). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures and pending rows, none of which touches the layout.
 
-Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
+Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
 
 ## Use
 
