@@ -45,6 +45,31 @@ L and the coverage over that area, and every one is above the 25% minimum (the l
 30.1% in the window from (1600, 1200) um). Sign-off's version 1.6d, run with ``--only drc`` on run
 r11's GDS in this session, flagged the same windows as before.
 
+The release run
+---------------
+
+``signoff run signoff/nidd_topo.toml --release -j 6 --out build/signoff_release`` ran on the same
+build folder after the whole run, with the routing figures recorded (5603df9's
+``runs/signoff.csv``), beside the extra DRC deck, in 88 minutes:
+
+::
+
+   PASS  electrical   37 of 37 items passed, 1499 s
+   PASS  slack        84 of 84 items passed, 1674 s
+   PASS  clocks       44 of 44 items passed, 3998 s
+   PASS  ir           2 of 2 items passed, 4038 s
+   PASS  mutants      2 of 2 items passed, 4515 s
+   FAIL  drc          3 of 10 items passed, 5229 s
+           fail rule/AFil.g2: 7 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' ...
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL nidd_topo (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+As a release it fails on ``drc`` alone, because a release allows no open item and the density
+windows that reach into the notch and TopMetal2's minimum are open rows starting with 'tool:'.
+Every other check passed, ``record`` included.
+
 Transitions
 -----------
 
@@ -89,6 +114,7 @@ power, virus workload                 148.0 mW                146.7 mW          
 placed cells                          121,257                 122,608                 121,290
 routed wire                           not recorded here       not recorded here       10.50 m
 sign-off verdict                      OPEN (density)          OPEN                    FAIL (record), drc open
+as a release                          FAIL (density)          not run                 FAIL (drc: the notch)
 ===================================== ======================= ======================= =======================
 
 Worst paths

@@ -12,7 +12,7 @@ Static IR drop under the virus workload, run r12, drawn by `make ir-maps` (black
 
 ## Targets and results
 
-Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid out again with a fill designed for the routed gaps, the L drawn on the kit's boundary layer, every spare group held at its own place, and transition limits in the constraints that every data and clock pin meets. Its first layout (commit f511271, run r11) left 287 data pins and 3 clock pins over those limits; the layout of commit 62e2f5f mends them at their cause and is the release. It was built from a clean checkout of commit fcdea86 with an empty build folder and an empty home: `make fill` at eight threads (30 minutes), then `make signoff THREADS=3` beside the kit's extra DRC rules, after the checkout was brought to 62e2f5f, which changes only `signoff/pending` (run r12, `runs/r12_release.rst`). The sign-off command ended with SIGNOFF FAIL on one check, `record`, because `runs/signoff.csv` still held the earlier layout's wire length (4.2% shorter, 2% allowed); its routing figures were recorded again for this layout and committed. Every other check passed but `drc`, whose open items are the density windows that reach into the notch and TopMetal2's minimum, each a pending row starting with 'tool:'. The lock check passed. `signoff run --release` was started on the same build folder after the whole run, beside the extra rules, and had not ended when this was written. The project's clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check, density check and hand-off views passed in the same run.
+Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid out again with a fill designed for the routed gaps, the L drawn on the kit's boundary layer, every spare group held at its own place, and transition limits in the constraints that every data and clock pin meets. Its first layout (commit f511271, run r11) left 287 data pins and 3 clock pins over those limits; the layout of commit 62e2f5f mends them at their cause and is the release. It was built from a clean checkout of commit fcdea86 with an empty build folder and an empty home: `make fill` at eight threads (30 minutes), then `make signoff THREADS=3` beside the kit's extra DRC rules, after the checkout was brought to 62e2f5f, which changes only `signoff/pending` (run r12, `runs/r12_release.rst`). The sign-off command ended with SIGNOFF FAIL on one check, `record`, because `runs/signoff.csv` still held the earlier layout's wire length (4.2% shorter, 2% allowed); its routing figures were recorded again for this layout and committed. Every other check passed but `drc`, whose open items are the density windows that reach into the notch and TopMetal2's minimum, each a pending row starting with 'tool:'. The lock check passed. `signoff run --release` on the same build folder, with the routing figures recorded, ended with SIGNOFF FAIL on `drc` alone, since a release allows nothing open; its other 29 checks passed, `record` included. The project's clock report, scan, reset, BIST and BIST-with-stuck-bits simulations on the final netlist, notch pin check, density check and hand-off views passed in the same run.
 
 | Target | Specification | Release 1.2, run r12 | Release 1.1, run r10 | Release 1.0, run r09 |
 |---|---|---|---|---|
@@ -51,12 +51,12 @@ Figures come from the run named in the column head unless the cell names a targe
 
 | Release | Commit of RTL and layout | Sign-off run | Verdict | Notes |
 |---|---|---|---|---|
-| 1.2 | 62e2f5f | r12 (`runs/r12_release.rst`) | SIGNOFF FAIL on `record` alone (the recorded wire length, since recorded again), `drc` open on the notch's density windows; as a release not finished when this was written | transitions met at their cause: a tie cell for each constant pin, slew repair with the test ports free, clock gate outputs on a strong driver |
+| 1.2 | 62e2f5f | r12 (`runs/r12_release.rst`) | SIGNOFF FAIL on `record` alone (the recorded wire length, since recorded again), `drc` open on the notch's density windows; as a release FAIL on `drc` alone (the same rows) | transitions met at their cause: a tie cell for each constant pin, slew repair with the test ports free, clock gate outputs on a strong driver |
 | 1.2, first layout | f511271 | r11 (`runs/r11_release.rst`) | SIGNOFF OPEN (density windows in the notch, clock and data transitions); as a release not run | fill designed for the routed gaps, the L on prBoundary, spares held, transition limits; superseded by 62e2f5f |
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` was started on the same build folder after the whole run, beside the extra rules, and had not ended when this was written. The kit's extra DRC rules on its filled GDS had not ended when this was written (`make drc-extra`). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures and pending rows, none of which touches the layout.
+Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` on that layout fails on `drc` alone: the windows in the notch and TopMetal2's minimum stay open rows, and a release allows none (record r12). The kit's extra DRC rules on its filled GDS had not ended when this was written (`make drc-extra`). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures and pending rows, none of which touches the layout.
 
 Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
 
