@@ -207,3 +207,12 @@ fast corner. The spread is wider, while the worst clock pin slew fell from 214.6
 
 ``make views-faults`` on this run's views: the eight checks pass on the views as built, and each
 of the nine planted faults makes its own check fail (17 passed, 0 failed).
+
+What was not run
+----------------
+
+``make drc-extra`` started on this run's filled GDS at 22:41, beside the sign-off runs, and its
+extra deck had taken over 5 hours of CPU on one core at 13 GB when the session stopped at 04:00,
+against 2 h 32 min on run r11's GDS. It had not ended, so the kit's extra rules stand unchecked
+on this layout; no result of it is recorded here. Why it ran so much longer was not found; the
+machine ran the whole sign-off, the release run and CI beside it.
