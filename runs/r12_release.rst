@@ -148,9 +148,42 @@ Both margins are below release 1.1's (+0.129 and +0.062 ns), and each loss lies 
   for the mean arrival of ``core_clk``, whose clock arrives at 0.906 ns at the fast corner, while
   the clock of ``twr_data_q[30]`` arrives at 1.051 ns, behind a deeper branch of the tree. The
   input buffer's 0.109 ns then leaves 22 ps against the 50 ps of uncertainty and the register's
-  hold time. The flow's own timing after the ECO read the fast corner's hold at +0.086 ns, so the
-  flow and sign-off place that reference arrival 64 ps apart on this layout; this was found by
-  reading the report and not mended.
+  hold time. The flow's own timing after the ECO read the fast corner's hold at +0.086 ns; why
+  the two differ by 64 ps is given below.
+
+Port budgets in the flow's timing
+---------------------------------
+
+``scripts/port_reference.tcl`` times the tower data input ``twr_data[30]`` at the fast corner in
+OpenSTA, on this run's ECO netlist with both corners loaded as in the flow, once with each set of
+parasitics and once in each order of reading them and the constraints. It was run after the
+session that built r12, on that run's build folder:
+
+========================= ============================ ================= ===============
+Parasitics                Read                         Reference arrival Hold slack (ns)
+                                                       (early, ns)
+========================= ============================ ================= ===============
+sign-off's fast SPEF      before the constraints       0.906             +0.022
+sign-off's fast SPEF      after the constraints        0.971             +0.087
+ECO stage's fast SPEF     before the constraints       0.802             +0.049
+ECO stage's fast SPEF     after the constraints        0.839             +0.086
+========================= ============================ ================= ===============
+
+The first row is sign-off's figure and the last the flow's. The constraints choose the register
+that the port budgets count from when they are read (``at_mean_arrival``), as the one nearest the
+mean clock arrival of ``core_clk`` at that moment. Sign-off reads them after the parasitics; the
+flow's timed stages (``load_timed`` in ``flow/setup.tcl``, then ``read_corners``) read them
+before, so the flow picks the reference on wires without parasitics. Its choice, a register of
+claim bank 0's ingest entries, is clocked 65 ps later on the extracted layout than the one that
+sign-off picks, and every input's hold reads that much better in the flow. With the reference
+picked that way the two extractions give the same slack within 1 ps; picked after the parasitics,
+they differ by 27 ps (+0.049 against +0.022 ns), the rest of the gap. Had the flow picked its
+reference after its own parasitics, it would have read +0.049 ns, still above the 0.04 ns margin
+of its hold repair, so the release's hold would not have changed without a wider margin too. The
+same order holds at every timed stage from global routing on, so port paths at the slow corner
+count from a reference that sign-off would not pick either. This is open: reading the constraints
+again after the parasitics is a flow change that would move release 1.2's layout, and it is left
+for the next layout (README, open items).
 
 Fill and density
 ----------------

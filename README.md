@@ -39,7 +39,7 @@ Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid ou
 
 Figures come from the run named in the column head unless the cell names a target (runs/ and its table, runs/runs.csv). Run r12's record is `runs/r12_release.rst`, that of the first 1.2 layout is `runs/r11_release.rst`, and the spare and ECO trials behind them are in `runs/p10_spare_trials.rst`. What is not closed, or was not checked:
 
-- Both timing margins are below release 1.1's (+0.129 and +0.062 ns). Setup's worst path runs from claim bank 7's steal count across the crossbar strip to the drain (+0.102 ns), and grounded fill costs it 37 ps in the flow's timing, which the margin holds. Hold's worst are the tower data inputs (+0.022 ns at the fast corner): their registers' clock arrives 145 ps after the register that the port budgets count from, and the flow's own timing read that corner's hold at +0.086 ns, so the flow and sign-off place that reference 64 ps apart; this was read in the reports and not mended (record r12).
+- Both timing margins are below release 1.1's (+0.129 and +0.062 ns). Setup's worst path runs from claim bank 7's steal count across the crossbar strip to the drain (+0.102 ns), and grounded fill costs it 37 ps in the flow's timing, which the margin holds. Hold's worst are the tower data inputs (+0.022 ns at the fast corner): their registers' clock arrives 145 ps after the register that the port budgets count from, and the flow's own timing read that corner's hold at +0.086 ns. The cause of those 64 ps is the flow's order of reading: its timed stages read the constraints before the parasitics, so the register that the port budgets count from is picked on wires without parasitics, and on the extracted layout that register is clocked 65 ps later than the one sign-off picks (`scripts/port_reference.tcl` on r12's build, record r12). Picked after its own parasitics, the flow would have read +0.049 ns, still above its 0.04 ns hold margin. Reading the constraints again after the parasitics moves the layout, so it is open for the next layout.
 - The kit's density deck flags the 800 um windows that reach into the notch (AFil.g2 and M1Fil.h to M5Fil.h), although its own marker text gives each one's coverage inside the L above 25%, and it holds the block to the chip's TopMetal2 minimum. Those rows of `signoff/pending` start with 'tool:'; `make density-check`, which clips each window to the L, stands in and passes (design review X2). Sign-off's version 1.6d judges them as before.
 - Global routing of run r12 stops with 158 tracks over the adjusted capacity on 146 gcell edges, each with real tracks free; detailed routing starts from there and clears its own markers (`signoff/pending`).
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes (run r12).
