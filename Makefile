@@ -209,14 +209,18 @@ grid-trial:
 # is written into the build folder, and the run gets a folder of its own.
 # The extra deck ran 2.5 hours on one core on release 1.0's GDS. Fill adds to its work, so its
 # own run gets four times the patience of the whole sign-off, and no time-out stops it first.
+# Given more than two cores, sign-off cuts the extra deck into parts by rule (the latch-up rules
+# apart) and runs up to four of them at once on a die this size; on two it runs the deck whole,
+# which on release 1.2's filled GDS had not ended after 5 hours.
 DRC_EXTRA_PATIENCE ?= 12
+DRC_EXTRA_JOBS ?= 4
 drc-extra: $(ECO_DEF) $(FILL_GDS)
 	mkdir -p $(BUILD)/drc_extra
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = .*/patience = $(DRC_EXTRA_PATIENCE)/' \
 		-e 's|"build/|"$(BUILD)/|' signoff/$(TOP).toml > $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^patience = $(DRC_EXTRA_PATIENCE)$$' $(BUILD)/drc_extra/$(TOP).toml
-	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc -j 2 --out $(BUILD)/signoff_drc_extra
+	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc -j $(DRC_EXTRA_JOBS) --out $(BUILD)/signoff_drc_extra
 
 # Fill of the block's own layers: metal by the router's density fill, Activ and GatPoly by our own
 # KLayout step, merged into the ECO stage's GDS with the L as its boundary. fill prints the density
