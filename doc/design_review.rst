@@ -121,8 +121,8 @@ Release 1.0 (run r09) was read as the chip team would read it before tape-out. E
    * - W1
      - The kit's extra DRC rules were never seen to finish on the release GDS, and sign-off's release bars leave them out at this size.
      - high
-     - ``make drc-extra`` runs the extra deck on the filled GDS in a configuration of its own, with four times the whole sign-off's patience, and is started as soon as the layout exists.
-     - Record r09: release 1.0's GDS, 862 rules, no marker, 2 h 32 min on one core. Record r10: release 1.1's filled GDS with its spares, 862 rules, no marker, 2 h 29 min (the extra deck 2 h 12 min on one core).
+     - ``make drc-extra`` runs the extra deck on the filled GDS in a configuration of its own, with four times the whole sign-off's patience and four cores, so that sign-off runs the extra deck in parts by rule, and is started as soon as the layout exists.
+     - Record r09: release 1.0's GDS, 862 rules, no marker, 2 h 32 min on one core. Record r10: release 1.1's filled GDS with its spares, 862 rules, no marker, 2 h 29 min (the extra deck 2 h 12 min on one core). Record r12: release 1.2's filled GDS, 862 rules, no marker, 57 min with the extra deck in six parts by rule on four cores; whole on one core it had not ended after 5 hours.
    * - W2
      - The block added no fill and its density was never checked, while its abstract blocks Metal1 to TopMetal1 over the whole L.
      - high

@@ -241,11 +241,48 @@ fast corner. The spread is wider, while the worst clock pin slew fell from 214.6
 ``make views-faults`` on this run's views: the eight checks pass on the views as built, and each
 of the nine planted faults makes its own check fail (17 passed, 0 failed).
 
-What was not run
-----------------
+The kit's extra DRC rules
+-------------------------
 
 ``make drc-extra`` started on this run's filled GDS at 22:41, beside the sign-off runs, and its
 extra deck had taken over 5 hours of CPU on one core at 13 GB when the session stopped at 04:00,
-against 2 h 32 min on run r11's GDS. It had not ended, so the kit's extra rules stand unchecked
-on this layout; no result of it is recorded here. Why it ran so much longer was not found; the
-machine ran the whole sign-off, the release run and CI beside it.
+against 2 h 32 min on run r11's GDS. A second call, alone on the machine from 04:26, ran the
+extra deck whole on one core again (``-j 2``), and it was still in a flat width and space check
+after 2 h 41 min of CPU at 10.5 GB when the machine was restarted; neither left a result.
+
+Given more than two cores, sign-off cuts the extra deck into six parts by rule (the latch-up
+rules LU.a, LU.d, LU.d1 and LU.c with LU.c1 apart, the metal and via rules apart, the rest
+together) and runs up to four runs at once on a die of over 1 mm2. Commit 39bdb0f gives the
+target four cores and changes nothing that the layout reads. Its checkout was cloned into an
+empty build folder and an empty home, and ``make fill`` at eight threads rebuilt the layout and
+fill in 11 minutes: the ECO stage's timing (setup +0.123 ns, hold +0.086 ns at the fast corner,
++0.218 ns at the slow one) and the density table above are this run's to the last digit. ``make
+drc-extra`` then ran alone, from 07:49 to 08:46 (57 minutes, 195 minutes of CPU)::
+
+   signoff 1.6d: nidd_topo (block, ihp-sg13g2)
+   OPEN  drc          3 of 10 items passed, 3413 s
+           pass deck: ran 862 KLayout rules, density
+           fail rule/AFil.g2: 7 of '5.6. AFil.g2: Min. Activ coverage ratio ...' [open: tool: ...]
+           fail rule/M1Fil.h: 6 ... M2Fil.h: 7, M3Fil.h: 7, M4Fil.h: 6, M5Fil.h: 5 [open: tool: ...]
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: tool: ...]
+   SIGNOFF PARTIAL nidd_topo (not signed off): 0 passed; open: drc
+
+Every part of the extra deck ended with ``Number of DRC errors for maximum rule set: 0``:
+
+=========== ===================================== ========== ==========
+Part        Rules                                 Time       Memory
+=========== ===================================== ========== ==========
+extra0      every rule of no other part           48.7 min   6.8 GB
+extra1      LU.a                                  10.3 min   2.0 GB
+extra2      LU.d                                  20.9 min   2.4 GB
+extra3      LU.d1                                 21.7 min   3.0 GB
+extra4      LU.c, LU.c1                           27.1 min   4.3 GB
+extra5      metal, TopMetal, via and slot rules   12.9 min   4.7 GB
+=========== ===================================== ========== ==========
+
+The main rules (front, back and well runs) and the gds/wires and gds/cells items passed, as in
+the release run. The seven open items are the 38 density windows that reach into the notch and
+TopMetal2's minimum, the same rows of ``signoff/pending`` as in the release run, with the same
+marker counts. So the kit's extra rules find no marker on release 1.2's GDS, as on run r11's, and
+the pending row that held them unchecked is removed. Why the whole deck on one core ran over 2 h
+41 min here against 2 h 32 min on run r11's GDS was not looked into further.

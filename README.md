@@ -29,7 +29,7 @@ Release 1.2 is the current layout: the same RTL as releases 1.0 and 1.1, laid ou
 | SRAM macros | 15 | 15 | 15 | 15 |
 | Die | at most 9,015,275 um2 (locked outline) | 3,797.76 by 2,373.84 um, 9,015,275 um2 | the same | the same |
 | DRC, LVS, antennas, routing | clean | the kit's main rules pass; 38 density window markers, each a window reaching into the notch whose own text gives its coverage inside the L above 25%, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | main rules pass, 170 density markers, LVS, antennas and routing clean | DRC pass without density, LVS, antennas and routing clean |
-| The kit's extra DRC rules | | not checked: `make drc-extra` ran on the filled GDS from the start of run r12 for over 5 h (the extra deck over 5 h of CPU on one core, against 2 h 32 min on r11's GDS) and had not ended when the session stopped, so no result is recorded (open) | no marker (2 h 29 min) | no marker (2 h 32 min) |
+| The kit's extra DRC rules | | no marker: 862 rules on the filled GDS, the extra deck in six parts by rule, 57 min at four cores (`make drc-extra` on r12's layout rebuilt at commit 39bdb0f, record r12) | no marker (2 h 29 min) | no marker (2 h 32 min) |
 | Density of the L after fill | the kit's rules | every layer within its global and window limits (`make density-check` passes): Activ 36.1%, Metal1 to Metal5 39.9 to 49.4%, lowest window Metal4 28.7% | Activ 34.25%, Metal1 to Metal5 21.5 to 28.5%, 96 windows below 25% | no fill, not checked |
 | Core clock tree | | 2.074 ns mean insertion, 0.506 ns spread at the slow corner | 2.384 ns, 0.380 ns | 2.317 ns, 0.291 ns |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist with its spare flops against synthesis | the same | the same |
@@ -45,7 +45,6 @@ Figures come from the run named in the column head unless the cell names a targe
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes (run r12).
 - The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
 - The stuck-bit BIST bench runs in sign-off as an extra bench of the top, so mutants 20 and 22 are caught there; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds.
-- The kit's extra DRC rules were not checked on release 1.2's layout: `make drc-extra` had not ended after over 5 h (record r12). On the first 1.2 layout (run r11) they found no marker.
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there; `doc/integration.rst` gives the split.
 
 ## Releases
@@ -57,9 +56,9 @@ Figures come from the run named in the column head unless the cell names a targe
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` on that layout fails on `drc` alone: the windows in the notch and TopMetal2's minimum stay open rows, and a release allows none (record r12). The kit's extra DRC rules stand unchecked on this layout: `make drc-extra` ran for over 5 h beside the sign-off runs and had not ended when the session stopped (record r12). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures and pending rows, none of which touches the layout.
+Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` on that layout fails on `drc` alone: the windows in the notch and TopMetal2's minimum stay open rows, and a release allows none (record r12). The kit's extra DRC rules find no marker on this layout: `make drc-extra` on the same layout, rebuilt from a clean checkout of commit 39bdb0f (its ECO timing and density table are r12's to the last digit), ran the 862 rules in 57 minutes with its extra deck cut into six parts by rule, where whole on one core it had not ended after 5 hours (record r12). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures, pending rows and the number of cores that `make drc-extra` gives sign-off, none of which touches the layout.
 
-Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it.
+Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it; at commit 39bdb0f or later `make drc-extra` uses four cores and its parts held 2 to 7 GB each (record r12), while at an earlier commit it runs the extra deck whole on one core for hours.
 
 ## Use
 
