@@ -286,3 +286,12 @@ TopMetal2's minimum, the same rows of ``signoff/pending`` as in the release run,
 marker counts. So the kit's extra rules find no marker on release 1.2's GDS, as on run r11's, and
 the pending row that held them unchecked is removed. Why the whole deck on one core ran over 2 h
 41 min here against 2 h 32 min on run r11's GDS was not looked into further.
+
+Sign-off at a later commit
+--------------------------
+
+On that same rebuilt build folder, ``signoff run signoff/nidd_topo.toml -j 8`` at commit b9bf27a
+(32 minutes) ended with SIGNOFF OPEN on ``drc`` alone, the same notch windows and TopMetal2 rows
+as above; its 29 other checks passed, ``record`` included. Its figures are the release run's:
+setup +0.1017 ns, hold +0.0225 ns, wire length 1.0503e+07 um, 121,290 placed cells and 146.62 mW.
+So a later checkout rebuilds release 1.2's layout and figures, as the README says.

@@ -28,3 +28,4 @@ r10_signoff,2026-12-23,1919269,sign-off,0.129,0.0,0.062,19,170,90159,,,r10_relea
 r11_signoff,2026-12-23,f511271,sign-off,0.209,0.0,0.079,6,33,90159,,,r11_release.rst
 r12_signoff,2026-12-24,62e2f5f,sign-off,0.102,0.0,0.022,158,38,90159,,,r12_release.rst
 r12_drc_extra,2026-12-24,39bdb0f,extra DRC rules,,,,,39,,,,r12_release.rst
+r12_recheck_signoff,2026-12-24,b9bf27a,sign-off,0.102,0.0,0.022,,39,90159,,,r12_release.rst

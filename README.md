@@ -58,7 +58,7 @@ Figures come from the run named in the column head unless the cell names a targe
 
 Release 1.2 is the RTL and layout of commit 62e2f5f, declared with its open items listed above, each a row of `signoff/pending` with its figure. `signoff run --release` on that layout fails on `drc` alone: the windows in the notch and TopMetal2's minimum stay open rows, and a release allows none (record r12). The kit's extra DRC rules find no marker on this layout: `make drc-extra` on the same layout, rebuilt from a clean checkout of commit 39bdb0f (its ECO timing and density table are r12's to the last digit), ran the 862 rules in 57 minutes with its extra deck cut into six parts by rule, where whole on one core it had not ended after 5 hours (record r12). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) are built from that layout, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pictures, the recorded figures, pending rows and the number of cores that `make drc-extra` gives sign-off, none of which touches the layout.
 
-Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it; at commit 39bdb0f or later `make drc-extra` uses four cores and its parts held 2 to 7 GB each (record r12), while at an earlier commit it runs the extra deck whole on one core for hours.
+Each release stays buildable from its commit: `git checkout 62e2f5f` (1.2; a later commit builds the same layout and holds r12's recorded figures, so its `record` check passes), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. At commit b9bf27a, sign-off on the rebuilt layout ended with SIGNOFF OPEN on `drc` alone (the same rows), `record` passing, and r12's figures to the last digit (record r12). Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it; at commit 39bdb0f or later `make drc-extra` uses four cores and its parts held 2 to 7 GB each (record r12), while at an earlier commit it runs the extra deck whole on one core for hours.
 
 ## Use
 
