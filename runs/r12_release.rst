@@ -257,7 +257,8 @@ target four cores and changes nothing that the layout reads. Its checkout was cl
 empty build folder and an empty home, and ``make fill`` at eight threads rebuilt the layout and
 fill in 11 minutes: the ECO stage's timing (setup +0.123 ns, hold +0.086 ns at the fast corner,
 +0.218 ns at the slow one) and the density table above are this run's to the last digit. ``make
-drc-extra`` then ran alone, from 07:49 to 08:46 (57 minutes, 195 minutes of CPU)::
+drc-extra`` then ran alone, from 07:49 to 08:46 (57 minutes, 195 minutes of CPU); its report,
+condensed, with the five M*Fil.h lines on one and each pending reason cut::
 
    signoff 1.6d: nidd_topo (block, ihp-sg13g2)
    OPEN  drc          3 of 10 items passed, 3413 s
@@ -280,12 +281,13 @@ extra4      LU.c, LU.c1                           27.1 min   4.3 GB
 extra5      metal, TopMetal, via and slot rules   12.9 min   4.7 GB
 =========== ===================================== ========== ==========
 
-The main rules (front, back and well runs) and the gds/wires and gds/cells items passed, as in
-the release run. The seven open items are the 38 density windows that reach into the notch and
+The main deck's front, back and well runs found no marker, and the gds/wires and gds/cells items
+passed, as in the release run. The seven open items are the 38 density windows that reach into the notch and
 TopMetal2's minimum, the same rows of ``signoff/pending`` as in the release run, with the same
-marker counts. So the kit's extra rules find no marker on release 1.2's GDS, as on run r11's, and
+marker counts; sign-off's figure ``drc_violations`` of 39 is these 38 windows and TM2.c's one
+marker. So the kit's extra rules find no marker on release 1.2's GDS, as on run r11's, and
 the pending row that held them unchecked is removed. Why the whole deck on one core ran over 2 h
-41 min here against 2 h 32 min on run r11's GDS was not looked into further.
+41 min on this run's GDS against 2 h 32 min on run r11's GDS was not looked into further.
 
 Sign-off at a later commit
 --------------------------
