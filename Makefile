@@ -71,7 +71,7 @@ $(FLOORPLAN_DEF): $(SYNTH_NETLIST) $(SDC_FILES) $(addprefix flow/,setup.tcl floo
 		|| { tail -30 $(BUILD)/floorplan/floorplan.log; exit 1; }
 
 place: $(PLACE_DEF)
-$(PLACE_DEF): $(FLOORPLAN_DEF) $(addprefix flow/,setup.tcl place.tcl scan.tcl spares.tcl)
+$(PLACE_DEF): $(FLOORPLAN_DEF) $(addprefix flow/,setup.tcl place.tcl scan.tcl spares.tcl port_cells.tcl)
 	mkdir -p $(BUILD)/place
 	$(LAYOUT_ENV) $(route) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
 		|| { tail -30 $(BUILD)/place/place.log; exit 1; }
@@ -80,7 +80,7 @@ $(PLACE_DEF): $(FLOORPLAN_DEF) $(addprefix flow/,setup.tcl place.tcl scan.tcl sp
 # which can be judged from the congestion map, then the detailed route. finish adds filler,
 # writes the DEF, the netlist and the GDS, and extracts.
 cts: $(CTS_DEF)
-$(CTS_DEF): $(PLACE_DEF) $(addprefix flow/,setup.tcl clock.tcl) $(wildcard tools/hooks/clock_options.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_options.tcl)
+$(CTS_DEF): $(PLACE_DEF) $(addprefix flow/,setup.tcl clock.tcl port_cells.tcl) $(wildcard tools/hooks/clock_options.tcl tools/hooks/clock_tree.tcl tools/hooks/repair_options.tcl)
 	mkdir -p $(BUILD)/cts
 	$(LAYOUT_ENV) $(route) flow/clock.tcl > $(BUILD)/cts/cts.log 2>&1 \
 		|| { tail -30 $(BUILD)/cts/cts.log; exit 1; }
@@ -150,6 +150,46 @@ port-check-faults:
 	! grep -v "kinder than sign-off" $(PORT_CHECK_DIR)/old_order/summary.txt | grep -q "^FAIL"
 	echo "ok old order: fail"
 
+# The cell at every signal pin of the ECO stage, with its place, wire, loads and transitions, and the
+# check that it is the port net's only cell, fixed and dont_touch, beside its pin on a short wire.
+# 35 um covers the corner of the notch, where the 66 buffers of the tower bus share the rows of
+# both edges. ahb_htrans[0] is not read by the logic, so it has no cell.
+PORT_TABLE_DIR ?= $(BUILD)/port_table
+PORT_TABLE := $(PORT_TABLE_DIR)/port_table.tsv
+PORT_MAX_DISTANCE_UM := 35
+PORT_MAX_WIRE_UM := 40
+PORT_UNREAD := ahb_htrans[0]
+PORT_TABLE_CHECK = python3 scripts/check_port_table.py --netlist $(BUILD)/eco/$(TOP).v \
+	--max-distance $(PORT_MAX_DISTANCE_UM) --max-wire $(PORT_MAX_WIRE_UM) $(addprefix --unread ,$(PORT_UNREAD))
+# router session on $(2) writing its table into folder $(1)
+port_table_run = BUILD=$(abspath $(BUILD)) PORT_TABLE_OUT=$(abspath $(1)) THREADS=$(THREADS) $(route) $(2) \
+	> $(1)/port_table.log 2>&1 || { tail -30 $(1)/port_table.log; exit 1; }
+.PHONY: port-table port-table-faults
+
+$(PORT_TABLE): $(ECO_DEF) scripts/port_table.tcl
+	mkdir -p $(PORT_TABLE_DIR)
+	$(call port_table_run,$(PORT_TABLE_DIR),scripts/port_table.tcl)
+
+port-table: $(PORT_TABLE)
+	$(PORT_TABLE_CHECK) $(PORT_TABLE) | tee $(PORT_TABLE_DIR)/check.txt
+
+# The cell behind twr_valid moved 300 um must fail the check, on twr_valid alone where the layout
+# itself passes, and a table cut short must fail it too.
+port-table-faults: $(PORT_TABLE)
+	mkdir -p $(PORT_TABLE_DIR)/moved $(PORT_TABLE_DIR)/truncated
+	$(call port_table_run,$(PORT_TABLE_DIR)/moved,scripts/port_table_fault.tcl)
+	if $(PORT_TABLE_CHECK) $(PORT_TABLE_DIR)/moved/port_table.tsv > $(PORT_TABLE_DIR)/moved/check.txt; then \
+		echo "WRONG moved twr_valid: pass"; exit 1; fi
+	grep "^FAIL port_table: twr_valid: .* um from the pin, over" $(PORT_TABLE_DIR)/moved/check.txt
+	if $(PORT_TABLE_CHECK) $(PORT_TABLE) > /dev/null; then \
+		! grep "^FAIL port_table: " $(PORT_TABLE_DIR)/moved/check.txt | grep -v "^FAIL port_table: twr_valid: .* um from the pin, over"; fi
+	echo "ok moved twr_valid: fail"
+	head -c -100 $(PORT_TABLE) > $(PORT_TABLE_DIR)/truncated/port_table.tsv
+	if $(PORT_TABLE_CHECK) $(PORT_TABLE_DIR)/truncated/port_table.tsv > $(PORT_TABLE_DIR)/truncated/check.txt; then \
+		echo "WRONG truncated table: pass"; exit 1; fi
+	grep "^FAIL port_table: table: " $(PORT_TABLE_DIR)/truncated/check.txt
+	echo "ok truncated table: fail"
+
 # Clock cells' share of the workload power within 200 um of each rail's worst pin, from the last
 # whole sign-off run, and the drop estimated again with those cells at no power: the most that
 # spreading them could gain.
@@ -206,6 +246,7 @@ integration-tables:
 	python3 flow/scripts/tap_currents.py $(BUILD)/signoff/ir/VDD.current.csv $(BUILD)/signoff/ir/VSS.current.csv \
 		--sources $(BUILD)/floorplan/power_sources.tsv --def $(BUILD)/signoff/layout/final.def \
 		--run $(SIGNOFF_RUN) --rst doc/generated/taps.rst
+	$(MAKE) --no-print-directory $(PORT_TABLE) && python3 scripts/port_table_rst.py $(PORT_TABLE) doc/generated/port_loads.rst --run $(SIGNOFF_RUN)
 
 # Drop estimate of both rails on a saved stage, at the instance powers of the last whole sign-off
 # run's workload. The router's own drop analysis read five times sign-off's drop on the same

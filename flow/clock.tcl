@@ -5,31 +5,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design place
 file mkdir $build_dir/cts
 
-# Port buffers
-# Setup repair in placement can hang a load straight on an input port again (trst_n onto the TDO
-# register), and sign-off wants a buffer between every port and its logic.
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk hclk tck}} continue
-  set net [$port getNet]
-  if {$net eq "NULL"} continue
-  set loads [$net getITerms]
-  if {![llength $loads]} continue
-  set first_master [[[lindex $loads 0] getInst] getMaster]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first_master getName]]} continue
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName]
-  puts "clock: buffer added on port [$port getName]"
-}
-
-# With the spares in place, setup repair after the tree took the trst_n buffer's register back
-# onto the port. Each input port's net is now kept as it is, with its one load, which hold
-# repair may still resize into a delay cell.
-set port_nets {}
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getName] in {core_clk hclk tck} || [$port getNet] eq "NULL"} continue
-  lappend port_nets [[$port getNet] getName]
-}
-set_dont_touch [get_nets $port_nets]
-puts "clock: [llength $port_nets] input port nets kept"
+# Port cells
+# Every port must still have the one buffer that the place stage fixed beside its pin.
+source $flow_dir/port_cells.tcl
+puts "clock: [keep_port_cells] port cells kept"
 
 # Trees
 # IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaves are clustered by 8.
@@ -43,6 +22,8 @@ run_hook clock_options
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 300 {*}$tree_options
 run_hook clock_tree
+buffer_clock_ports sg13g2_buf_16
+keep_port_cells 1
 
 # Clock gate outputs
 # The gates are one-times cells that stay beside their enable logic, and the tree builder puts
@@ -103,6 +84,7 @@ repair_slews
 repair_timing -hold -hold_margin 0.1 {*}$repair_options
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
 detailed_placement
+fix_port_cells 1
 check_placement
 
 # Reports

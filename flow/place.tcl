@@ -103,9 +103,13 @@ save_stage place_global
 
 # Port buffers and electrical repair
 # buffer_ports also puts a buffer on scan_en, which repair then grows into a tree for its
-# thousands of scan flop and clock gate loads.
+# thousands of scan flop and clock gate loads. Every port buffer is then set beside its pin and
+# kept there. Repair had replaced some by its own cells far inside, and the notch's twr_valid
+# then drove 815 um of wire, which the hand-off timing model could not follow (run r13).
 estimate_parasitics -placement
 buffer_ports
+source $flow_dir/port_cells.tcl
+puts "place: [llength [place_port_cells sg13g2_buf_4 sg13g2_buf_4]] port buffers beside their pins"
 repair_slews
 
 # Timing before setup repair
@@ -136,6 +140,7 @@ run_hook place_repair
 save_stage place_repair
 
 detailed_placement
+fix_port_cells
 improve_placement
 
 # Legalization moves some cells a long way (over 200 um) out of the macro halos, and the paths
