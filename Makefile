@@ -190,6 +190,19 @@ port-table-faults: $(PORT_TABLE)
 	grep "^FAIL port_table: table: " $(PORT_TABLE_DIR)/truncated/check.txt
 	echo "ok truncated table: fail"
 
+# Hold repair's cells, area and power by stage, and the endpoints that needed them
+.PHONY: hold-cost hold-cost-faults
+hold-cost:
+	test -n "$(HOLD_RUN)" || { echo "hold-cost: name the run, as in HOLD_RUN=r13"; exit 1; }
+	rm -rf $(BUILD)/hold_cost
+	python3 scripts/hold_cost.py $(BUILD) --run $(HOLD_RUN) --out $(BUILD)/hold_cost \
+		$(if $(wildcard $(POWER_TABLE)),--power $(POWER_TABLE))
+
+hold-cost-faults:
+	rm -rf $(BUILD)/hold_cost/faults
+	python3 scripts/hold_cost.py $(BUILD) --out $(BUILD)/hold_cost/faults --faults tests/cases/hold_cost_faults \
+		$(if $(wildcard $(POWER_TABLE)),--power $(POWER_TABLE))
+
 # Clock cells' share of the workload power within 200 um of each rail's worst pin, from the last
 # whole sign-off run, and the drop estimated again with those cells at no power: the most that
 # spreading them could gain.
