@@ -203,6 +203,26 @@ hold-cost-faults:
 	python3 scripts/hold_cost.py $(BUILD) --out $(BUILD)/hold_cost/faults --faults tests/cases/hold_cost_faults \
 		$(if $(wildcard $(POWER_TABLE)),--power $(POWER_TABLE))
 
+# Unit map of a stage's DEF (the ECO stage unless UNIT_STAGE names another): the unit of every
+# standard cell, each unit's place against its planned region, a picture, and where the nets of
+# UNIT_LINKS lead. UNIT_RUN names the run in the table and the picture. The faults target holds
+# the adjacency service to its planned region, which must pass, and to the short leg, which must fail.
+UNIT_STAGE ?= eco
+UNIT_DEF = $(BUILD)/$(UNIT_STAGE)/$(TOP).def
+UNIT_LINKS ?= engine 3@left column upper channel
+UNIT_MAP = python3 scripts/unit_map.py $(UNIT_DEF) --stage $(UNIT_STAGE)
+.PHONY: unit-map unit-map-faults
+unit-map: $(UNIT_DEF)
+	test -n "$(UNIT_RUN)" || { echo "unit-map: name the run, as in UNIT_RUN=r13"; exit 1; }
+	$(UNIT_MAP) --out $(BUILD)/unit_map --run $(UNIT_RUN) --rst $(BUILD)/unit_map/units.rst \
+		--png $(BUILD)/unit_map/units.png --cells $(if $(UNIT_LINKS),--links "$(UNIT_LINKS)")
+
+unit-map-faults: $(UNIT_DEF)
+	$(UNIT_MAP) --out $(BUILD)/unit_map/faults --check --guided adjacency
+	status=0; $(UNIT_MAP) --out $(BUILD)/unit_map/faults --check --guided "adjacency=short leg left" || status=$$?; \
+		test $$status -eq 1 || { echo "FAIL unit-map-faults: the planted case ended with $$status, not 1"; exit 1; }
+	echo "PASS unit-map-faults: adjacency passes in its planned region and fails in the short leg"
+
 # Clock cells' share of the workload power within 200 um of each rail's worst pin, from the last
 # whole sign-off run, and the drop estimated again with those cells at no power: the most that
 # spreading them could gain.
