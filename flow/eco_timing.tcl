@@ -27,7 +27,10 @@ global_route -start_incremental
 repair_slews -slew_margin 20
 
 # Setup
-# Two passes, to 0.04 and then 0.12 ns in this stage's own timing, as in release 1.1. Each runs as
+# Three passes, to 0.04, 0.12 and 0.30 ns in this stage's own timing, which now equals sign-off's
+# within a few picoseconds. The last pass is what holds setup above release 1.3's 0.233 ns once
+# the placement changes: on a trial with the port buffers fixed at their pins the first two found
+# nothing to do at 0.178 ns, and the third took it to 0.298 ns for 2 um2 of cell area. Each runs as
 # a trial, opened and closed by the router's hooks, and is kept only if it brings the ends below
 # its margin closer. A pass whose steps are all taken back still strips the detailed wires of
 # every net it tried (about 1,000 nets of growth engine 3's step logic), and routing them again
@@ -55,6 +58,7 @@ proc setup_pass {margin} {
 
 setup_pass 0.04
 setup_pass 0.12
+setup_pass 0.30
 
 # Hold
 # Hold keeps 0.1 ns in hand. On run r12 sign-off's own extraction read the tower inputs 27 ps
