@@ -485,6 +485,7 @@ signoff: $(ECO_DEF) $(FILL_GDS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory port-check port-check-faults || status=1; \
+	$(MAKE) --no-print-directory port-table port-table-faults || status=1; \
 	$(MAKE) -k --no-print-directory scan-sim reset-sim bist-sim bist-fault-sim capture-sim capture-faults NETLIST=$(ECO_NETLIST) \
 		CHAIN_ORDER=$(BUILD)/place/scan_chains.tsv || status=1; \
 	$(MAKE) --no-print-directory notch-pins || status=1; \

@@ -61,10 +61,9 @@ setup_pass 0.12
 setup_pass 0.30
 
 # Hold
-# Hold keeps 0.1 ns in hand. On run r12 sign-off's own extraction read the tower inputs 27 ps
-# worse than ours, with the port budgets counted from the same point, and the target is the
-# 0.062 ns of release 1.1.
-repair_timing -hold -hold_margin 0.1 {*}$repair_options
+# Hold keeps 0.105 ns in hand. The stage's timing now equals sign-off's, and at 0.1 ns the padded
+# paths came out at 0.1004 ns in sign-off, just under release 1.3's 0.101 ns.
+repair_timing -hold -hold_margin 0.105 {*}$repair_options
 
 # Legalizing
 # Only new and resized cells may move, so the routes of every other net stay as they are. The

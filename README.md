@@ -87,7 +87,7 @@ The project needs the installed `signoff` command, which makes every sign-off ch
 | `make overflow-map` | Every overflowed edge of the global route with its layer, the nets across it by kind and the cells beside it, in tables and pictures |
 | `make capture-sim`, `make capture-faults` | Scan capture on a netlist: every chain loaded with a random state, one capture pulse a clock, every unloaded bit against the synthesized netlist; and the check failing on a stuck net and an open capture input |
 | `make drc-extra` | The kit's DRC deck with its extra rules on the filled GDS, in a configuration of its own with more patience |
-| `make signoff` | The whole level from a clean checkout to the filled GDS, the sign-off command, then the project's clock report, port check and its planted case, the scan, reset, BIST, BIST-with-stuck-bits and scan capture simulations on the final netlist with the capture check's planted faults, the notch pin check, the density check and the hand-off views |
+| `make signoff` | The whole level from a clean checkout to the filled GDS, the sign-off command, then the project's clock report, port check and its planted case, the port table and its planted cases, the scan, reset, BIST, BIST-with-stuck-bits and scan capture simulations on the final netlist with the capture check's planted faults, the notch pin check, the density check and the hand-off views |
 
 `python3 model/gen_cases.py` writes the test cases in `tests/cases/` from the reference model. `tb/run.sh` runs the top-level bench in both simulators, and `tests/unit/*/run.sh` the unit benches. `scripts/path_stages.tcl` times one path at every saved stage of a build.
 
