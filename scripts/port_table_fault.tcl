@@ -32,8 +32,12 @@ proc move_port_cell {port distance_um} {
       if {$new_y < [$box yMin] || $new_y >= [$box yMax] || $new_x < [$box xMin] || $new_x + $width > [$box xMax]} continue
       set site_width [[$row getSite] getWidth]
       set snapped_x [expr {[$box xMin] + (($new_x - [$box xMin]) / $site_width) * $site_width}]
+      # The release holds its port cells fixed, and a fixed cell cannot be moved until it is freed
+      set status [$instance getPlacementStatus]
+      $instance setPlacementStatus PLACED
       $instance setOrient [$row getOrient]
       $instance setLocation $snapped_x [$box yMin]
+      $instance setPlacementStatus $status
       puts [format "port_table_fault: %s (%s) of %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, status %s" \
         [$instance getName] [[$instance getMaster] getName] $port [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
         [expr {double($snapped_x) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$instance getPlacementStatus]]
