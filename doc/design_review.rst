@@ -224,6 +224,41 @@ Release 1.2 (run r12) was read again before hand-off. Release 1.3 is the same RT
      - ``capture-sim`` loads every chain with a random state, gives one capture pulse on each clock and compares every unloaded bit with the synthesized netlist given the same state. ``capture-faults`` shows a stuck net and an open capture input failing it.
      - Netlist tests chapter; ``make signoff`` in run r13: 64 patterns, 1,426,944 captured bits, no mismatch; both planted faults caught.
 
+Review of release 1.3
+---------------------
+
+Release 1.3 (run r13) was read again before hand-off. Release 1.4 is the same RTL laid out again with these rows worked, and run r14 is its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Port buffers were not held at their pins. ``twr_valid`` drove its first cell 821 um away, so the chip would see that wire as the port's load, and the hand-off timing model missed flat timing on ``twr_valid`` by 17 to 19 ps at the fast and typical corners.
+     - medium
+     - Every port's buffer is set beside its pin in placement and fixed there to the end, with the cell and the port net dont_touch, and each clock port drives its tree's root through a fixed buffer at its pin (floorplan chapter, Port cells). ``make port-table`` lists each port's cell, distance, wire, load and transition, and fails on a cell that is not fixed, not kept or over 35 um from its pin.
+     - ``make port-table`` and ``make port-table-faults`` (a buffer moved 300 um and a cut table both fail) in ``make signoff``; ``make views-check`` at all three corners within 15 ps. Record r14.
+   * - Z2
+     - Growth engine 3's logic filled the east end of the left column's upper bank channel, 1.4 mm from its FIFO, where most of the global route's overflow and the five worst setup paths lay, and no attempt had guided where the engines go.
+     - medium
+     - ``make unit-map`` maps every cell to its unit against the floorplan's regions. The cells in that channel are engine 3's sums datapath, which leads from its answer registers beside the banks to the cluster table's send queue of engine 3, the westmost of the four. Held to their regions by placement regions, the engines' registers or the send queues wrecked placement and global routing (up to 300,000 tracks over), and the placer's register spreading was not the cause. Not closed: the release's global route ends 39 tracks over on 31 edges (run r13: 84), in the same channel and the pair gap.
+     - Record r14: the unit map and its picture in the floorplan chapter, the attempts with their figures, and the pending row ``global_route_overflow``.
+   * - Z3
+     - The cluster table's record gates each clock about 100 registers over 1.2 by 0.8 mm, and make the late end of the 0.391 ns spread; cloning them by register cluster had not been tried.
+     - low
+     - Tried and not taken. Cloning every gate whose registers spread over 0.5 mm (458 clones) or 0.8 mm (260 clones), each clone at its cluster's centre, narrowed the spread after the tree in one case but widened it after routing to 0.434 and 0.459 ns, cost 243 to 578 clock buffers and 8 to 11% more clock power, and in the first case lost setup at the ECO. Release 1.3's tree is kept.
+     - Record r14, section on clock gates: both trials against a baseline built the same way.
+   * - Z4
+     - The timing ECO padded every hold path to 0.1 ns, and no record gave the hold cells' count, area and power or how many endpoints needed them.
+     - low
+     - ``make hold-cost`` counts the cells that hold repair added at each stage with their area and workload power, and the endpoints behind them; ``make hold-cost-faults`` shows it failing on renamed, missing and unpowered hold cells.
+     - Record r14: the hold cells of run r13 and of the release layout.
+
 Found in later work
 -------------------
 

@@ -105,9 +105,9 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 
 .. figure:: layout_crossbar.png
    :width: 100%
-   :alt: Crossbar strip of the routed layout of run r12
+   :alt: Crossbar strip of the routed layout of run r14
 
-   The crossbar strip in the routed layout of run r12 (release 1.2) after the timing ECO, drawn by ``make picture PICTURE_RUN=r12`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+   The crossbar strip in the routed layout of run r14 (release 1.4) after the timing ECO, drawn by ``make picture PICTURE_RUN=r14`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
 
 Keep-outs
 ---------
@@ -151,9 +151,43 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 
 .. figure:: layout_notch.png
    :width: 100%
-   :alt: Notch corner of the routed layout of run r12
+   :alt: Notch corner of the routed layout of run r14
 
-   The notch's inner corner in the routed layout of run r12 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+   The notch's inner corner in the routed layout of run r14 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+
+Port cells
+----------
+
+Every port has exactly one cell on its net: the buffer behind an input or ahead of an output. The place stage puts that buffer (``sg13g2_buf_4``) on the first free site inside the core next to its pin, right after the port buffers are made, and fixes it there from the first legalization to the end. The cell and the port's net are marked dont_touch, so that no repair resizes the cell, replaces it or hangs another load on the port, and the ECO stage moves only new and resized cells. Before this, repair had replaced some port buffers by its own cells deep inside the block. ``twr_valid`` then drove 821 um of wire to its first cell, and the chip would have seen 178 to 226 fF on the port where the hand-off timing model assumes one pin (run r13). The clock ports get a ``sg13g2_buf_16`` at the pin after the tree is built, which drives the wire to the tree's root buffer, so every sink sees the same added delay and the chip's clock driver sees one cell.
+
+A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9 um of their pin, and the farthest is 31 um, at the notch's inner corner, where the 66 buffers of the tower bus share the rows below the horizontal edge and left of the vertical one. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 640 to 790 um from their pins, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
+
+.. list-table:: Port cells of run r14 by edge (``make port-table``)
+   :header-rows: 1
+   :widths: 30 15 20 20
+
+   * - Edge
+     - Ports
+     - Median distance (um)
+     - Largest (um)
+   * - bottom
+     - 120
+     - 8.5
+     - 21.9
+   * - left
+     - 67
+     - 8.2
+     - 18.0
+   * - notch, horizontal edge
+     - 32
+     - 14.1
+     - 20.8
+   * - notch, vertical edge
+     - 34
+     - 10.3
+     - 30.6
+
+``ahb_htrans[0]`` has no cell because the logic does not read it (interface chapter), and the check is told so by name.
 
 Power grid
 ----------
@@ -261,32 +295,121 @@ After stitching, global placement runs again, timing-driven and routability-driv
 
 Tie cells are made after the timing-driven placement, one beside each constant pin, and repair then joins those that stand close up to the fanout limit. The constant nets are kept from that placement's own buffering. Made before it, as in run r12, the 23,000 ties moved growth engine 2's logic into the corner of the L below the noise channel, and global routing overflowed there (Global routing below).
 
+Units against the regions
+-------------------------
+
+``make unit-map`` gives every placed cell its unit and sets each unit against the region that the table above gives it. Registers keep their unit's name through synthesis. Every other cell takes the unit of the registers nearest to it over signal nets, leaving out clock, reset, scan enable, test mode and tie nets and nets of more than 32 pins. The regions are cut from the outline and the macros' places, so the map follows the floorplan.
+
+.. list-table:: Units of run r14 (ECO stage), by ``make unit-map``
+   :header-rows: 1
+   :widths: 16 9 14 25 25 11
+
+   * - Unit
+     - Cells
+     - Centre (um)
+     - Box of 90% of cells (um)
+     - Planned region
+     - Inside
+   * - engine 0
+     - 7,986
+     - 2332, 850
+     - 1821-2820, 259-1295
+     - crossbar gap and lower FIFO channel
+     - 44%
+   * - engine 1
+     - 7,879
+     - 2088, 1160
+     - 1188-3097, 391-1567
+     - crossbar gap and lower FIFO channel
+     - 18%
+   * - engine 2
+     - 7,784
+     - 2206, 1044
+     - 1244-3388, 792-1223
+     - crossbar gap and upper FIFO channel
+     - 19%
+   * - engine 3
+     - 8,025
+     - 1811, 886
+     - 730-2976, 618-1144
+     - crossbar gap and upper FIFO channel
+     - 17%
+   * - claim banks 0 to 7
+     - 1,813 to 2,054 each
+     - in or beside their columns
+     - up to 351-2454, 25-864 (bank 0)
+     - their own bank channel
+     - 30 to 85%
+   * - ingest
+     - 8,397
+     - 2057, 669
+     - 1606-2476, 251-1722
+     - notch corner
+     - 5%
+   * - seed queue
+     - 10,019
+     - 1697, 1975
+     - 1507-1850, 1684-2217
+     - notch corner
+     - 0%
+   * - cluster tables
+     - 28,759
+     - 741, 1698
+     - 192-1469, 1181-2228
+     - short leg, left
+     - 67%
+   * - record unit
+     - 5,656
+     - 194, 1381
+     - 21-933, 1079-2028
+     - short leg, left
+     - 71%
+   * - adjacency
+     - 1,503
+     - 3129, 554
+     - 2821-3546, 285-671
+     - long leg, right
+     - 99%
+   * - control
+     - 3,281
+     - 2869, 349
+     - 1848-3388, 28-875
+     - long leg, right
+     - 92%
+
+The placer keeps the banks, tables, record unit, adjacency service and control near their plan, and puts the engines where their results go. Each engine's sums datapath (the weighting products and adders from its answer registers to its running sums) sits between the answer registers, which stand beside the banks' response registers, and the cluster table's send queue of that engine at the foot of the short leg. Engine 3's queue is the westmost of the four, so 1,376 of engine 3's cells fill the east end of the left column's upper bank channel, and engines 1 and 2 sit up beside the seed queue and in the notch corner. Ingest sits in the crossbar gap rather than below the noise table, and the seed queue above it. Holding the engines' registers, or the send queues, to a placement region made placement and global routing far worse (record r14), so the plan's table stays the intent and the map shows the result.
+
+.. figure:: unit_map.png
+   :width: 100%
+
+   Every standard cell of run r14's ECO stage in its unit's colour, with each unit's 90% box and centre, drawn by ``make unit-map`` (``scripts/unit_map.py``). The banks' logic is drawn in one colour.
+
 Global routing
 --------------
 
-``make overflow-map`` maps each overflowed gcell edge of the global route with its layer, the nets across it by kind and the cells beside it. Run r12 ended 158 tracks over the adjusted capacity, two thirds of it on Metal2 and Metal4 in the corner of the L below the noise channel's mouth. That corner is now held to 40% density, and the ties are made after the timed placement. The release layout (run r13) ends 84 tracks over on 64 edges: most of them at the east end of the left column's upper bank channel, where growth engine 3's logic fills the gcells to 86%, and the rest in the gap between the bank pairs, where the drain's buses cross. Detailed routing clears them. The attempts that moved this figure are listed in record r13.
-
-.. figure:: congestion_r12.png
-   :width: 100%
-
-   Overflowed edges of run r12's global route (red, numbered by hot spot) over the cell density, drawn by ``make overflow-map`` (``flow/scripts/overflow_map.py``).
+``make overflow-map`` maps each overflowed gcell edge of the global route with its layer, the nets across it by kind and the cells beside it. Run r12 ended 158 tracks over the adjusted capacity, two thirds of it on Metal2 and Metal4 in the corner of the L below the noise channel's mouth. That corner is now held to 40% density, and the ties are made after the timed placement. Run r13 ended 84 tracks over on 64 edges and the release layout (run r14) 39 tracks on 31 edges by the router's count, in the same two places: the east end of the left column's upper bank channel, where growth engine 3's sums datapath fills the gcells to 84% (Units against the regions above), and the gap between the bank pairs, where the drain's buses cross. The congestion report, which counts every edge over its adjusted capacity, gives 317 tracks on 233 edges for run r14. Detailed routing clears them. The attempts are listed in records r13 and r14.
 
 .. figure:: congestion_r13.png
    :width: 100%
 
-   The same for the release layout, run r13.
+   Overflowed edges of run r13's global route (red, numbered by hot spot) over the cell density, drawn by ``make overflow-map`` (``flow/scripts/overflow_map.py``).
+
+.. figure:: congestion_r14.png
+   :width: 100%
+
+   The same for the release layout, run r14.
 
 Clock tree
 ----------
 
-The tree of ``core_clk`` is built with a skew bound of 0.23 ns and then evened out (tools/README.rst). At its third level the tree splits into a west half, which serves the bank columns and the upper arm (12,741 registers), and an east half for the growth engines and the right of the long leg (9,247). ``make clock-branches`` groups every sink by the clock gate that it hangs behind. On run r13 the registers arrive between 2.026 and 2.416 ns at the slow corner (mean 2.202 ns, spread 0.391 ns, against 0.506 ns in run r12). The two ends are single branches rather than whole modules:
+The tree of ``core_clk`` is built with a skew bound of 0.23 ns and then evened out (tools/README.rst). A ``sg13g2_buf_16`` at the pin drives the wire to the root buffer (Port cells above). At its third level the tree splits into a west half, which serves the bank columns and the upper arm, and an east half for the growth engines and the right of the long leg. ``make clock-branches`` groups every sink by the clock gate that it hangs behind. On run r14 the registers arrive between 2.203 and 2.728 ns at the slow corner (mean 2.409 ns, spread 0.525 ns, against 0.391 ns in run r13 and 0.291 ns in release 1.0). The mean is 0.2 ns later than in run r13 because of the wire from the pin to the root. The two ends are:
 
-- The late end is the register file's table gate (``u_regs.u_table_gate``, 76 registers at 2.30 to 2.42 ns at the east end of the long leg), one level deeper than its neighbours, and the cluster table's record gates, whose 100 or so registers each are spread over about 1.2 by 0.8 mm of the upper arm from one gate beside its enable logic (2.12 to 2.35 ns).
-- The early end is ungated registers of growth engine 0 near (2620, 650) um, on a short branch of the east half (2.026 ns).
+- The late end is ungated registers on the west half's root branches: the drain's correction registers in the right column's pair gap (about 2.69 ns), claim bank 3's read registers and the cluster table's correction registers at the foot of the upper arm (up to 2.728 ns). The west half's ungated registers span 2.242 to 2.728 ns, and the east half's 2.251 to 2.620 ns.
+- The early end is growth engine 2's FIFO front registers behind one inferred gate near (2650, 840) um, at 2.203 ns.
 
-Release 1.0 had 0.291 ns. Cloning the record gates per cluster of registers, or moving each gate to the middle of its registers, would narrow the late end. The second was measured in the clock stage at 1,700 more buffers and 0.2 ns more insertion delay, so the spread is left as it is.
+The tree's settings are those of release 1.3, and the wider spread comes with the placement that the fixed port buffers gave. It was not taken apart further. The setup path that binds (claim bank 3's steal count to the drain's ``correction[58]``) has 0.40 ns of skew against it. Cloning the record gates by register cluster was tried and widened the routed spread to 0.43 and 0.46 ns on release 1.3's placement (record r14), and moving each gate to the middle of its registers was measured in the clock stage at 1,700 more buffers and 0.2 ns more insertion delay, so neither is used.
 
-The port registers sit on the root tree, near the mean. At the slow corner the tower input registers arrive 0.138 ns before to 0.029 ns after the register that the port budgets count from, and the cluster output registers 0.081 ns before to 0.027 ns after it. The reference itself is a cluster send register at (1093, 1234) um, chosen when the constraints are read after the parasitics, as sign-off chooses it. An early capture clock gives the tower inputs hold margin (+0.124 ns at the fast corner), and their setup has over 3 ns to spare, so no branch of their own was needed. Every register clock pin and every clock gate pin is below 112 and 127 ps at the typical corner.
+The port registers sit on the root tree, near the mean. At the slow corner the tower input registers arrive 0.155 ns before to 0.026 ns after the register that the port budgets count from, and the cluster output registers 0.102 ns before to the same time as it. The reference is chosen when the constraints are read after the parasitics, as sign-off chooses it. An early capture clock gives the tower inputs hold margin (+0.139 ns at the fast corner), and their setup has over 3 ns to spare, so no branch of their own was needed. Every register clock pin is below 108 ps at the typical corner.
 
 Fill
 ----

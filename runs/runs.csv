@@ -34,3 +34,5 @@ t13_overflow_attempts,2026-12-24,a9dd9ef,global route (five trials),,,,,,,,,r13_
 r13_signoff,2026-12-24,cb9836d,sign-off,0.233,0.0,0.101,84,34,90159,,,r13_release.rst
 r13_drc_extra,2026-12-24,cb9836d,extra DRC rules,,,,,34,,,,r13_release.rst
 r13_release,2026-12-24,cb9836d,sign-off as a release,0.233,0.0,0.101,84,34,90159,,,r13_release.rst
+r14_signoff,2026-12-24,f879d64,sign-off,0.299,0.0,0.108,39,33,90159,,,r14_release.rst
+r14_release,2026-12-24,f879d64,sign-off as a release,0.299,0.0,0.108,39,33,90159,,,r14_release.rst
