@@ -45,9 +45,10 @@ Figures come from the run named in the column head unless the cell names a targe
 - The kit's density deck flags the 800 um windows that reach into the notch (AFil.g2 and M1Fil.h to M5Fil.h), although its own marker text gives each one's coverage inside the L above 25%, and it holds the block to the chip's TopMetal2 minimum. Those rows of `signoff/pending` start with 'tool:'; `make density-check`, which clips each window to the L, stands in and passes (design review X2).
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes (run r14).
 - The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
-- The core clock's spread at the slow corner is 0.525 ns, against 0.391 ns in release 1.3, with the same tree settings: the ungated registers of the tree's west half (the drain's correction registers, claim bank 3's read registers and the cluster table's correction registers) come up to 0.2 ns later than those of the east half. Cloning the record gates widened it further and was not taken (record r14). Setup and hold margins are above release 1.3's.
+- The core clock's spread at the slow corner is 0.525 ns, against 0.391 ns in release 1.3, with the same tree settings: the ungated registers of the tree's west half (the drain's correction registers, claim bank 3's read registers and the cluster table's correction registers) reach 2.728 ns, 0.11 ns past the east half's latest, and the early end is growth engine 2's FIFO front registers at 2.203 ns. Cloning the record gates widened the routed spread in two trials on release 1.3's placement and was not taken (record r14). Setup and hold margins are above release 1.3's.
 - Grounded fill costs 105 ps of setup in the flow's timing (11 ps in release 1.3), most of it the clock skew on the worst path, and leaves +0.193 ns.
 - The stuck-bit BIST bench runs in sign-off as an extra bench of the top, so mutants 20 and 22 are caught there; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds.
+- CI's `make test` on a clean clone of f879d64 failed one of its 20 parts, a planted netlist fault whose edit expected the port buffer's pins in the old order; the edit is fixed in a later commit, where the part passes.
 - Scan capture is simulated with 64 random patterns, so it gives no stuck-at coverage figure (netlist tests chapter).
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there. Run r14's `VSS` drop of 1.31% leaves the chip 0.36% at 1.25 times the power, less than the 0.4% of the example split in `doc/integration.rst` (run r13 left 0.28%).
 
