@@ -64,11 +64,14 @@ clone, ended as follows (61 minutes)::
    SIGNOFF FAIL nidd_topo (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
 
 A release allows nothing open, so the notch's density rows fail it. Every other check passed,
-``lock`` and ``record`` included. ``make drc-extra`` was started on the release's filled GDS at 20:48, after the release run
-and alone on the machine apart from CI's end.
+``lock`` and ``record`` included. ``make drc-extra`` was started on the release's filled GDS after the release run, with only CI
+beside it for its first 13 minutes. All six extra parts of the deck ended with no error (from
+their logs: ``errors for maximum rule set: 0``, after 805 to 3,670 s each), while the command
+was still running the main deck's parts when this record was written, 74 minutes in, so its own
+verdict is not recorded here.
 
 CI ran ``make test`` on a clean clone of f879d64 beside the release run and failed one of its
-20 parts: ``netlist-faults`` planted no fault for ``valid_output_open``, because the placed
+20 parts (on b9321c2 all 20 passed, 13 minutes): ``netlist-faults`` planted no fault for ``valid_output_open``, because the placed
 netlist now lists the resized port buffer's output pin first and the planted edit looked for the
 input first. The edit takes either order since commit 099b951, where the part passes; the layout
 is not touched by it.

@@ -12,7 +12,7 @@ Static IR drop under the virus workload, run r14, drawn by `make ir-maps` (black
 
 ## Targets and results
 
-Release 1.4 is the current layout: the same RTL as releases 1.0 to 1.3, laid out again with every port's buffer fixed beside its pin, each clock port driving its tree through a fixed buffer at its pin, and the timing ECO aiming setup at 0.30 ns and hold at 0.105 ns (run r14, `runs/r14_release.rst`). It was built from a clean checkout of commit f879d64 with an empty build folder and an empty home by one `make signoff` at eight threads (85 minutes): the layout, the sign-off command, then the project's clock report, port check, port table, netlist simulations, notch pin check, density check and hand-off views. The sign-off command ended with SIGNOFF OPEN on `drc` alone, whose open items are the density windows that reach into the notch and TopMetal2's minimum, each a pending row starting with 'tool:'; its other 29 checks passed, `lock` and `record` included. The make target itself failed on one of the project's own checks: `make port-check` reads the AHB inputs' budgets 6.0 and 6.6 ps kinder in the flow than in sign-off, over its 5 ps, because the two pick different reference registers for `hclk` (a pending row). The hand-off views now pass at all three corners. `signoff run --release` on the same build folder ended with SIGNOFF FAIL on `drc` alone, since a release allows nothing open; its other 29 checks passed, `lock` and `record` included. The kit's extra DRC rules were started on the filled GDS after the release run (`make drc-extra`); their result is given below once they end. The five worst setup and hold paths are named in record r14.
+Release 1.4 is the current layout: the same RTL as releases 1.0 to 1.3, laid out again with every port's buffer fixed beside its pin, each clock port driving its tree through a fixed buffer at its pin, and the timing ECO aiming setup at 0.30 ns and hold at 0.105 ns (run r14, `runs/r14_release.rst`). It was built from a clean checkout of commit f879d64 with an empty build folder and an empty home by one `make signoff` at eight threads (85 minutes): the layout, the sign-off command, then the project's clock report, port check, port table, netlist simulations, notch pin check, density check and hand-off views. The sign-off command ended with SIGNOFF OPEN on `drc` alone, whose open items are the density windows that reach into the notch and TopMetal2's minimum, each a pending row starting with 'tool:'; its other 29 checks passed, `lock` and `record` included. The make target itself failed on one of the project's own checks: `make port-check` reads the AHB inputs' budgets 6.0 and 6.6 ps kinder in the flow than in sign-off, over its 5 ps, because the two pick different reference registers for `hclk` (a pending row). The hand-off views now pass at all three corners. `signoff run --release` on the same build folder ended with SIGNOFF FAIL on `drc` alone, since a release allows nothing open; its other 29 checks passed, `lock` and `record` included. The kit's extra DRC rules were run on the filled GDS after the release run (`make drc-extra`): all six extra parts of the deck ended with no error, but the command's own verdict had not come when this was recorded, 74 minutes in. The five worst setup and hold paths are named in record r14.
 
 | Target | Specification | Release 1.4, run r14 | Release 1.3, run r13 | Release 1.2, run r12 | Release 1.1, run r10 | Release 1.0, run r09 |
 |---|---|---|---|---|---|---|
@@ -29,7 +29,7 @@ Release 1.4 is the current layout: the same RTL as releases 1.0 to 1.3, laid out
 | SRAM macros | 15 | 15 | 15 | 15 | 15 | 15 |
 | Die | at most 9,015,275 um2 (locked outline) | the same | the same | 3,797.76 by 2,373.84 um, 9,015,275 um2 | the same | the same |
 | DRC, LVS, antennas, routing | clean | the kit's main rules pass; 32 density window markers, each a window reaching into the notch, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | the kit's main rules pass; 33 density window markers, each a window reaching into the notch, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | the kit's main rules pass; 38 density window markers, each a window reaching into the notch whose own text gives its coverage inside the L above 25%, and TopMetal2's minimum (open, 'tool:'); LVS, antennas and sign-off's routing check clean | main rules pass, 170 density markers, LVS, antennas and routing clean | DRC pass without density, LVS, antennas and routing clean |
-| The kit's extra DRC rules | | running on the filled GDS after the release run (`make drc-extra`, record r14) | no marker: 862 rules on the filled GDS, the extra deck in six parts, 59 min at four cores (`make drc-extra` on the release build, record r13) | no marker: 862 rules on the filled GDS, the extra deck in six parts by rule, 57 min at four cores (`make drc-extra` on r12's layout rebuilt at commit 39bdb0f, record r12) | no marker (2 h 29 min) | no marker (2 h 32 min) |
+| The kit's extra DRC rules | | no error in any of the six extra parts of the deck (`make drc-extra` on the release build, record r14); the command's verdict not recorded | no marker: 862 rules on the filled GDS, the extra deck in six parts, 59 min at four cores (`make drc-extra` on the release build, record r13) | no marker: 862 rules on the filled GDS, the extra deck in six parts by rule, 57 min at four cores (`make drc-extra` on r12's layout rebuilt at commit 39bdb0f, record r12) | no marker (2 h 29 min) | no marker (2 h 32 min) |
 | Density of the L after fill | the kit's rules | every layer within its global and window limits (`make density-check` passes): Activ 36.1%, Metal1 to Metal5 41.4 to 50.4%, lowest window Metal2 31.2% | every layer within its global and window limits (`make density-check` passes): Activ 36.0%, Metal1 to Metal5 41.5 to 51.2%, lowest window Metal2 31.5% | every layer within its global and window limits (`make density-check` passes): Activ 36.1%, Metal1 to Metal5 39.9 to 49.4%, lowest window Metal4 28.7% | Activ 34.25%, Metal1 to Metal5 21.5 to 28.5%, 96 windows below 25% | no fill, not checked |
 | Core clock tree | | 2.409 ns mean insertion, 0.525 ns spread at the slow corner | 2.202 ns mean insertion, 0.391 ns spread at the slow corner | 2.074 ns mean insertion, 0.506 ns spread at the slow corner | 2.384 ns, 0.380 ns | 2.317 ns, 0.291 ns |
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist against synthesis | EQUIVALENT (two jobs), and the placed netlist against synthesis | EQUIVALENT (two jobs), and the placed netlist with its spare flops against synthesis | the same | the same |
@@ -63,7 +63,7 @@ Figures come from the run named in the column head unless the cell names a targe
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.4 is the RTL and layout of commit f879d64, declared with its open items listed above, each a row of `signoff/pending` with its figure. It is not signed off: the whole sign-off run is SIGNOFF OPEN on the notch's density rows, and a release allows nothing open. `signoff run --release` on that layout fails on `drc` alone. The kit's extra DRC rules were started on it after the release run (`make drc-extra`, record r14). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) were built from that layout in the same `make signoff`, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pending rows and one planted netlist fault, whose edit now takes either order of the port buffer's pins (`make test` failed on it at f879d64); the layout was not rebuilt after them.
+Release 1.4 is the RTL and layout of commit f879d64, declared with its open items listed above, each a row of `signoff/pending` with its figure. It is not signed off: the whole sign-off run is SIGNOFF OPEN on the notch's density rows, and a release allows nothing open. `signoff run --release` on that layout fails on `drc` alone. The kit's extra DRC rules, run on it after the release run, found no error in any of the deck's six extra parts, and the command's own verdict was not recorded (`make drc-extra`, record r14). The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) were built from that layout in the same `make signoff`, and `doc/integration.rst` tells the chip how to use them. Later commits change only documents, records, pending rows and one planted netlist fault, whose edit now takes either order of the port buffer's pins (`make test` failed on it at f879d64); the layout was not rebuilt after them.
 
 Each release stays buildable from its commit: `git checkout f879d64` (1.4), `cb9836d` (1.3), `62e2f5f` (1.2), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r14, r13, r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. At 62e2f5f the `record` check fails on the wire length recorded for release 1.1; at commit b9bf27a, sign-off on release 1.2's rebuilt layout ended OPEN with `record` passing (record r12). Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it: beside it, the two together ran the machine out of memory in run r13. At commit 39bdb0f or later `make drc-extra` uses four cores, while at an earlier commit it runs the extra deck whole on one core for hours.
 
