@@ -187,7 +187,28 @@ The sums are exact (26, 31 and 31 bits inside). If S is 0, which can only happen
 Registers
 ---------
 
-The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are taken. Any other size, and any address not listed, ends with a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY, and so does a low-half table write. Every other accepted access waits for the core side, so a register access takes five to seven ``hclk`` cycles.
+The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are taken. Any other size, and any address not listed, ends with a two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY, and so does a low-half table write. Every other accepted access waits for the core side. With the clocks at the rates in the port table, the wait states before the response are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Access
+     - Wait states
+   * - Other size, misaligned or unlisted address
+     - 1, then ERROR (2 or 3 if the address phase ends on the second or first ``hclk`` edge after ``hresetn`` is released)
+   * - Any access but a low-half table write while the core is held in reset
+     - 3, then ERROR
+   * - Register read or write, high-half table read
+     - 4 to 7
+   * - High-half table write
+     - 5 to 8
+   * - Low-half table read
+     - 6 to 8
+   * - An access that the core answers with ERROR
+     - 4 to 7, then ERROR
+
+The first two rows hold also right after a core access. The larger figures of the other rows come when the access closely follows another one that waited for the core.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +232,7 @@ The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ah
    * - 0x0008
      - STATUS
      - RO
-     - 0
+     - 0x00000001
      - Bit 0 idle, bit 1 tables_valid, bit 2 bist_busy, bit 3 bist_done, bit 4 bist_fail, bit 5 core_busy
    * - 0x000C
      - SEED_THR
@@ -269,9 +290,9 @@ The AHB map uses byte addresses and 32-bit registers. Only 32-bit accesses (``ah
      -
      - Word t (0 to 1023) at 0x2000 + 8t and 0x2004 + 8t. Neighbour n (0 to 5) of tower t in bits 10n+9 to 10n, bits 63:60 zero
 
-The counters are 32 bits wide and wrap. STATUS.idle is 1 when the enable is clear, no accepted event is still being ingested, grown or sent, and no BIST runs. STATUS.core_busy is 1 from cycle 0 of an accepted event through its cycle 592.
+The counters are 32 bits wide and wrap. A write to ID, STATUS, CONFIG or a counter ends with ERROR and changes nothing. STATUS.idle is 1 when the enable is clear, no accepted event is still being ingested, grown or sent, and no BIST runs. STATUS.core_busy is 1 from cycle 0 of an accepted event through its cycle 592. A dropped event was accepted too, so it holds core_busy at 1 and idle at 0 just as long.
 
-A 64-bit table word is written as two halves. A write to the low half only loads a staging register in the AHB front end, so it completes with OKAY and no wait state whatever the state of the block, even while the core is in reset or a BIST run is busy. A write to the high half then commits the whole word to the memory, and only this commit is checked against STATUS.idle. A refused commit leaves the staged half in place, and the next commit uses it. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32 in a holding register, which a read of the high half then returns without touching the memory. The staging and holding registers are shared by both tables, so a high-half access always belongs to the low-half access before it, and a low half staged and never committed does nothing. For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes 0x00000456 to 0x1028 and then 0x00000123 to 0x102C.
+A 64-bit table word is written as two halves. A write to the low half only loads a staging register in the AHB front end, so it completes with OKAY and no wait state whatever the state of the block, even while the core is in reset or a BIST run is busy. A write to the high half then commits the whole word to the memory, and only this commit is checked against STATUS.idle. A refused commit leaves the staged half in place, and the next commit uses it. Reading the low half reads the word from the memory, returns bits 31:0 and keeps bits 63:32 in a holding register, which a read of the high half then returns without touching the memory. The staging and holding registers are shared by both tables, and ``hresetn`` clears them. A high-half write commits with the last low-half write, and a high-half read returns the upper half of the last low-half read that ended with OKAY, whatever lies between. A low half staged and never committed does nothing. For example, to write noise word 5 with 0x0000_0123_0000_0456, software writes 0x00000456 to 0x1028 and then 0x00000123 to 0x102C.
 
 Software brings the block up as follows: write SEED_THR and GROW_THR, write both tables, write CTRL.tables_loaded, then CTRL.enable. A CTRL write is judged on the state before it, so enable and tables_loaded cannot be set by the same write.
 
@@ -330,7 +351,7 @@ Each reset is asserted asynchronously and released by the chip synchronously to 
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDCODE and captures 0001. Data registers shift least significant bit first. A command with both MBIST_CTRL bits set aborts a running test and is refused when none runs.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDCODE and captures 0001. Data registers shift least significant bit first. An MBIST_CTRL command of 00 does nothing. The abort bit, alone or with start, aborts a running test. When no test runs, abort alone does nothing and both bits together are refused.
 
 .. list-table::
    :header-rows: 1
@@ -357,4 +378,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDC
      - 1
      -
 
-The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. It makes 10 accesses to each of 512 addresses for each background, so a run stays busy for at least 10,240 core cycles (about 85 us) before done is set. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, and an aborted run ends without done. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.
+The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. It makes 10 accesses to each of 512 addresses for each background, so a run stays busy for at least 10,240 core cycles (about 85 us) before done is set. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, an abort leaves refused as it was, and an aborted run ends without done. A core reset clears busy, done, refused and fail. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.

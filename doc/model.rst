@@ -151,7 +151,7 @@ Readings of the plan
    * - Where
      - Reading taken by the model
    * - Engine steps, order within a cycle
-     - Every condition reads the registered state at the start of the cycle. A stop notice of step 1 already acts on steps 2, 3, 5 and 6 of the same cycle, and step 5 fills a slot freed by steps 1 or 4 in the same cycle
+     - Every condition reads the registered state at the start of the cycle. A stop notice of step 1 already acts on steps 2, 3, 5 and 6 of the same cycle, a refused seed claim of step 2 on steps 3, 5 and 6, and step 5 fills a slot freed by steps 1 or 4 in the same cycle
    * - Engine step 6 (fetch)
      - "Ready entries plus reads in flight" is counted at the start of the cycle, before the ready head of step 5 leaves
    * - Engine step 7 (done)
@@ -180,6 +180,6 @@ Readings of the plan
 Known misses
 ------------
 
-The dense event reports all 32 clusters with all their towers, but ranks 28 to 31 are flagged truncated. An engine grows its eight clusters two at a time, one pair about every 65 growth cycles, so its eighth cluster still has claims to issue at the window's end (the plan's throughput section gives the arithmetic). ``test_dense_event_completes_28_clusters`` checks that 28 clusters complete and that each one beyond truncates the next rank from 28 up. ``test_dense_event_completes_every_cluster`` fails for this reason and is kept as a listed miss.
+The dense event reports all 32 clusters with all their towers, but ranks 28 to 31 are flagged truncated. An engine grows its eight clusters two at a time, one pair about every 65 growth cycles, so its eighth cluster still has claims to issue at the window's end (the plan's throughput section gives the arithmetic). ``test_dense_event_completes_28_clusters`` checks that in this layout 28 clusters complete and that each one beyond truncates the next rank from 28 up. ``test_dense_event_completes_every_cluster`` fails for this reason and is kept as a listed miss. Other layouts of such clusters complete 28 to 32 with four engines, and not always ranks 0 to 27, because seed issue gives each rank to the lowest-numbered free engine.
 
 The power virus expands 293.7 towers per window with four engines (mean of events 2 to 8), 0.860 of the peak of 341.3, against a goal of 0.85. With the first engine of the specification (three expansion slots, seed neighbours fetched only after the seed claim returned) it gave 0.808; the runs record of the slot count gives the comparison. The lowhalf case gives 0.843.

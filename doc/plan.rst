@@ -166,13 +166,13 @@ An engine works on at most two clusters at once: the current one, and the previo
 In every growth cycle the engine does the following, all from the registered state and taking effect at the cycle's end.
 
 1. A stop notice for one of its ranks stops that cluster. Its slots are emptied, its entries in the ready queue and the FIFO are thrown away when they come to the front, and its won towers are no longer pushed. Its claims in flight complete.
-2. Each response (slot 0's first) decrements its cluster's claims in flight. A won tower adds to the sums and, within the window and if the cluster is not stopped, is pushed into the FIFO. A push into a full FIFO is dropped and flags the cluster truncated. A refused seed claim stops the cluster and marks it seed-lost, so it gives no record.
+2. Each response (slot 0's first) decrements its cluster's claims in flight. A won tower adds to the sums and, within the window and if the cluster is not stopped, is pushed into the FIFO. A push into a full FIFO is dropped and flags the cluster truncated. A refused seed claim stops the cluster and marks it seed-lost, so it gives no record. Like a stop notice, it already acts on steps 3, 5 and 6 of the same cycle.
 3. Within the window, each slot issues one claim to its owned bank unless that bank is skipped. A seed claim waiting for that bank goes first, and otherwise the oldest expansion slot with a neighbour in that bank issues its lowest such neighbour. A cluster's expansion claims wait until the cycle after its seed claim was issued, so the seed's response is always the cluster's first. No claim is issued in a cycle whose FIFO backlog count (below) is 4 or more.
 4. A slot whose last neighbour was claimed is freed, and its tower counts as expanded.
 5. The head of the ready queue moves into the lowest free slot, with every neighbour other than the tower itself pending. A head of a stopped cluster is thrown away, and a head with no neighbour counts as expanded at once.
 6. A FIFO head of a stopped cluster is thrown away. Otherwise, if fewer than two towers are ready or being read and the adjacency macro of the head's parity serves this engine in this cycle, the head is popped and its neighbour list read. It is ready two cycles later.
 7. A cluster with nothing left to expand and no claims in flight is done, and its sums go to the cluster table.
-8. An engine with a free cluster set, whose current cluster is past its seed claim and has nothing left to expand, is free and can take the next seed. The seed tower is pushed into the FIFO as it is taken, so its neighbour list is read while the seed claim is in flight. This speculative expansion saves about ten cycles at the start of every cluster. If the seed claim is refused, the neighbours won meanwhile stay with the seed-lost rank until the owner of the seed takes them, which in an event that finishes in the window it always does.
+8. An engine with a free cluster set is free and can take the next seed once its current cluster, the active one whose seed it took last, has had its seed claim's response and has nothing left to expand. The seed tower is pushed into the FIFO as it is taken, so its neighbour list is read while the seed claim is in flight. This speculative expansion saves about ten cycles at the start of every cluster. If the seed claim is refused, the neighbours won meanwhile stay with the seed-lost rank until the owner of the seed takes them, which in an event that finishes in the window it always does.
 
 The FIFO is a 256 by 16 two-port macro behind a small register stage, and it behaves as an ideal queue: a tower pushed at the end of one cycle can be popped in the next, at up to two pushes and one pop a cycle. Because the macro takes one write a cycle, the engine keeps a backlog count, backlog(g+1) = max(0, backlog(g) + pushes(g) - 1), and stops claiming while it is 4 or more.
 
@@ -183,7 +183,30 @@ Seed issue gives at most one seed a cycle, the next rank to the lowest-numbered 
 Throughput
 ~~~~~~~~~~
 
-An engine issues two claims a cycle at most, and a tower on the default lattice needs six, so the peak is min(2 x ENGINES, 8) x 256 / 6 towers per window, 341 with four engines. The sustained figure falls short of it because each engine's first expansion waits for its seed claim's round trip, because the rotation leaves slots unused where no pending tower has a neighbour in the owned bank, and because skipped banks lose their slot. The goal is 85% of peak under the power virus, measured by the EXPANDED counter.
+An engine issues two claims a cycle at most, and a tower on the default lattice needs six, so the peak is min(2 x ENGINES, 8) x 256 / 6 towers per window, 341 with four engines. The sustained figure falls short of it because each engine's first expansion waits for its seed claim's round trip, because the rotation leaves slots unused where no pending tower has a neighbour in the owned bank, and because skipped banks lose their slot. The goal is 85% of peak with four engines on the virus test case, measured by the EXPANDED counter as the mean of events 2 to 8. The case has eight events 288 cycles apart, flat noise (reciprocal 1.0) and both thresholds at 1. Each tower's energy is the largest of a random 1 to 255 and, for each of four peaks at (eta, phi) = (a, s), (a, s+16), (b, s+8) and (b, s+24), 60,000 - 2,500 d plus a random 0 to 200, where d is the tower's distance from the peak in lattice steps, and at most 65,535. The rows a (7 to 9) and b (23 to 25), the offset s (0 to 7) and every energy are drawn afresh for each event (``model/gen_cases.py``, generator seed 11). The model gives these fractions of the peak of 341.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Virus instance
+     - Four engines
+     - Five engines
+   * - The virus case (with five engines, five peaks at (5, s), (5, s+16), (16, s+8), (16, s+24) and (27, s+4))
+     - 0.860
+     - 0.864
+   * - The virus case with generator seeds 100 to 109
+     - 0.865 to 0.888
+     - 0.861 to 0.875
+   * - The lowhalf case: peaks in rows 2 and 14 (with five engines, at (2, s), (2, s+13), (2, s+26), (12, s+6), (12, s+19)), rows 16 to 31 at most 255, generator seeds 12 (the case) to 14
+     - 0.843 to 0.855
+     - 0.742 to 0.756
+   * - Four single towers of 60,000 placed as the four-engine virus case's peaks, every other tower 1 to 255, three draws
+     - 0.837 to 0.845
+     - 0.804 to 0.817
+   * - No peak, every tower 1 to 255, three draws
+     - 0.819 to 0.826
+     - 0.789 to 0.812
 
 The virus figure is a rate with every FIFO full. An event of many small clusters is bound by latency instead, because an engine holds two clusters and takes its next seed only once the current one has nothing left to expand. Take 32 clusters of seven towers, each a seed and its six neighbours with nothing else classed (the dense test case). Seeds go out in rank order, so each engine grows eight of them, two at a time.
 
@@ -213,7 +236,7 @@ A seven-tower cluster needs 43 claims: the seed, its six neighbours, and six for
      - 195, 203
      - 261, rank 28 truncated
 
-A pair takes 64 to 66 cycles, so four pairs need about 262 and the window has 256. Every engine's eighth cluster (ranks 28 to 31) still has claims to issue when the window ends and is flagged truncated. Its sums are nevertheless complete, because the claims left over are those of the outer neighbours, which are not classed. Seven clusters per engine are sent by growth cycle 248, so with four engines a dense event of up to 28 such clusters completes, and each cluster beyond that truncates one more rank from 28 up (five engines complete 30). The window cannot be made longer, because G is set by the ingest and the end by the record start at cycle 560 (see the timeline).
+A pair takes 64 to 66 cycles, so four pairs need about 262 and the window has 256. Every engine's eighth cluster (ranks 28 to 31) still has claims to issue when the window ends and is flagged truncated. Its sums are nevertheless complete, because the claims left over are those of the outer neighbours, which are not classed. In this layout seven clusters per engine are sent by growth cycle 248, so ranks 0 to 27 complete and 28 to 31 are truncated (five engines complete 30). Seed issue gives each rank to the lowest-numbered free engine, though, and engines free at different times, so in other layouts of 32 such clusters that never meet the truncated ranks need not be the highest. Over random layouts the model completes 28 to 32 of them with four engines, not always ranks 0 to 27, and 28 to 30 with five. The window cannot be made longer, because G is set by the ingest and the end by the record start at cycle 560 (see the timeline).
 
 Cluster table and records
 -------------------------

@@ -23,7 +23,7 @@ Release 1.4 is the current layout: the same RTL as releases 1.0 to 1.3, laid out
 | Transitions | 1.0 ns data, 0.3 ns clock (constraints chapter) | met: no pin over its limit in sign-off's electrical check (worst an SRAM data input, 0.437 ns at the slow corner), worst clock pin 107.2 ps at the typical corner | met: worst data edge 0.807 ns at the slow corner, worst clock pin 111.0 ps at the typical corner | met: worst data edge 0.881 ns at the slow corner, worst clock pin 109.6 ps at the typical corner | no limit set | no limit set |
 | Static IR drop | 1.6% per rail at the virus power (2% at 1.25 times it) | VDD 1.13% (13.5 mV), VSS 1.31% (15.8 mV) | VDD 1.13% (13.6 mV), VSS 1.38% (16.5 mV) | VDD 1.09% (13.1 mV), VSS 1.24% (14.8 mV) | VDD 1.14%, VSS 1.29% | VDD 1.10%, VSS 1.27% |
 | Power, virus workload | | 145.9 mW (typical corner; SRAMs 58.6 mW from their typical views) | 145.2 mW (typical corner; SRAMs 58.6 mW from their typical views) | 146.6 mW (typical corner; SRAMs 58.6 mW from their typical views) | 148.0 mW | 147.9 mW |
-| Growth efficiency under the power virus | at least 0.85 of peak | 0.860 (293.71 of 341.33 towers per window) | 0.860 (293.71 of 341.33 towers per window) | 0.860 (293.71 of 341.33 towers per window) | 0.860 | 0.860 |
+| Growth efficiency under the power virus | at least 0.85 of peak with four engines on the model's virus case (plan, throughput section) | 0.860 (293.71 of 341.33 towers per window) | 0.860 (293.71 of 341.33 towers per window) | 0.860 (293.71 of 341.33 towers per window) | 0.860 | 0.860 |
 | Cells | about 32,000 planned, 96,000 logic cells in synthesis at most | 90,159 in synthesis, 86,115 logic cells, 123,606 placed with fill and spares | 90,159 in synthesis, 86,115 logic cells, 123,950 placed with fill and spares | 90,159 in synthesis, 86,115 logic cells, 121,290 placed with fill and spares | 90,159, 86,115, 121,257 | 90,159, 86,115, 116,931 |
 | Spare cells | | 96 groups of 16 cells, each on its own place and held to the end (`make spare-table` passes) | 96 groups of 16 cells, each on its own place and held to the end (`make spare-table` passes) | 96 groups of 16 cells, each group on its own place and held from placement to the end (`make spare-table` passes) | 96 groups, two cells drifted and two groups shared a place | none |
 | SRAM macros | 15 | 15 | 15 | 15 | 15 | 15 |
@@ -35,7 +35,7 @@ Release 1.4 is the current layout: the same RTL as releases 1.0 to 1.3, laid out
 | Equivalence of synthesis to the RTL | proved | EQUIVALENT (two jobs), and the placed netlist against synthesis | EQUIVALENT (two jobs), and the placed netlist against synthesis | EQUIVALENT (two jobs), and the placed netlist with its spare flops against synthesis | the same | the same |
 | Coverage | 90% of lines and branches | 98.3% of lines, 95.8% of branches with the stuck-bit bench (98.1% and 95.5% by the design's own bench) | 98.3% of lines, 95.8% of branches with the stuck-bit bench (98.1% and 95.5% by the design's own bench) | 98.3% of lines, 95.8% of branches with the stuck-bit bench (98.1% and 95.5% by the design's own bench, which binds at a release) | 98.1% of lines, 95.5% of branches | the same |
 | Mutants | 85% caught | 30 of 30 (100%), control logic 20 of 20, with the stuck-bit bench | 30 of 30 (100%), control logic 20 of 20, with the stuck-bit bench | 30 of 30 (100%), control logic 20 of 20, with the stuck-bit bench | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Records per event, dense event | all 32 | 32, the last four truncated (28 complete, as the plan's growth gives) | 32, the last four truncated (28 complete, as the plan's growth gives) | 32, the last four truncated (28 complete, as the plan's growth gives) | the same | the same (listed miss) |
+| Records per event, dense event | all 32 | 32, ranks 28 to 31 truncated (ranks 0 to 27 complete, as the plan's growth gives for this layout) | 32, the last four truncated (28 complete, as the plan's growth gives) | 32, the last four truncated (28 complete, as the plan's growth gives) | the same | the same (listed miss) |
 
 Figures come from the run named in the column head unless the cell names a target (runs/ and its table, runs/runs.csv). Run r14's record is `runs/r14_release.rst`, and those of the earlier releases are `runs/r13_release.rst`, `runs/r12_release.rst`, `runs/r11_release.rst`, `runs/r10_release.rst` and `runs/r09_release.rst`. What is not closed, or was not checked:
 
@@ -44,7 +44,7 @@ Figures come from the run named in the column head unless the cell names a targe
 - The growth engines, ingest and the seed queue lie mostly outside the regions that the floorplan chapter's table plans for them (17 to 44% of each engine's cells inside); the floorplan chapter maps every unit.
 - The kit's density deck flags the 800 um windows that reach into the notch (AFil.g2 and M1Fil.h to M5Fil.h), although its own marker text gives each one's coverage inside the L above 25%, and it holds the block to the chip's TopMetal2 minimum. Those rows of `signoff/pending` start with 'tool:'; `make density-check`, which clips each window to the L, stands in and passes (design review X2).
 - The router's own check counts 66 markers, one at each tower input pin on the notch edges, which it counts against the die outside the L. This is a fault of the router's notch model (`signoff/pending`, reason starting 'tool:'); `make notch-pins` stands in and passes (run r14).
-- The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and 28 seven-tower clusters fit in the window (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
+- The dense event's last four clusters are truncated, which the specified growth gives: an engine grows its clusters in pairs, and in this layout ranks 0 to 27 fit in the window. Other layouts of 32 seven-tower clusters complete 28 to 32, and not always the lowest ranks (`signoff/pending`, runs/t08_mutants_and_dense_event.rst).
 - The core clock's spread at the slow corner is 0.525 ns, against 0.391 ns in release 1.3, with the same tree settings: the ungated registers of the tree's west half (the drain's correction registers, claim bank 3's read registers and the cluster table's correction registers) reach 2.728 ns, 0.11 ns past the east half's latest, and the early end is growth engine 2's FIFO front registers at 2.203 ns. Cloning the record gates widened the routed spread in two trials on release 1.3's placement and was not taken (record r14). Setup and hold margins are above release 1.3's.
 - Grounded fill costs 105 ps of setup in the flow's timing (11 ps in release 1.3), most of it the clock skew on the worst path, and leaves +0.193 ns.
 - The stuck-bit BIST bench runs in sign-off as an extra bench of the top, so mutants 20 and 22 are caught there; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds.
