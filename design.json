@@ -87,6 +87,8 @@
       "+test=seam",
       "+test=heavy",
       "+test=backlog",
+      "+test=steal_burst",
+      "+test=steal_traffic",
       "+test=core_reset",
       "+test=control"
     ]

@@ -135,6 +135,12 @@ Every case uses the default lattice and events at the 288-cycle spacing unless s
    * - backlog
      - One event on its own neighbour table. Engines 0, 2 and 3 grow one large region on the default lattice for the whole window, and engine 1 takes every other seed. Its first cluster ends with 12 claims that all win, so the seed it takes next waits 12 cycles for its claim behind the FIFO backlog, and the seed's neighbour list waits in expansion slot 2 meanwhile
      - 26 records, 5 truncated, EXPANDED 255. An expansion claim issued before the seed claim gives 254
+   * - steal_burst
+     - One event of five regions of full-energy towers whose seeds steal from each other, so that the drain gives two corrections for two different even ranks in one cycle
+     - 3 records (seeds 79, 266 and 654), each holding its whole group
+   * - steal_traffic
+     - Eight events at ordinary spacing, two of them carrying clusters with mixed noise, in which the drain gives two odd-rank corrections in each of two cycles while an odd-rank send waits
+     - 6 records
    * - sweep
      - Three events of four regions, each holding a low-rank seed and reached by a high-rank seed along a short path, so that four engines steal at once and banks are skipped for their steal buffers
      - 20 records, 8 truncated, 11 bank skips for a steal buffer

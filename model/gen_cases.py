@@ -585,6 +585,132 @@ def case_backlog(directory, engines, seed=101):
     return model
 
 
+def listed_towers(text):
+    """Towers given as tower:energy or tower:energy:reciprocal, one to a word."""
+    towers = {}
+    for item in text.split():
+        tower, *values = (int(field) for field in item.split(":"))
+        towers[tower] = values
+    return towers
+
+
+STEAL_BURST = listed_towers("""
+    18:8056 50:57667 79:65535 80:65535 83:65535 84:63419 110:65535 111:65535 112:24670 113:14004 114:65535
+    116:65535 117:65535 118:18357 144:26934 145:65535 146:65535 147:65535 148:65535 149:65535 150:65535
+    178:51755 181:6461 182:50667 214:65535 264:48206 266:65535 267:17801 295:40106 296:61430 297:65535
+    298:65535 299:42809 327:60109 329:23012 330:65535 331:65535 360:46633 361:65535 362:36217 363:52161
+    364:65535 393:65535 394:65535 395:65535 427:42910 428:24510 623:27110 654:65535 655:37279 656:23610
+    688:2432 689:22344 690:20326 722:65535 723:65535 754:62414 756:50294 785:31989 786:2618
+""")
+
+STEAL_TRAFFIC_SECOND = listed_towers("""
+    573:5672:356 604:7919:255 606:6776:298 634:4933:197 635:3159:639 636:33935:702 637:61765:600
+    638:2642:764 639:7061:286 667:3944:512 668:15185:133 669:6311:320 670:6535:309 671:7370:274
+    700:4438:455 701:3499:577 703:3205:630 734:2876:702 735:4242:476 767:7507:269 847:54304:498
+    849:7290:277 879:6845:295 880:4998:404 881:3045:663 882:15072:134 910:34609:600 911:7563:267
+    912:3343:604 944:5853:345
+""")
+
+STEAL_TRAFFIC_SEVENTH = listed_towers("""
+    24:61133:426 57:5218:387 58:15300:132 90:7264:278 91:48844:401 376:6046:334 407:15300:132 408:3155:640
+    441:63912:734 442:57723:683 443:5151:392 473:3998:505 474:3698:546 475:4527:446 476:5563:363
+    477:8819:229 505:6213:325 670:6535:309 701:56693:577 702:29103:690 734:2876:702 735:4242:476
+    736:10574:191 764:11036:183 767:7507:269 768:3795:532 797:2724:741 798:2338:427 799:5922:341
+    800:4296:470 801:8742:231 830:4071:496 831:2922:691 834:1731:568 836:3824:528 863:3746:539
+    864:6010:336 865:4949:408 866:6731:300 867:7797:259 868:1671:501 874:23622:672 875:34397:741
+    897:10464:193 898:3555:568 907:4600:439 929:3256:620 940:4030:501
+""")
+
+STEAL_TRAFFIC_SPACING = (433, 388, 578, 288, 377, 288, 288, 288)
+
+
+def classed_group(event, seed, adjacency):
+    group = {seed}
+    front = [seed]
+    while front:
+        tower = front.pop()
+        for neighbour in nm.neighbours_of(adjacency[tower]):
+            if neighbour not in group and event.cls[neighbour] != nm.CLASS_NONE:
+                group.add(neighbour)
+                front.append(neighbour)
+    return group
+
+
+def parity_pairs(model, event):
+    """Growth cycles in which the drain takes two corrections of different ranks of one parity."""
+    drained = {}
+    for line in trace_lines(model, "STOP"):
+        g = int(line[0]) - event.start - nm.G
+        if 0 <= g < nm.WINDOW + 24:
+            drained.setdefault(g, []).append(int(line[3]))
+    return [(g, ranks) for g, ranks in sorted(drained.items())
+            if len(ranks) == 2 and ranks[0] != ranks[1] and ranks[0] % 2 == ranks[1] % 2]
+
+
+def longest_run(pairs):
+    best = []
+    run = []
+    for g, ranks in pairs:
+        run = run + [(g, ranks)] if run and run[-1][0] == g - 1 else [(g, ranks)]
+        best = max(best, run, key=len)
+    return best
+
+
+def case_steal_burst(directory, engines):
+    energies = [0] * 1024
+    for tower, (energy,) in STEAL_BURST.items():
+        energies[tower] = energy
+    stimulus = Stimulus()
+    stimulus.idle(3)
+    stimulus.event(energies)
+    adjacency = nm.default_adjacency()
+    model = write_case(directory, "steal_burst", flat_noise(), adjacency, stimulus, 59720, 1484, engines)
+
+    # Each group ends in its highest seed, and the other seeds in it give no record.
+    event = model.events[0]
+    seeds = [event.seeds[record["rank"]] for record in event.records]
+    if seeds != [79, 266, 654]:
+        raise SystemExit(f"steal_burst: records of seeds {seeds}, expected 79, 266 and 654")
+    for seed, record in zip(seeds, event.records):
+        group = classed_group(event, seed, adjacency)
+        if record["count"] != len(group) or record["energy"] != sum(event.energy[tower] for tower in group):
+            raise SystemExit(f"steal_burst: the record of seed {seed} does not hold its group of {len(group)}")
+        print(f"steal_burst: seed {seed}, rank {record['rank']}, count {record['count']}, the whole group")
+    pairs = parity_pairs(model, event)
+    if len(longest_run(pairs)) < 2:
+        raise SystemExit("steal_burst: no two drain cycles in a row with two corrections of one rank parity")
+    print("steal_burst: two corrections of one rank parity in growth cycles "
+          + " ".join(f"{g} (ranks {ranks[0]}, {ranks[1]})" for g, ranks in pairs))
+    return model
+
+
+def case_steal_traffic(directory, engines):
+    reciprocals = [UNITY] * 1024
+    for towers in (STEAL_TRAFFIC_SECOND, STEAL_TRAFFIC_SEVENTH):
+        for tower, (_, reciprocal) in towers.items():
+            reciprocals[tower] = reciprocal
+    noise = [sum(reciprocals[4 * word_index + lane] << (16 * lane) for lane in range(4))
+             for word_index in range(256)]
+    stimulus = Stimulus()
+    stimulus.idle(4)
+    for number, spacing in enumerate(STEAL_TRAFFIC_SPACING):
+        energies = [0] * 1024
+        listed = {1: STEAL_TRAFFIC_SECOND, 6: STEAL_TRAFFIC_SEVENTH}.get(number, {})
+        for tower, (energy, _) in listed.items():
+            energies[tower] = energy
+        stimulus.event(energies, spacing=spacing)
+    model = write_case(directory, "steal_traffic", noise, nm.default_adjacency(), stimulus, 7890, 883, engines)
+
+    # The seventh event drains two corrections of odd ranks in two cycles running
+    run = longest_run(parity_pairs(model, model.events[6]))
+    if len(run) < 2:
+        raise SystemExit("steal_traffic: the seventh event has no two drain cycles in a row with two"
+                         " corrections of one rank parity")
+    print("steal_traffic: seventh event, two corrections of one rank parity in growth cycles "
+          + " ".join(f"{g} (ranks {ranks[0]}, {ranks[1]})" for g, ranks in run))
+    return model
+
+
 def window_figures(model):
     grown = [event.expanded for event in model.events if not event.dropped]
     later = grown[1:]
@@ -638,7 +764,7 @@ def main():
 
     builders = dict(basic=case_basic, dense=case_dense, adjacent=case_adjacent, truncation=case_truncation,
                     malformed=case_malformed, seam=case_seam, sweep=case_sweep, heavy=case_heavy,
-                    backlog=case_backlog)
+                    backlog=case_backlog, steal_burst=case_steal_burst, steal_traffic=case_steal_traffic)
     if not wanted or "virus" in wanted:
         model = case_virus(arguments.out, arguments.engines)
         efficiency_report(model, arguments.engines, os.path.join(TRACES, "virus_efficiency.txt"))

@@ -397,6 +397,26 @@ def test_dense_event_reports_every_cluster(tmp_path, monkeypatch):
     assert len(model.events[0].records) == 32
 
 
+# Steal corrections
+
+def test_steal_burst_groups_end_in_their_highest_seed(tmp_path, monkeypatch):
+    monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
+    model = gc.case_steal_burst(str(tmp_path), 4)
+    event = model.events[0]
+    assert {83, 297} <= set(event.seeds)
+    records = [(event.seeds[record["rank"]], nm.record_fields(record["data"])) for record in event.records]
+    assert [seed for seed, _ in records] == [79, 266, 654]
+    assert [fields["count"] for _, fields in records] == [25, 22, 13]
+    assert all(fields["truncated"] == fields["saturated"] == fields["lost"] == 0 for _, fields in records)
+    assert model.counters["RECORDS"] == 3
+
+
+def test_steal_traffic_drains_two_odd_ranks_a_cycle(tmp_path, monkeypatch):
+    monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
+    model = gc.case_steal_traffic(str(tmp_path), 4)
+    assert gc.parity_pairs(model, model.events[6])[:2] == [(27, [1, 7]), (28, [1, 7])]
+
+
 # An engine takes the seven-tower clusters two at a time, one pair about every 65 growth cycles,
 # so each engine finishes seven of them in the window and its eighth is still expanding at its end.
 @pytest.mark.parametrize("clusters, truncated", [(28, []), (29, [28]), (31, [28, 29, 30])])

@@ -1284,7 +1284,8 @@ module nidd_topo_tb;
     bench.bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after reset");
 
     case (test)
-      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog":
+      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog",
+      "steal_burst", "steal_traffic":
         bench.run_case(test);
       "core_reset":
         bench.run_core_reset();

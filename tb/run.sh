@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=${RUNS:-"virus basic dense adjacent lowhalf truncation malformed seam heavy backlog core_reset control"}
+RUNS=${RUNS:-"virus basic dense adjacent lowhalf truncation malformed seam heavy backlog steal_burst steal_traffic core_reset control"}
 PERIOD_NS=8.316
 OUT=build/tb
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
@@ -35,14 +35,16 @@ fi
 passed=0
 failed=0
 
+# A run passes with exit status 0, no error line and BENCH PASS as its last line.
 record() {
-  local name=$1 log=$2 seconds=$3
-  if [ "$(tail -n 1 "$log" | tr -d '\r')" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
+  local name=$1 log=$2 seconds=$3 status=$4
+  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log" | tr -d '\r')" = "BENCH PASS" ] \
+     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" -e "^ERROR" "$log"; then
     passed=$((passed + 1))
     printf 'PASS %-26s %6.1f s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'FAIL %-26s %6.1f s  %s\n' "$name" "$seconds" "$(grep -m 1 -e 'BENCH FAIL' -e '%Error' "$log" | cut -c 1-150)"
+    printf 'FAIL %-26s %6.1f s  exit %s  %s\n' "$name" "$seconds" "$status" "$(grep -m 1 -e 'BENCH FAIL' -e '%Error' -e '^ERROR' "$log" | cut -c 1-150)"
   fi
 }
 
@@ -62,9 +64,10 @@ if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module nidd
     start=$(date +%s.%N)
     # The lines that Verilator itself prints at $finish start with "- " and are dropped.
     "$OUT/verilator/nidd_topo_tb" "+test=$run" "+period_ns=$PERIOD_NS" 2>&1 | grep -v '^- ' > "$log"
+    status=${PIPESTATUS[0]}
     seconds=$(elapsed "$start")
     total=$(python3 -c "print($total + $seconds)")
-    record "verilator test=$run" "$log" "$seconds"
+    record "verilator test=$run" "$log" "$seconds" "$status"
   done
   printf 'verilator runs together %.1f s\n' "$total"
 else
@@ -87,8 +90,9 @@ for run in $RUNS; do
   { cat "$OUT/files.f"; echo "+test=$run"; echo "+period_ns=$PERIOD_NS"; } > "$OUT/files_$run.f"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$hook" "$OUT/files_$run.f" nidd_topo_tb ${SIM_ARGS:-} > "$log" 2>&1
-  record "simulator test=$run" "$log" "$(elapsed "$start")"
+  status=0
+  "$hook" "$OUT/files_$run.f" nidd_topo_tb ${SIM_ARGS:-} > "$log" 2>&1 || status=$?
+  record "simulator test=$run" "$log" "$(elapsed "$start")" "$status"
 done
 
 echo "$passed passed, $failed failed"

@@ -68,8 +68,34 @@ if [ -z "$*" ]; then
   done
 fi
 
+# The cluster table builds a second time with five engines, from a copy of the package
+builds=""
 for bench in $benches; do
-  list=$out/$bench.f
+  builds="$builds $bench"
+  if [ "$bench" = tb_cluster_table ]; then
+    builds="$builds $bench@5"
+  fi
+done
+
+for build in $builds; do
+  bench=${build%@*}
+  label=$bench
+  stem=$bench
+  package=$root/rtl/nidd_pkg.sv
+  if [ "$build" != "$bench" ]; then
+    engines=${build#*@}
+    label="$bench engines=$engines"
+    stem=${bench}_engines$engines
+    package=$out/nidd_pkg_engines$engines.sv
+    sed "s/parameter int ENGINES = [0-9]*;/parameter int ENGINES = $engines;/" rtl/nidd_pkg.sv > "$package"
+    if ! grep -q "parameter int ENGINES = $engines;" "$package"; then
+      echo "FAIL  $label (no ENGINES parameter to set in rtl/nidd_pkg.sv)"
+      failed=$((failed + 1))
+      continue
+    fi
+  fi
+
+  list=$out/$stem.f
   {
     echo "$cells/sg13g2_udp.v"
     echo "$cells/sg13g2_stdcell.v"
@@ -80,7 +106,7 @@ for bench in $benches; do
         echo "$sram/$macro.v"
       done
     fi
-    echo "$root/rtl/nidd_pkg.sv"
+    echo "$package"
     for file in ${sources[$bench]}; do echo "$root/$file"; done
     echo "$root/tests/unit/datapath/$bench.sv"
   } > "$list"
@@ -92,21 +118,21 @@ for bench in $benches; do
 
   status=0
   verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-WIDTHTRUNC \
-    --timescale 1ns/1ps --top-module "$bench" -Mdir "$out/$bench.obj" -o "$bench" -f "$list" \
-    > "$out/$bench.build.log" 2>&1 || status=$?
+    --timescale 1ns/1ps --top-module "$bench" -Mdir "$out/$stem.obj" -o "$bench" -f "$list" \
+    > "$out/$stem.build.log" 2>&1 || status=$?
   for run in $runs; do
-    name=$bench
+    name=$label
     plusargs=""
     if [ "$run" != "-" ]; then
-      name="$bench $run"
+      name="$label $run"
       plusargs="+case=$run"
     fi
 
     log=$out/${name// /_}.verilator.log
-    cp "$out/$bench.build.log" "$log"
+    cp "$out/$stem.build.log" "$log"
     run_status=$status
     if [ "$run_status" -eq 0 ]; then
-      timeout 600 "$out/$bench.obj/$bench" +verilator+seed+1 +verilator+rand+reset+2 $plusargs >> "$log" 2>&1 \
+      timeout 600 "$out/$stem.obj/$bench" +verilator+seed+1 +verilator+rand+reset+2 $plusargs >> "$log" 2>&1 \
         || run_status=$?
     fi
     judge "$name verilator" "$bench" "$log" "$run_status"
