@@ -243,6 +243,8 @@ Cluster table and records
 
 Each copy holds, per rank, the seed tower, the energy sum (26 bits), the eta sum (31 bits), the signed dphi sum (31 bits), the count (11 bits) and the truncated and lost flags, about 115 bits. The two copies are about 7,400 flip-flops, the largest share of the block's registers. An engine's send adds its cluster's sums, and a correction subtracts the tower's energy, energy x eta and energy x dphi (against the old owner's seed) and sets the lost flag. Both only add, so their order does not matter.
 
+The table has to take corrections as fast as the drain gives them. Nothing in the growth keeps the two corrections of a cycle apart: a bank's steal buffer is refilled for as long as claims steal, so the drain can deliver two corrections every cycle, for two different ranks of one parity, from the first steals of the window to cycle 543, about 270 cycles. A port that takes one update a cycle falls one entry behind in each such cycle, and two behind when it also takes a send, so no queue in front of it is deep enough, and the table would not be final by cycle 547. The table is therefore built for the full rate. Each of the two correction lanes has a read-modify-write port of its own that reaches all 32 ranks, and each rank parity keeps a port for the engines' sends. Two corrections for one rank in one cycle are merged first, so the two correction ports never meet on a rank, and a correction for the rank whose send a send port takes in the same cycle is added to that send. A correction drained in cycle c is in the table at the end of cycle c+3, so the last one (drained in cycle 543) lands in cycle 546. A send port takes one send a cycle, and the engines' last sends leave by cycle 528, so the table is final by cycle 547 at any ENGINES.
+
 The record unit compacts the ranks with a count above 0 and feeds two pipelined dividers, one for eta and one for phi. Phi is divided as an unsigned number by adding 16 x S to the dphi sum first, which moves the quotient into 0 to 496 and gives floor division for negative sums.
 
 Clocks, resets and modes

@@ -107,7 +107,6 @@ package nidd_pkg;
   parameter int DPHI_SUM_WIDTH = 31;
   parameter int COUNT_WIDTH = 11;
   parameter int SEND_DEPTH = 2;
-  parameter int CORRECTION_DEPTH = 4;
 
   // Records
   parameter int RECORD_ENERGY_WIDTH = 22;

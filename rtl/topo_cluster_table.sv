@@ -1,11 +1,11 @@
 // Cluster table. A working copy, loaded with the seeds in cycle 262, takes the
 // engines' sends and the steal corrections, and is copied whole in cycle 549
 // into the record copy, which the record unit reads while the working copy
-// serves the next event. Even and odd ranks each have one read-modify-write
-// port whose result bus feeds all their entries, so an entry needs nothing but
-// its clock gate. Corrections wait in a short queue per half (two for one rank
-// merged into one), sends in a buffer per engine, and a port takes the two
-// kinds in turn when both wait.
+// serves the next event. Even and odd ranks each have a send port, and each of
+// the two correction lanes has a port of its own that reaches every rank, so
+// the table takes two corrections and two sends a cycle whatever their ranks.
+// A correction for the rank that a send port takes in the same cycle rides
+// along with the send.
 module topo_cluster_table (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -126,7 +126,7 @@ module topo_cluster_table (
   logic          work_empty_q [RANKS];
 
   // ---------------------------------------------------------------
-  // Corrections: input register, products, merge, queue per half
+  // Corrections: input register, products, merge, lane registers
   // ---------------------------------------------------------------
 
   logic [1:0]       corr_valid_q;
@@ -149,7 +149,7 @@ module topo_cluster_table (
 
   // Deltas, negative already, in the narrowest widths that hold two of them
   typedef struct packed {
-    logic [3:0]         rank_high;
+    logic [4:0]         rank;
     logic signed [17:0] energy;
     logic signed [22:0] eta;
     logic signed [21:0] dphi;
@@ -172,14 +172,15 @@ module topo_cluster_table (
       minus_eta  = -$signed({1'b0, corr_tower_q[lane][9:5]});
       energy     = $signed({1'b0, corr_energy_q[lane]});
 
-      corr_single[lane].rank_high = corr_rank_q[lane][4:1];
-      corr_single[lane].energy    = -18'(energy);
-      corr_single[lane].eta       = energy * minus_eta;
-      corr_single[lane].dphi      = energy * minus_dphi;
-      corr_single[lane].pair      = 1'b0;
+      corr_single[lane].rank   = corr_rank_q[lane];
+      corr_single[lane].energy = -18'(energy);
+      corr_single[lane].eta    = energy * minus_eta;
+      corr_single[lane].dphi   = energy * minus_dphi;
+      corr_single[lane].pair   = 1'b0;
     end
   end
 
+  // Two corrections for one rank become one, so the lanes never meet on a rank
   logic              corr_same;
   correction_t       corr_merged;
   logic [1:0]        corr_enter;
@@ -188,11 +189,11 @@ module topo_cluster_table (
   assign corr_same = (corr_valid_q == 2'b11) && (corr_rank_q[0] == corr_rank_q[1]);
 
   always_comb begin
-    corr_merged.rank_high = corr_single[0].rank_high;
-    corr_merged.energy    = corr_single[0].energy + corr_single[1].energy;
-    corr_merged.eta       = corr_single[0].eta + corr_single[1].eta;
-    corr_merged.dphi      = corr_single[0].dphi + corr_single[1].dphi;
-    corr_merged.pair      = 1'b1;
+    corr_merged.rank   = corr_single[0].rank;
+    corr_merged.energy = corr_single[0].energy + corr_single[1].energy;
+    corr_merged.eta    = corr_single[0].eta + corr_single[1].eta;
+    corr_merged.dphi   = corr_single[0].dphi + corr_single[1].dphi;
+    corr_merged.pair   = 1'b1;
 
     corr_enter[0] = (corr_valid_q != 2'b00);
     corr_entry[0] = corr_same ? corr_merged : (corr_valid_q[0] ? corr_single[0] : corr_single[1]);
@@ -200,101 +201,50 @@ module topo_cluster_table (
     corr_entry[1] = corr_single[1];
   end
 
-  logic [1:0] corr_half;
+  // Lane registers
+  logic [1:0]        lane_valid_q;
+  correction_t [1:0] lane_q;
 
-  assign corr_half[0] = corr_valid_q[0] ? corr_rank_q[0][0] : corr_rank_q[1][0];
-  assign corr_half[1] = corr_rank_q[1][0];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lane_valid_q <= '0;
+    else
+      lane_valid_q <= corr_enter;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic        lane_clk;
+    correction_t entry_q;
+
+    topo_clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (corr_enter[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      entry_q <= corr_entry[lane];
+    end
+
+    assign lane_q[lane] = entry_q;
+  end
 
   // ---------------------------------------------------------------
-  // Ports, one per half
+  // Send ports, one per half
   // ---------------------------------------------------------------
 
-  logic [1:0]          queue_ready;
-  logic [1:0]          queue_pop;
-  correction_t [1:0]   queue_head;
-  logic [1:0]          send_ready;
-  logic [1:0]          take_send;
+  logic [1:0]              send_ready;
   logic [1:0][ENGINES-1:0] send_pick;
-  table_op_t [1:0]     send_pick_op;
-  logic [1:0]          next_valid;
-  logic [1:0][4:0]     next_rank;
-  cluster_sums_t [1:0] next_delta;
-  logic [1:0]          port_valid;
+  table_op_t [1:0]         send_pick_op;
+  logic [1:0][1:0]         fold;
+  cluster_sums_t [1:0]     next_delta;
+  logic [1:0]              port_valid;
   logic [1:0][RANKS/2-1:0] port_entry;
-  cluster_sums_t [1:0] port_delta;
-  cluster_sums_t [1:0] port_result;
-  logic [1:0]          prefer_send;
+  cluster_sums_t [1:0]     port_delta;
+  cluster_sums_t [1:0]     port_result;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    // Correction queue, head in slot 0
-    correction_t slot_q [CORRECTION_DEPTH];
-    logic [2:0]  fill_q;
-    logic [2:0]  fill_after_pop;
-    logic [1:0]  writes;
-    correction_t first_in;
-    logic        first_enter;
-    logic        second_enter;
-
-    assign first_enter  = corr_enter[0] && corr_half[0] == 1'(h);
-    assign second_enter = corr_enter[1] && corr_half[1] == 1'(h);
-    assign first_in     = first_enter ? corr_entry[0] : corr_entry[1];
-    assign writes       = 2'(first_enter) + 2'(second_enter);
-    assign fill_after_pop = fill_q - 3'(queue_pop[h]);
-
-    // Slots, each behind its own gate; a pop moves every slot up by one
-    for (genvar slot = 0; slot < CORRECTION_DEPTH; slot++) begin : g_slot
-      logic        shift;
-      logic        take_first;
-      logic        take_second;
-      logic        slot_clk;
-      correction_t below;
-      correction_t entry_q;
-
-      assign shift       = queue_pop[h] && slot + 1 < CORRECTION_DEPTH;
-      assign take_first  = (first_enter || second_enter) && 3'(slot) == fill_after_pop;
-      assign take_second = first_enter && second_enter && 3'(slot) == fill_after_pop + 3'd1;
-
-      if (slot + 1 < CORRECTION_DEPTH) begin : g_below
-        assign below = slot_q[slot+1];
-      end else begin : g_last
-        assign below = slot_q[slot];
-      end
-
-      topo_clock_gate u_slot_gate (
-        .clk       (clk),
-        .enable    (shift || take_first || take_second),
-        .scan_en   (scan_en),
-        .gated_clk (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        if (take_second)
-          entry_q <= corr_entry[1];
-        else if (take_first)
-          entry_q <= first_in;
-        else
-          entry_q <= below;
-      end
-
-      assign slot_q[slot] = entry_q;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        fill_q <= '0;
-      else
-        fill_q <= fill_after_pop + 3'(writes);
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst_n)
-        assert (fill_after_pop + 3'(writes) <= 3'(CORRECTION_DEPTH))
-          else $error("cluster_table: correction queue %0d overflows", h);
-    end
-
-    assign queue_ready[h] = (fill_q != '0);
-    assign queue_head[h]  = slot_q[0];
-
     // Send for this half, lowest engine first
     always_comb begin
       send_pick[h]    = '0;
@@ -309,42 +259,31 @@ module topo_cluster_table (
       end
     end
 
-    // Turn between a waiting correction and a waiting send
-    assign take_send[h]  = send_ready[h] && (!queue_ready[h] || prefer_send[h]);
-    assign queue_pop[h]  = queue_ready[h] && !take_send[h];
-    assign next_valid[h] = queue_ready[h] || send_ready[h];
+    // A correction for the rank of this send is added to the send
+    correction_t folded;
+    logic        fold_any;
 
-    logic turn_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
-        turn_q <= 1'b0;
-      else if (queue_ready[h] && send_ready[h])
-        turn_q <= !turn_q;
+    for (genvar lane = 0; lane < 2; lane++) begin : g_fold
+      assign fold[h][lane] = send_ready[h] && lane_valid_q[lane] && lane_q[lane].rank == send_pick_op[h].rank;
     end
 
-    assign prefer_send[h] = turn_q;
+    assign fold_any = fold[h] != 2'b00;
+    assign folded   = fold[h][0] ? lane_q[0] : lane_q[1];
 
     always_comb begin
-      if (take_send[h]) begin
-        next_rank[h]  = send_pick_op[h].rank;
-        next_delta[h] = send_pick_op[h].sums;
-      end else begin
-        next_rank[h]            = {queue_head[h].rank_high, 1'(h)};
-        next_delta[h].energy    = ENERGY_SUM_WIDTH'(queue_head[h].energy);
-        next_delta[h].eta       = ETA_SUM_WIDTH'(queue_head[h].eta);
-        next_delta[h].dphi      = DPHI_SUM_WIDTH'(queue_head[h].dphi);
-        next_delta[h].count     = queue_head[h].pair ? -COUNT_WIDTH'(2) : -COUNT_WIDTH'(1);
-        next_delta[h].truncated = 1'b0;
-        next_delta[h].lost      = 1'b1;
-        next_delta[h].seed_lost = 1'b0;
+      next_delta[h] = send_pick_op[h].sums;
+      if (fold_any) begin
+        next_delta[h].energy = send_pick_op[h].sums.energy + ENERGY_SUM_WIDTH'(folded.energy);
+        next_delta[h].eta    = send_pick_op[h].sums.eta + ETA_SUM_WIDTH'(folded.eta);
+        next_delta[h].dphi   = send_pick_op[h].sums.dphi + DPHI_SUM_WIDTH'(folded.dphi);
+        next_delta[h].count  = send_pick_op[h].sums.count - (folded.pair ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1));
+        next_delta[h].lost   = 1'b1;
       end
     end
 
     // Operation register
-    // The choice between a correction and a send is made a cycle ahead, so the
-    // port's read select comes straight from a register, decoded to one entry
-    // of the half.
+    // The send is chosen a cycle ahead, so the port's read select comes
+    // straight from a register, decoded to one entry of the half.
     logic               op_valid_q;
     logic [RANKS/2-1:0] op_entry_q;
     cluster_sums_t      op_delta_q;
@@ -353,11 +292,11 @@ module topo_cluster_table (
       if (!rst_n)
         op_valid_q <= 1'b0;
       else
-        op_valid_q <= next_valid[h];
+        op_valid_q <= send_ready[h];
     end
 
     always_ff @(posedge clk) begin
-      op_entry_q <= (RANKS/2)'(1) << next_rank[h][4:1];
+      op_entry_q <= (RANKS/2)'(1) << send_pick_op[h].rank[4:1];
       op_delta_q <= next_delta[h];
     end
 
@@ -388,8 +327,58 @@ module topo_cluster_table (
   end
 
   always_comb begin
-    send_pop = send_pick[0] & {ENGINES{take_send[0]}};
-    send_pop = send_pop | (send_pick[1] & {ENGINES{take_send[1]}});
+    send_pop = send_pick[0] & {ENGINES{send_ready[0]}};
+    send_pop = send_pop | (send_pick[1] & {ENGINES{send_ready[1]}});
+  end
+
+  // ---------------------------------------------------------------
+  // Correction ports, one per lane
+  // ---------------------------------------------------------------
+
+  logic [1:0]            lane_apply;
+  logic [1:0]            fix_valid;
+  logic [1:0][RANKS-1:0] fix_entry;
+  cluster_sums_t [1:0]   fix_result;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_fix
+    assign lane_apply[lane] = lane_valid_q[lane] && !fold[0][lane] && !fold[1][lane];
+
+    // Operation register
+    logic             fix_valid_q;
+    logic [RANKS-1:0] fix_entry_q;
+    correction_t      fix_delta_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        fix_valid_q <= 1'b0;
+      else
+        fix_valid_q <= lane_apply[lane];
+    end
+
+    always_ff @(posedge clk) begin
+      fix_entry_q <= RANKS'(1) << lane_q[lane].rank;
+      fix_delta_q <= lane_q[lane];
+    end
+
+    assign fix_valid[lane] = fix_valid_q;
+    assign fix_entry[lane] = fix_entry_q & {RANKS{fix_valid_q}};
+
+    // Read, subtract
+    cluster_sums_t current;
+
+    always_comb begin
+      current = '0;
+      for (int rank = 0; rank < RANKS; rank++)
+        if (fix_entry_q[rank])
+          current = current | work_sums_q[rank];
+      fix_result[lane].energy    = current.energy + ENERGY_SUM_WIDTH'(fix_delta_q.energy);
+      fix_result[lane].eta       = current.eta + ETA_SUM_WIDTH'(fix_delta_q.eta);
+      fix_result[lane].dphi      = current.dphi + DPHI_SUM_WIDTH'(fix_delta_q.dphi);
+      fix_result[lane].count     = current.count - (fix_delta_q.pair ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1));
+      fix_result[lane].truncated = current.truncated;
+      fix_result[lane].lost      = 1'b1;
+      fix_result[lane].seed_lost = current.seed_lost;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -406,7 +395,12 @@ module topo_cluster_table (
     logic          seed_clk;
     logic          sums_enable;
 
-    assign sums_enable = load || (port_valid[H] && port_entry[H][rank / 2]);
+    logic          send_write;
+    cluster_sums_t sums_next;
+
+    assign send_write  = port_valid[H] && port_entry[H][rank / 2];
+    assign sums_enable = load || send_write || fix_entry[0][rank] || fix_entry[1][rank];
+    assign sums_next   = fix_entry[0][rank] ? fix_result[0] : fix_entry[1][rank] ? fix_result[1] : port_result[H];
 
     topo_clock_gate u_sums_gate (
       .clk       (clk),
@@ -423,7 +417,7 @@ module topo_cluster_table (
     );
 
     always_ff @(posedge sums_clk) begin
-      sums_q <= port_result[H];
+      sums_q <= sums_next;
     end
 
     always_ff @(posedge seed_clk) begin
@@ -477,7 +471,8 @@ module topo_cluster_table (
   logic pending;
 
   always_comb begin
-    pending = (corr_valid != '0) || (send_valid != '0) || (corr_valid_q != '0) || (port_valid != '0);
+    pending = (corr_valid != '0) || (send_valid != '0) || (corr_valid_q != '0) || (lane_valid_q != '0)
+              || (port_valid != '0) || (fix_valid != '0);
     for (int e = 0; e < ENGINES; e++)
       if (send_fill_q[e] != 2'd0)
         pending = 1'b1;
@@ -496,9 +491,15 @@ module topo_cluster_table (
         else $error("cluster_table: updates still pending after the table was due");
       assert (!(load && pending))
         else $error("cluster_table: updates pending while the seeds are loaded");
-      for (int lane = 0; lane < 2; lane++)
+      for (int lane = 0; lane < 2; lane++) begin
         assert (!(corr_valid_q[lane] && work_empty_q[corr_rank_q[lane]]))
           else $error("cluster_table: correction for rank %0d, which has no seed", corr_rank_q[lane]);
+        assert (!(lane_valid_q[lane] && !lane_apply[lane] && fold[0][lane] == fold[1][lane]))
+          else $error("cluster_table: correction queue %0d overflows", lane);
+      end
+      for (int rank = 0; rank < RANKS; rank++)
+        assert ($countones({port_valid[rank % 2] && port_entry[rank % 2][rank / 2], fix_entry[0][rank], fix_entry[1][rank]}) <= 1)
+          else $error("cluster_table: two updates of rank %0d in one cycle", rank);
     end
   end
 
