@@ -153,11 +153,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # hclk to core_clk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# core_clk to tck: BIST status and results read through the TAP
+# core_clk to tck: the BIST status word, its request and the command acknowledge. The word is held
+# from its request until the acknowledge comes back, and the TAP takes it two tck edges after its
+# first synchronizer stage can see the request, so one tck period on every path keeps the word,
+# done and fail bits included, ahead of the request.
 set_max_delay 50.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 # core_clk to tck: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
-# tck to core_clk: BIST start and settings from the TAP
+# tck to core_clk: BIST command with its request, and the status acknowledge
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # tck to core_clk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

@@ -102,14 +102,14 @@ crossing to one period of the receiving clock with
 request, and cut hold with ``set_false_path -hold``. There is no blanket false
 path and no clock group.
 
-============ ============ ========== ===========================================
+============ ============ ========== ==================================================
 From         To           Bound (ns) Carries
-============ ============ ========== ===========================================
+============ ============ ========== ==================================================
 core_clk     hclk         20.0       acknowledge, read data, core reset state
 hclk         core_clk     8.316      request, address and write data
-core_clk     tck          50.0       BIST status and results
-tck          core_clk     8.316      BIST start and settings
-============ ============ ========== ===========================================
+core_clk     tck          50.0       BIST status word, its request, command acknowledge
+tck          core_clk     8.316      BIST command, its request, status acknowledge
+============ ============ ========== ==================================================
 
 The bounds stay at the functional periods in shift, where they are easily met.
 

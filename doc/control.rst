@@ -152,6 +152,69 @@ STATUS.idle. Load MBIST_CTRL with start, then read MBIST_STATUS until busy is
 clear and check done, refused and fail. Reload both tables and write
 CTRL.tables_loaded before enabling the block again.
 
+Status through the TAP
+----------------------
+
+MBIST_STATUS is read from a copy in the TAP (``status_q`` in ``topo_tap``),
+which the controller sends as one word by a two-phase handshake. The controller
+loads ``status_word`` with {refused, done, busy, fail} from its live registers
+and toggles ``status_req`` on the same edge, and does so only when the
+synchronized ``status_ack`` equals ``status_req``, so the word holds still until
+the TAP has answered. The TAP copies the word on the edge after its synchronized
+``status_req`` differs from ``status_ack`` and toggles ``status_ack``. A new word
+arrives every three to four ``tck`` cycles.
+
+Each word comes from a single core cycle. busy clears on the edge that sets
+done, and ``fail_q`` takes its last value on that edge and then holds, so every
+read that shows busy clear also shows the run's done, refused and final fail
+bits.
+
+Right after a start the copy still holds the previous word, with busy clear.
+With the fastest host, the Capture-DR of the first read comes 11 ``tck``
+cycles after the Update-DR of the start, with an IR scan between, and reads the
+copy as it stands after 10 cycles. The table gives the latest time at which
+busy (or refused) of the new run can reach the copy, from the Update-DR edge u,
+with the crossing bounds of the constraints (8.316 ns into ``core_clk``, 50 ns
+into ``tck``) and a ``tck`` period T from 50 ns to 83 ns. With a slower
+``tck`` the second word is taken by u + 7T.
+
+.. list-table:: Start to busy in the TAP's copy
+   :header-rows: 1
+
+   * - Step
+     - Latest
+   * - The TAP raises ``cmd_req``
+     - u + T
+   * - The controller takes the command and sets busy or refused (path, then three core edges)
+     - u + T + 33.3 ns
+   * - A word loaded on that same edge still has busy clear. Its request reaches the first stage by u + T + 83.3 ns, and the TAP takes it
+     - u + 5T
+   * - The controller sees the acknowledge and loads the next word
+     - u + 5T + 33.3 ns
+   * - The TAP takes that word, with busy set
+     - u + 9T
+
+So the margin is one ``tck`` cycle, and it rests on 16.7 ns of slack at each of
+the two samplings of ``status_req``. A start also waits in the TAP while the
+core is in reset, and a read meanwhile would find the last run's result. The TAP
+therefore shows busy from the launch of a start (``start_hold_q``) until it has
+seen the command's acknowledge and then taken two more words. The first of them
+may have been loaded before the command was taken, but the second was loaded
+after the controller saw the TAP's answer to the first, and so after the
+command. Until then a read shows busy with the previous done, refused and fail
+bits.
+
+Each side acts on a comparison of the two levels, never on an edge of one, so
+either reset leaves the handshake able to go on. A core reset clears
+``status_req`` but not ``status_word``, so the word never changes under a reset
+while the TAP may be taking it, and the controller waits two cycles for its
+acknowledge synchronizer to refill before it sends again. A TAP reset clears
+``status_ack`` and the copy, and the next word arrives well before a read can
+follow the IR scan that the reset makes necessary. A core reset can withdraw a
+request that the TAP is already answering, so a read within a few ``tck`` cycles
+after a core reset can return a word mixed from before and after it. The reset
+has aborted the run in any case, and the next word is clean.
+
 SRAM wrappers
 -------------
 
@@ -233,21 +296,30 @@ still loads the reset values.
      - held while ``cmd_req`` is high
    * - ``core_clk``
      - ``tck``
-     - ``cmd_ack``, ``status_refused``, ``status_done``, ``status_busy``, ``status_fail``
-     - two-flop synchronizer, each bit from its own flop
+     - ``cmd_ack``, ``status_req``
+     - two-flop synchronizer, one for each
+   * - ``core_clk``
+     - ``tck``
+     - ``status_word``
+     - held from a change of ``status_req`` until ``status_ack`` answers it
+   * - ``tck``
+     - ``core_clk``
+     - ``status_ack``
+     - two-flop synchronizer
 
 The held signals need a ``set_max_delay`` no longer than one period of the
 receiving clock (8.316 ns into ``core_clk``, 50 ns into ``tck``), so they settle
-before the receiving side sees the synchronized qualifier. The status bits reach the TAP through separate
-synchronizers. The fail bits are final several core cycles before done rises,
-so a status read that shows done also shows the final fail bits.
+before the receiving side sees the synchronized qualifier. The TAP takes
+``status_word`` on the edge after its synchronized ``status_req`` has changed,
+two or more ``tck`` cycles after the first synchronizer stage could see the
+change, so the word has long settled.
 
 Verification
 ------------
 
-Three unit testbenches and two fault simulations cover these units. Each runs in
+Four unit testbenches and two fault simulations cover these units. Each runs in
 Verilator and in the four-state simulator, and ``tests/mbist_fault/run.sh`` runs
-both fault simulations.
+both fault simulations. ``tb_status_crossing`` also runs in the sign-off bench.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +332,8 @@ both fault simulations.
      - read latency and hold of every wrapper, both ports of the two-port macros
    * - ``tb_tap_mbist``
      - IDCODE from the first edge after ``trst_n``, IR capture, BYPASS and unused codes, TDO edge and drive, a full run on one wrapper of each kind with the compare count, refusals, abort, core reset during a run, a command across core reset, ``trst_n`` during a shift and during a command
+   * - ``tb_status_crossing``
+     - ``topo_tap`` and ``topo_mbist`` with every crossing bit delayed by its own random 0 to one period of the receiving clock, drawn afresh at each change. 64 runs are started and polled by the interface's procedure with the fastest host, the TAP clock's phase swept against the run's end and reads aimed at each ``tck`` edge from 0 to 9 after it, some at a slower ``tck`` or with ``trst_n`` before the end. Every read that shows busy clear or done must show done with the run's final fail bits, and the first read after a start must show busy. Then 24 core resets at swept points of the handshake, each followed by reads of the reset status, and a start while the core is held in reset
    * - ``tb_mbist_fault``
      - a run against a 256x64 model with one stuck bit cell (stuck at one, then at zero) and a good 256x32 bank, and a clean run in between
    * - ``tb_bist_stuck_bits``
@@ -278,6 +352,9 @@ both fault simulations.
      - pass
      - pass
    * - ``tb_tap_mbist``
+     - pass
+     - pass
+   * - ``tb_status_crossing``
      - pass
      - pass
    * - ``tb_mbist_fault``

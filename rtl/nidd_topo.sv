@@ -377,9 +377,7 @@ module nidd_topo (
 
   logic        bist_busy;
   logic        bist_done;
-  logic        bist_refused;
   logic        bist_fail_any;
-  logic [15:0] bist_status_fail;
   logic        bist_start;
   logic        bist_idle;
 
@@ -428,10 +426,13 @@ module nidd_topo (
   // TAP and memory BIST
   // ---------------------------------------------------------------
 
-  logic cmd_req;
-  logic cmd_start;
-  logic cmd_abort;
-  logic cmd_ack;
+  logic        cmd_req;
+  logic        cmd_start;
+  logic        cmd_abort;
+  logic        cmd_ack;
+  logic        status_req;
+  logic [18:0] status_word;
+  logic        status_ack;
 
   topo_tap u_tap (
     .tck            (tck),
@@ -444,10 +445,9 @@ module nidd_topo (
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
     .cmd_ack        (cmd_ack),
-    .status_refused (bist_refused),
-    .status_done    (bist_done),
-    .status_busy    (bist_busy),
-    .status_fail    (bist_status_fail)
+    .status_req     (status_req),
+    .status_word    (status_word),
+    .status_ack     (status_ack)
   );
 
   topo_mbist u_mbist (
@@ -457,10 +457,13 @@ module nidd_topo (
     .cmd_start       (cmd_start),
     .cmd_abort       (cmd_abort),
     .cmd_ack         (cmd_ack),
-    .status_refused  (bist_refused),
+    .status_req      (status_req),
+    .status_word     (status_word),
+    .status_ack      (status_ack),
+    .status_refused  (),
     .status_done     (bist_done),
     .status_busy     (bist_busy),
-    .status_fail     (bist_status_fail),
+    .status_fail     (),
     .status_fail_any (bist_fail_any),
     .run_start       (bist_start),
     .block_idle      (bist_idle),

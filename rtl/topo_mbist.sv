@@ -3,7 +3,8 @@
 // background; each wrapper masks the addresses beyond its own depth, writes on
 // port A and reads on port B where it has two ports, and keeps its own sticky
 // fail bit. Commands come from the TAP by a four-phase handshake, and a start
-// is refused unless the block is idle.
+// is refused unless the block is idle. The TAP reads the status as one held
+// word, which we load again each time the TAP has answered the last one.
 module topo_mbist (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -14,7 +15,12 @@ module topo_mbist (
   input  logic                cmd_abort,
   output logic                cmd_ack,
 
-  // Status, read by the TAP and the register file
+  // Status word to the TAP, by a two-phase handshake
+  output logic                status_req,
+  output logic [18:0]         status_word,
+  input  logic                status_ack,
+
+  // Live status, for the register file
   output logic                status_refused,
   output logic                status_done,
   output logic                status_busy,
@@ -274,8 +280,8 @@ module topo_mbist (
 
   // Status
   // The wrappers' fail bits have no reset and are cleared only as BIST_EN
-  // rises, so we copy them only from then on. Every status bit leaves from a
-  // flop because the TAP side synchronizes them.
+  // rises, so we copy them only from then on. fail_q takes its last value on
+  // the edge that clears busy and sets done.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n)
       fail_q <= '0;
@@ -290,5 +296,36 @@ module topo_mbist (
   assign status_busy     = busy_q;
   assign status_done     = done_q;
   assign status_refused  = refused_q;
+
+  // Status word to the TAP
+  // The word and its request change on the same edge, and only once the TAP
+  // has answered the last request, so the word holds still while the TAP
+  // takes it. After a core reset we wait for the acknowledge synchronizer to
+  // refill before we send.
+  logic status_ack_sync;
+  logic status_send;
+
+  topo_sync #(.WIDTH(1)) u_status_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (status_ack),
+    .q     (status_ack_sync)
+  );
+
+  assign status_send = settled && (status_req == status_ack_sync);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      status_req <= 1'b0;
+    else if (status_send)
+      status_req <= !status_req;
+  end
+
+  // Held word, without reset, so that a core reset never changes it while
+  // the TAP may be taking it
+  always_ff @(posedge core_clk) begin
+    if (status_send)
+      status_word <= {refused_q, done_q, busy_q, fail_q};
+  end
 
 endmodule

@@ -2,7 +2,8 @@
 // BIST registers. An MBIST_CTRL update is sent to the core clock domain by a
 // four-phase handshake whose command bits stay put while the request is up.
 // A command written while the previous one is still in flight waits in a
-// pending register and is sent next.
+// pending register and is sent next. MBIST_STATUS reads our copy of the core's
+// status word, which arrives whole by a two-phase handshake.
 module topo_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -17,11 +18,10 @@ module topo_tap (
   output logic        cmd_abort,
   input  logic        cmd_ack,
 
-  // BIST status from the core side
-  input  logic        status_refused,
-  input  logic        status_done,
-  input  logic        status_busy,
-  input  logic [15:0] status_fail
+  // BIST status word from the core side, {refused, done, busy, fail[15:0]}
+  input  logic        status_req,
+  input  logic [18:0] status_word,
+  output logic        status_ack
 );
 
   import nidd_pkg::*;
@@ -100,19 +100,44 @@ module topo_tap (
     end
   end
 
-  // Status from the core side
-  logic        refused_sync;
-  logic        done_sync;
-  logic        busy_sync;
-  logic [15:0] fail_sync;
-  logic        ack_sync;
+  // Command acknowledge
+  logic ack_sync;
 
-  topo_sync #(.WIDTH(20)) u_status_sync (
+  topo_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (tck),
     .rst_n (trst_n),
-    .d     ({cmd_ack, status_refused, status_done, status_busy, status_fail}),
-    .q     ({ack_sync, refused_sync, done_sync, busy_sync, fail_sync})
+    .d     (cmd_ack),
+    .q     (ack_sync)
   );
+
+  // Status word
+  // The core holds the word from its request until our acknowledge. We take
+  // it on the edge after the synchronized request differs from the
+  // acknowledge, two or more cycles after the first stage could see the
+  // request, so every bit of it has settled by then.
+  logic        status_req_sync;
+  logic        status_take;
+  logic [18:0] status_q;
+  logic        status_busy;
+
+  topo_sync #(.WIDTH(1)) u_status_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (status_req),
+    .q     (status_req_sync)
+  );
+
+  assign status_take = status_req_sync != status_ack;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status_ack <= 1'b0;
+      status_q   <= '0;
+    end else if (status_take) begin
+      status_ack <= !status_ack;
+      status_q   <= status_word;
+    end
+  end
 
   // Data registers
   // One shift register serves every instruction. It is 32 bits long for
@@ -133,7 +158,7 @@ module topo_tap (
       case (ir_q)
         IR_IDCODE:       dr_q <= JTAG_IDCODE;
         IR_MBIST_CTRL:   dr_q <= '0;
-        IR_MBIST_STATUS: dr_q <= {13'b0, refused_sync, done_sync, busy_sync, fail_sync};
+        IR_MBIST_STATUS: dr_q <= {13'b0, status_q[18:17], status_busy, status_q[15:0]};
         default:         dr_q <= '0;
       endcase
     end else begin
@@ -198,6 +223,28 @@ module topo_tap (
       cmd_abort <= pending_abort_q;
     end
   end
+
+  // Busy from a start until the core's answer
+  // Right after a start the copy still holds the last run's word, with busy
+  // clear, and a start can wait here while the core is in reset. So from the
+  // launch of a start we show busy until the acknowledge has arrived (3) and
+  // two more words have been taken (2, 1), a take on the acknowledge's own
+  // edge counting as the first. The first word may predate the command, but
+  // the second was loaded after the core saw our acknowledge of the first.
+  logic [1:0] start_hold_q;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      start_hold_q <= '0;
+    else if (launch && pending_start_q)
+      start_hold_q <= 2'd3;
+    else if (start_hold_q == 2'd3 && ack_sync)
+      start_hold_q <= status_take ? 2'd1 : 2'd2;
+    else if (start_hold_q != 2'd3 && start_hold_q != 2'd0 && status_take)
+      start_hold_q <= start_hold_q - 2'd1;
+  end
+
+  assign status_busy = status_q[16] || (start_hold_q != 2'd0);
 
   // TDO on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin

@@ -63,15 +63,25 @@ plusargs = [
   "+stuck_in=g_engine[3]. +stuck_address=33 +stuck_bit=14 +stuck_value=1 +expect_fail=0800",
 ]
 
+# MBIST_STATUS through the TAP, with every bit of the BIST crossings skewed at random
+[[extra_bench]]
+top = "tb_status_crossing"
+files = ["tests/unit/control/tb_status_crossing.sv"]
+
 # Clock-domain crossings
 # The AHB side and the core meet through a request and acknowledge handshake, and the TAP and the
-# BIST controller through a command request and its acknowledge. Each control level passes a
-# two-flop synchronizer wrapper; the words beside it are held by the sender from request to
-# acknowledge and read only once the synchronized level has arrived.
+# BIST controller through a command request and a status word request, each with its acknowledge.
+# Each control level passes a two-flop synchronizer wrapper; the words beside it are held by the
+# sender from request to acknowledge and read only once the synchronized level has arrived.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.answer_q", "u_ahb_slave.host_req", "u_mbist.busy_q", "u_mbist.cmd_ack", "u_mbist.done_q", "u_mbist.fail_q", "u_mbist.refused_q", "u_regs.host_ack", "u_regs.host_busy", "u_regs.reset_pending_q", "u_tap.cmd_req"]
+from = ["u_ahb_slave.answer_q", "u_ahb_slave.host_req", "u_mbist.cmd_ack", "u_regs.host_ack", "u_regs.host_busy", "u_regs.reset_pending_q", "u_tap.cmd_req"]
 reason = "handshake and status levels, each held by its sender until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status_req", "u_tap.status_ack"]
+reason = "request and acknowledge levels of the BIST status word's two-phase handshake, each toggled only once the other side has answered the last toggle"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,6 +92,11 @@ reason = "address, data and command words held from request to acknowledge, read
 scheme = "qualified"
 from = ["u_regs.host_error", "u_regs.host_rdata"]
 reason = "answer and read data held from acknowledge until the next request, read once the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.status_word"]
+reason = "BIST status word held from request to acknowledge, read once the synchronized request arrives"
 
 # The core reset reaches the AHB side only as data of its synchronizer, which tells the front end
 # to end accesses with an ERROR response.

@@ -65,6 +65,17 @@ $cells/sg13g2_udp.v
 $here/tb_tap_mbist.sv
 LIST
 
+cat > "$out/tb_status_crossing.f" <<LIST
+$rtl/nidd_pkg.sv
+$rtl/topo_sync.sv
+$rtl/topo_clock_gate.sv
+$rtl/topo_tap.sv
+$rtl/topo_mbist.sv
+$cells/sg13g2_stdcell.v
+$cells/sg13g2_udp.v
+$here/tb_status_crossing.sv
+LIST
+
 passed=0
 failed=0
 
@@ -81,7 +92,7 @@ judge() {
   fi
 }
 
-for bench in tb_ahb_regs tb_sram_wrappers tb_tap_mbist; do
+for bench in tb_ahb_regs tb_sram_wrappers tb_tap_mbist tb_status_crossing; do
   # Verilator
   build=$out/verilator_$bench
   log=$out/verilator_$bench.log

@@ -24,6 +24,9 @@ module tb_tap_mbist;
   logic        cmd_start;
   logic        cmd_abort;
   logic        cmd_ack;
+  logic        status_req;
+  logic [18:0] status_word;
+  logic        status_ack;
   logic        status_refused;
   logic        status_done;
   logic        status_busy;
@@ -45,10 +48,9 @@ module tb_tap_mbist;
     .cmd_start      (cmd_start),
     .cmd_abort      (cmd_abort),
     .cmd_ack        (cmd_ack),
-    .status_refused (status_refused),
-    .status_done    (status_done),
-    .status_busy    (status_busy),
-    .status_fail    (status_fail)
+    .status_req     (status_req),
+    .status_word    (status_word),
+    .status_ack     (status_ack)
   );
 
   topo_mbist u_mbist (
@@ -58,6 +60,9 @@ module tb_tap_mbist;
     .cmd_start       (cmd_start),
     .cmd_abort       (cmd_abort),
     .cmd_ack         (cmd_ack),
+    .status_req      (status_req),
+    .status_word     (status_word),
+    .status_ack      (status_ack),
     .status_refused  (status_refused),
     .status_done     (status_done),
     .status_busy     (status_busy),
