@@ -87,8 +87,7 @@
       "+test=seam",
       "+test=heavy",
       "+test=backlog",
-      "+test=steal_burst",
-      "+test=steal_traffic",
+      "+test=steal",
       "+test=core_reset",
       "+test=control"
     ]

@@ -1287,6 +1287,12 @@ module nidd_topo_tb;
       "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog",
       "steal_burst", "steal_traffic":
         bench.run_case(test);
+      // Both steal correction cases, with every reset in between, to keep within twelve runs
+      "steal": begin
+        bench.run_case("steal_burst");
+        bench.reset_all();
+        bench.run_case("steal_traffic");
+      end
       "core_reset":
         bench.run_core_reset();
       "control":
