@@ -87,7 +87,6 @@
       "+test=seam",
       "+test=heavy",
       "+test=backlog",
-      "+test=steal",
       "+test=core_reset",
       "+test=control"
     ]

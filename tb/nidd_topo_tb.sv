@@ -419,6 +419,7 @@ module nidd_topo_tb;
       bit ok;
       case_name = name;
       case_ready = 0;
+      stim_cycle = -1;
       dir = {case_root, "/", name, "/"};
 
       ok = file_lines_ok({dir, "config.hex"}, 16, 1);
@@ -1284,11 +1285,13 @@ module nidd_topo_tb;
     bench.bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after reset");
 
     case (test)
-      "basic", "virus", "dense", "adjacent", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog",
+      "basic", "virus", "dense", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog",
       "steal_burst", "steal_traffic":
         bench.run_case(test);
-      // Both steal correction cases, with every reset in between, to keep within twelve runs
-      "steal": begin
+      // The steal correction cases follow, each after every reset, to keep within twelve runs
+      "adjacent": begin
+        bench.run_case("adjacent");
+        bench.reset_all();
         bench.run_case("steal_burst");
         bench.reset_all();
         bench.run_case("steal_traffic");

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-RUNS=${RUNS:-"virus basic dense adjacent lowhalf truncation malformed seam heavy backlog steal core_reset control"}
+RUNS=${RUNS:-"virus basic dense adjacent lowhalf truncation malformed seam heavy backlog core_reset control"}
 PERIOD_NS=8.316
 OUT=build/tb
 KIT=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
