@@ -73,6 +73,19 @@ while 1 {
 if {[core_polygon_area $die_width $die_height] > 1.02 * $needed} {
   puts "WARNING: outline grown to hold the macros, utilization falls below [expr {100 * $utilization}]%"
 }
+
+# The chip holds the block to the outline frozen with the RTL (the specification's largest die
+# area), so more cells than planned raise the utilization instead of the outline.
+set die_area_max 9015275.0
+while {$die_width * $die_height > $die_area_max} {
+  incr row_pairs -1
+  set die_height [expr {2 * $row_pairs * $row_height}]
+  set site_pairs [expr {round($die_height * $aspect / (2 * $site_width))}]
+  set die_width [expr {2 * $site_pairs * $site_width}]
+}
+if {$die_width - 2 * $margin_x < $across_fixed || $die_height / 2.0 - 2 * $margin_y < $up_fixed} {
+  error "floorplan: the largest outline does not hold the macro rows"
+}
 set half_width [expr {$die_width / 2.0}]
 set half_height [expr {$die_height / 2.0}]
 
