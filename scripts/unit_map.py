@@ -54,7 +54,7 @@ UNIT_NAMES = [
 UNIT_ORDER = ([f"engine {index}" for index in range(4)] + [f"bank {index}" for index in range(8)]
               + ["crossbar", "drain", "seed issue", "adjacency", "growth timing", "ingest", "seed queue",
                  "cluster tables", "record", "control", "test", "scan", "reset", "clock", "spare", "unassigned"])
-REPAIR_NAMES = re.compile(r"^(_\d+_|rebuffer|hold|fanout|load_slew|max_cap|input|output|port_buffer|buf|gate_buffer|split|wire)")
+REPAIR_NAMES = re.compile(r"^(_\d+_|ANTENNA|rebuffer|hold|fanout|load_slew|max_cap|input|output|port_buffer|buf|gate_buffer|split|wire)")
 
 COLOURS = {"engine 0": 0xd7191c, "engine 1": 0xfd8d3c, "engine 2": 0x9e2fbf, "engine 3": 0xe7298a,
            "bank": 0x2c7bb6, "crossbar": 0x17becf, "drain": 0x8c564b, "seed issue": 0x808000,
