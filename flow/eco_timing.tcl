@@ -10,12 +10,36 @@ read_port_budgets [list read_corners $build_dir/finish]
 timing_summary $build_dir/eco/before.tsv
 report_checks -corner slow -path_delay max -group_path_count 10 -digits 3 > $build_dir/eco/before.rpt
 
+# New and resized cells
+# Only new and resized cells may move, so the routes of every other net stay as they are. The
+# resizer leaves locked cells alone, so the lock comes after the repair.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize_changed {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set free [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] { $inst getPlacementStatus }] PLACED]
+  puts "eco: [llength $free] cells may move"
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # Repair
 remove_fillers
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [cell_masters]
 set repair_options {}
 run_hook repair_options
 run_hook eco_options
@@ -66,21 +90,7 @@ setup_pass 0.30
 repair_timing -hold -hold_margin 0.105 {*}$repair_options
 
 # Legalizing
-# Only new and resized cells may move, so the routes of every other net stay as they are. The
-# resizer leaves locked cells alone, so the lock comes after the repair.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set free [lsearch -all -exact [lmap inst [[ord::get_db_block] getInsts] { $inst getPlacementStatus }] PLACED]
-puts "eco: [llength $free] cells may move"
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+legalize_changed $before
 global_route -end_incremental
 check_placement
 timing_summary $build_dir/eco/repaired.tsv
@@ -89,6 +99,29 @@ timing_summary $build_dir/eco/repaired.tsv
 set route_options {}
 run_hook route_options
 detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
+
+# Slews on the routed wires
+# A resized cell with no room beside its neighbours can be legalized far away: in run r15 a
+# buffer grown from buf_2 to buf_4 moved 230 um, and its driver's edge reached 1.55 ns at the slow
+# corner, which the repair above, on the finishing stage's wires, could not see. So the layout
+# is extracted, slews are repaired once more on its wires, and whatever that changes is
+# legalized and routed the same way.
+save_stage eco
+extract_corners $build_dir/eco
+read_port_budgets [list read_corners $build_dir/eco]
+set before [cell_masters]
+global_route -start_incremental
+repair_slews -slew_margin 20
+set changed [expr {[cell_masters] ne $before}]
+puts "eco: slew repair on the routed wires [expr {$changed ? "changed cells" : "changed nothing"}]"
+if {$changed} {
+  legalize_changed $before
+}
+global_route -end_incremental
+if {$changed} {
+  check_placement
+  detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
+}
 
 # Filler and checks, as in the finishing stage
 place_filler
