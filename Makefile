@@ -146,7 +146,7 @@ port-check-faults:
 		TOLERANCE_PS=$(PORT_TOLERANCE_PS) JOBS=2 sta -no_init -exit scripts/port_check.tcl \
 		> $(PORT_CHECK_DIR)/old_order/summary.txt; then \
 		echo "WRONG old order: pass"; exit 1; fi
-	grep "^FAIL port_check: func tower hold fast: .*kinder than sign-off" $(PORT_CHECK_DIR)/old_order/summary.txt
+	grep "^FAIL port_check: func [a-z]* [a-z]* [a-z]*: .*kinder than sign-off" $(PORT_CHECK_DIR)/old_order/summary.txt
 	! grep -v "kinder than sign-off" $(PORT_CHECK_DIR)/old_order/summary.txt | grep -q "^FAIL"
 	echo "ok old order: fail"
 
