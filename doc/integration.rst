@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle 0.2 um wide and 1.2 um long that touches the die edge, on every fifth track of its layer (2.4 um apart on Metal2 and 2.1 um on Metal3). The tower input sits on both inner edges of the notch and ends exactly on the notch edge, where the chip's wires join it. The table below gives the centre of each pin. A bus whose bits are evenly spaced takes one row, with the centre of its first bit and the step from each bit to the next. For example, ``twr_data[5]`` is at x = 1,983.28 - 5 x 2.40 = 1,971.28 um and y = 1,186.32 um. The supply pins are the TopMetal1 straps of the grid, described under Power.
 
-``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r14, the layout of release 1.4 at commit f879d64. Its whole sign-off run ended SIGNOFF OPEN, with the density windows that reach into the notch and TopMetal2's minimum open as rows starting with 'tool:'; every other check passed (record r14). ``doc/generated/port_loads.rst`` gives every port's load (inputs) and transition at 15 fF (outputs) at the three corners, from ``make port-table`` on the same layout. Every port has one buffer beside its pin, so a data input carries that buffer's pin and 5 to 33 um of wire, 4.1 to 10.5 fF at the slow corner (``twr_valid`` 4.8 fF), and a clock input the pin of a drive 16 buffer, about 18 fF.
+``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r15, the layout of release 1.5 at commit 2b4c087. Its whole sign-off run ended SIGNOFF OPEN, with the cell count over its limit and the density windows that reach into the notch and TopMetal2's minimum open as pending rows; every other check passed (record r15). ``doc/generated/port_loads.rst`` gives every port's load (inputs) and transition at 15 fF (outputs) at the three corners, from ``make port-table`` on the same layout. Every port has one buffer beside its pin, so a data input carries that buffer's pin and 4 to 32 um of wire, 4.1 to 11.8 fF at the slow corner (``twr_valid`` 5.6 fF), and a clock input the pin of a drive 16 buffer, about 18 fF.
 
 .. include:: generated/pins.rst
 
@@ -76,14 +76,14 @@ Clocks and resets
 
 Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. In scan shift all three clocks run at 25 MHz.
 
-The block's own ``core_clk`` tree has a mean insertion delay of 2.409 ns with a spread of 0.525 ns over its registers at the slow corner, and 1.037 ns with a spread of 0.292 ns at the fast corner (``make clock-report`` on run r14). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
+The block's own ``core_clk`` tree has a mean insertion delay of 2.422 ns with a spread of 0.503 ns over its registers at the slow corner, and 1.070 ns with a spread of 0.212 ns at the fast corner (``make clock-report`` on run r15). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
 Ports and budgets
 -----------------
 
 Every budget counts from the mean clock arrival at the block's port registers, as the timing models do, and every window opens at 0 ns. An input must not change before the clock edge, and an output holds its value until the edge.
 
-The block's constraints take for that mean the register whose clock arrives nearest it, once the parasitics are read, as sign-off does. On run r14 the tower input registers sit on the block's root tree 0.155 ns before to 0.026 ns after that register at the slow corner, and the cluster output registers 0.102 ns before to the same time as it. The margins left inside the block at the fast corner are +0.139 ns of hold at the tower inputs and +0.207 ns at the cluster outputs, and at the slow corner over 2.8 ns of setup on both (record r14). The flow times every port group but the AHB inputs within 0.1 ps of sign-off; for the AHB inputs the two take different reference registers for ``hclk`` and differ by 6.0 to 6.6 ps (``make port-check``, a pending row). The timing models are within 15 ps of flat timing on every arc at every corner.
+The block's constraints take for that mean the register whose clock arrives nearest it, once the parasitics are read, as sign-off does. On run r15 the tower input registers sit on the block's root tree 0.104 ns before to 0.107 ns after that register at the slow corner, and the cluster output registers 0.105 ns to 0.064 ns before it. The margins left inside the block at the fast corner are +0.166 ns of hold at the tower inputs and +0.192 ns at the cluster outputs, and at the slow corner +3.028 ns and +1.659 ns of setup (record r15). The flow times every port group, the AHB inputs included, within 5 ps of sign-off (``make port-check``). The timing models are within 15 ps of flat timing on every arc at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +124,13 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and the chip feeds each from its grid by five taps: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. Every TopMetal1 strap of the block is a pin of its net (the supply table under Pins), and TopMetal2 is left to the chip over the whole block. The chip joins its TopMetal2 grid to the straps through TopVia2.
 
-Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r14 keeps the points used since run r07.
+Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r15 keeps the points used since run r07.
 
-``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r14 at the virus workload, whose power is 145.9 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries the largest share of the rail (41.1 mA), so the chip's grid must be strongest there.
+``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r15 at the virus workload, whose power is 146.4 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries the largest share of the rail (40.5 mA), so the chip's grid must be strongest there.
 
 .. include:: generated/taps.rst
 
-Of the 145.9 mW of run r14, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
+Of the 146.4 mW of run r15, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
 
 Drop budget
 ~~~~~~~~~~~
@@ -148,6 +148,11 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - ``VSS`` (mV)
      - ``VDD`` at 1.25 times
      - ``VSS`` at 1.25 times
+   * - Run r15, sign-off
+     - 13.8 (1.15%)
+     - 14.9 (1.24%)
+     - 17.2 (1.44%)
+     - 18.6 (1.55%)
    * - Run r14, sign-off
      - 13.5 (1.13%)
      - 15.8 (1.31%)
@@ -169,9 +174,9 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - 17.3 (1.44%)
      - 19.5 (1.63%)
 
-Run r14 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.5 mV is at (1,113.2, 612.7) um and its worst ``VSS`` drop of 15.8 mV at (1,151.5, 616.1) um, both in the gap between the bank pairs beside the right column, where the worst pins of runs r12 and r13 lay too (``make ir-maps``). At 1.25 times the virus power the chip therefore keeps 7.1 mV (0.59%) on ``VDD`` and 4.3 mV (0.36%) on ``VSS``. ``VDD`` meets the example split above (c = 0.4%), and ``VSS`` falls just short of it: on run r14 the chip's own ``VSS`` grid up to the taps may drop at most 4.3 mV at 1.25 times the virus power, where run r13 left 3.3 mV.
+Run r15 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.8 mV is at (2,808.1, 664.9) um, in the long leg's right part, and its worst ``VSS`` drop of 14.9 mV at (1,112.4, 570.4) um, in the gap between the bank pairs beside the right column, where the worst pins of runs r12 to r14 lay too (``make ir-maps``). At 1.25 times the virus power the chip therefore keeps 6.8 mV (0.56%) on ``VDD`` and 5.4 mV (0.45%) on ``VSS``, so both rails meet the example split above (c = 0.4%).
 
-The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 51.4 mA of run r14 at 1.25 times the virus power drops 3.1 mV in such an array alone, close to half of the chip's 7.1 mV on that rail, so a longer array along the strap is advised there.
+The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 50.6 mA of run r15 at 1.25 times the virus power drops 3.1 mV in such an array alone, close to half of the chip's 6.8 mV on that rail, so a longer array along the strap is advised there.
 
 Fill
 ----
@@ -186,19 +191,19 @@ The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5 and Top
 - The chip's wires join the signal pins from outside the L. Nothing of the block's fill lies within 3 um of a pin.
 - A window of the chip's density check that reaches into the notch sees the block's part at the densities below and the chip's part at the chip's own. The chip's fill of the notch must keep each such window within the kit's limits.
 
-The block meets the kit's density rules over the L by itself (``make density-check`` on run r14, windows of 800 by 800 um at a 400 um step, clipped to the L):
+The block meets the kit's density rules over the L by itself (``make density-check`` on run r15, windows of 800 by 800 um at a 400 um step, clipped to the L):
 
 ========== ======== ============ ============
 Layer      Global   Lowest       Highest
                     window       window
 ========== ======== ============ ============
-Activ      36.06%   32.01%       40.47%
-GatPoly    22.47%   16.31%       27.41%
-Metal1     45.99%   43.59%       49.23%
-Metal2     41.79%   31.17%       54.32%
-Metal3     41.42%   31.76%       54.49%
-Metal4     45.87%   31.56%       60.08%
-Metal5     50.41%   36.68%       64.25%
+Activ      36.53%   32.19%       39.28%
+GatPoly    21.97%   17.41%       27.17%
+Metal1     45.33%   42.45%       48.89%
+Metal2     38.80%   27.50%       52.79%
+Metal3     38.90%   29.95%       51.75%
+Metal4     43.39%   27.34%       58.98%
+Metal5     48.77%   33.37%       60.30%
 TopMetal1  59.69%   58.80%       60.00%
 ========== ======== ============ ============
 
@@ -222,7 +227,7 @@ TopMetal1  59.69%   58.80%       60.00%
      - TM1.c, TM1.d, TM2.c, TM2.d (global)
      - 25 to 70%
 
-The TopMetal1 grid and its fill cover 59.7% of the L in run r14, within TM1.c and TM1.d.
+The TopMetal1 grid and its fill cover 59.7% of the L in run r15, within TM1.c and TM1.d.
 
 Test
 ----
@@ -318,6 +323,6 @@ The chip must treat the models as follows:
 
 The flat figures are the worst path from each input and to each output, for each edge and for setup and hold, written as JSON lines to ``build/views/CORNER/ports.jsonl``. The setup of an input at the clock port is the data path delay plus the library setup time, less the capture clock's latency and its reconvergence credit, and the hold follows in the same way. The clock-to-output time is the arrival at the port less the launching edge. The model's tables are read at the clock port's slew, at each input's own slew and at each output's 15 fF load, and its clock-to-output times are scaled by the derates of the session's constraints. Arcs under a path exception are left out of the comparison and listed.
 
-Results of ``make views`` on the ECO database of run r14 (``make signoff``). Every corner passes. The worst setup or hold arc is 9.5 ps from flat timing at the slow corner, 11.5 ps at the typical corner and 8.5 ps at the fast corner, all at inputs, and the clock-to-output arcs are within 6.2 ps. In run r13 four arcs of ``twr_valid`` at the fast corner and one at the typical corner were 17 to 19 ps off, because the port drove 821 um of wire to its first cell. With its buffer 7.4 um from the pin (floorplan chapter, Port cells) they are within the check.
+Results of ``make views`` on the ECO database of run r15 (``make signoff``). Every corner passes. The worst setup or hold arc is 12.1 ps from flat timing at the slow corner, 14.0 ps at the typical corner and 8.2 ps at the fast corner, all at inputs, and the clock-to-output arcs are within 6.6 ps. With every port's buffer beside its pin (floorplan chapter, Port cells) no input drives a long wire to its first cell, as ``twr_valid`` did in run r13.
 
 Each corner leaves out one arc under a path exception, from ``core_rst_n`` to the data input of ``u_ahb_slave.u_sync.stage_q[1]``, a register of the AHB slave's reset synchronizer. In the same run the ``ports`` check found the LEF's 254 signal pins equal to the netlist's ports, and ``pin_edges`` found 121 pins on the bottom edge, 67 on the left edge and 66 on the notch. ``make views-faults`` plants each case of ``tests/cases/views_faults`` in the views it has read, and every case must make its check fail: a tower pin on the bottom edge, a missing cluster pin, blockage in the notch and on TopMetal2, a tap without its strap, an input without its gate area, a setup arc 50 ps late, the router's model with its load axis unmoved, and the slow model handed over as the fast one. On the views of run r10 all nine fail as they must. They were not planted in the views of run r11.

@@ -36,3 +36,8 @@ r13_drc_extra,2026-12-24,cb9836d,extra DRC rules,,,,,34,,,,r13_release.rst
 r13_release,2026-12-24,cb9836d,sign-off as a release,0.233,0.0,0.101,84,34,90159,,,r13_release.rst
 r14_signoff,2026-12-24,f879d64,sign-off,0.299,0.0,0.108,39,33,90159,,,r14_release.rst
 r14_release,2026-12-24,f879d64,sign-off as a release,0.299,0.0,0.108,39,33,90159,,,r14_release.rst
+r15_trial_y2,2026-12-25,,timing ECO,-1.782,-164.4,0.106,1742,,106062,,52.0,r15_release.rst
+r15_trial_t1,2026-12-25,2c28a2c,timing ECO,0.301,0.0,0.105,21,,106212,,52.0,r15_release.rst
+r15_trial_t2,2026-12-25,6db0ba4,timing ECO,0.221,0.0,0.116,64,,106212,,53.9,r15_release.rst
+r15_first_signoff,2026-12-25,523801c,sign-off (stopped on electrical),0.220,0.0,0.116,64,,106212,,53.9,r15_release.rst
+r15_signoff,2026-12-25,2b4c087,sign-off,0.220,0.0,0.116,64,33,106212,,53.9,r15_release.rst
