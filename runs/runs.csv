@@ -41,3 +41,4 @@ r15_trial_t1,2026-12-25,2c28a2c,timing ECO,0.301,0.0,0.105,21,,106212,,52.0,r15_
 r15_trial_t2,2026-12-25,6db0ba4,timing ECO,0.221,0.0,0.116,64,,106212,,53.9,r15_release.rst
 r15_first_signoff,2026-12-25,523801c,sign-off (stopped on electrical),0.220,0.0,0.116,64,,106212,,53.9,r15_release.rst
 r15_signoff,2026-12-25,2b4c087,sign-off,0.220,0.0,0.116,64,33,106212,,53.9,r15_release.rst
+r15_release,2026-12-25,2b4c087,sign-off as a release,0.220,0.0,0.116,64,33,106212,,53.9,r15_release.rst
