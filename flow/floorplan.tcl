@@ -60,31 +60,34 @@ set across_fixed [expr {2 * $bank_width + $fifo_width + $adjacency_width + 5 * $
 set up_fixed [expr {4 * $bank_height + 2 * $channel_min + 3 * $gap_min}]
 
 set needed [expr {($cell_area + $macro_area) / $utilization}]
-set row_pairs [expr {int(ceil(sqrt($needed * 4.0 / 3.0 / $aspect) / (2 * $row_height)))}]
-while 1 {
-  set die_height [expr {2 * $row_pairs * $row_height}]
-  set site_pairs [expr {round($die_height * $aspect / (2 * $site_width))}]
-  set die_width [expr {2 * $site_pairs * $site_width}]
-  if {[core_polygon_area $die_width $die_height] >= $needed
-      && $die_width - 2 * $margin_x >= $across_fixed
-      && $die_height / 2.0 - 2 * $margin_y >= $up_fixed} break
-  incr row_pairs
-}
-if {[core_polygon_area $die_width $die_height] > 1.02 * $needed} {
-  puts "WARNING: outline grown to hold the macros, utilization falls below [expr {100 * $utilization}]%"
+
+# Die width and height for a number of row pairs
+proc outline {row_pairs} {
+  set height [expr {2 * $row_pairs * $::row_height}]
+  set site_pairs [expr {round($height * $::aspect / (2 * $::site_width))}]
+  return [list [expr {2 * $site_pairs * $::site_width}] $height]
 }
 
 # The chip holds the block to the outline frozen with the RTL (the specification's largest die
 # area), so more cells than planned raise the utilization instead of the outline.
 set die_area_max 9015275.0
-while {$die_width * $die_height > $die_area_max} {
+set row_pairs [expr {int(ceil(sqrt($needed * 4.0 / 3.0 / $aspect) / (2 * $row_height)))}]
+while {[tcl::mathop::* {*}[outline $row_pairs]] > $die_area_max} {
   incr row_pairs -1
-  set die_height [expr {2 * $row_pairs * $row_height}]
-  set site_pairs [expr {round($die_height * $aspect / (2 * $site_width))}]
-  set die_width [expr {2 * $site_pairs * $site_width}]
+}
+while 1 {
+  lassign [outline $row_pairs] die_width die_height
+  if {[core_polygon_area $die_width $die_height] >= $needed
+      && $die_width - 2 * $margin_x >= $across_fixed
+      && $die_height / 2.0 - 2 * $margin_y >= $up_fixed} break
+  if {[tcl::mathop::* {*}[outline [expr {$row_pairs + 1}]]] > $die_area_max} break
+  incr row_pairs
 }
 if {$die_width - 2 * $margin_x < $across_fixed || $die_height / 2.0 - 2 * $margin_y < $up_fixed} {
   error "floorplan: the largest outline does not hold the macro rows"
+}
+if {[core_polygon_area $die_width $die_height] > 1.02 * $needed} {
+  puts "WARNING: outline grown to hold the macros, utilization falls below [expr {100 * $utilization}]%"
 }
 set half_width [expr {$die_width / 2.0}]
 set half_height [expr {$die_height / 2.0}]
