@@ -164,3 +164,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 set_max_delay 8.316 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # tck to core_clk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+# tck to core_clk: the TAP reset, which also resets the BIST status sender on core_clk, so that a
+# core reset never withdraws a status request. Its assertion must reach the sender within half a
+# tck period of the TAP's own flops, so that both ends of the handshake are in reset together.
+# The release needs no relation to core_clk, because at release every sender flop already holds
+# what its input gives, but the first settle stage, which synchronizes the release.
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks core_clk]
+# tck to core_clk: no removal relation between the TAP reset and core_clk
+set_false_path -hold -from [get_ports trst_n] -to [get_clocks core_clk]

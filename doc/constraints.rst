@@ -109,9 +109,16 @@ core_clk     hclk         20.0       acknowledge, read data, core reset state
 hclk         core_clk     8.316      request, address and write data
 core_clk     tck          50.0       BIST status word, its request, command acknowledge
 tck          core_clk     8.316      BIST command, its request, status acknowledge
+``trst_n``   core_clk     25.0       TAP reset of the BIST status sender
 ============ ============ ========== ==================================================
 
 The bounds stay at the functional periods in shift, where they are easily met.
+The TAP reset's bound is taken from the tck edge that releases it, input delay
+included. It keeps the sender's reset within half a ``tck`` period of the TAP's
+own flops, so both ends of the status handshake are in reset together (control
+chapter, status through the TAP). Removal is cut, because at the release every
+sender flop already holds what its input gives but the first stage of its settle
+chain, which synchronizes the release.
 
 Transition limits
 -----------------

@@ -204,16 +204,29 @@ after the controller saw the TAP's answer to the first, and so after the
 command. Until then a read shows busy with the previous done, refused and fail
 bits.
 
-Each side acts on a comparison of the two levels, never on an edge of one, so
-either reset leaves the handshake able to go on. A core reset clears
-``status_req`` but not ``status_word``, so the word never changes under a reset
-while the TAP may be taking it, and the controller waits two cycles for its
-acknowledge synchronizer to refill before it sends again. A TAP reset clears
-``status_ack`` and the copy, and the next word arrives well before a read can
-follow the IR scan that the reset makes necessary. A core reset can withdraw a
-request that the TAP is already answering, so a read within a few ``tck`` cycles
-after a core reset can return a word mixed from before and after it. The reset
-has aborted the run in any case, and the next word is clean.
+Each side acts on a comparison of the two levels, never on an edge of one. The
+sender on the core side (``status_req``, its acknowledge synchronizer and a
+two-flop settle chain) is reset by ``trst_n``, not by ``core_rst_n``. A core reset
+therefore never withdraws a request that the TAP's synchronizer may already
+hold, and the word changes only on the edge that toggles the request, as in
+normal operation. The reset clears busy, done, refused and fail at once, so the
+next word that the controller loads is the cleared one. At worst the TAP has
+just been sent the old word as the reset falls. It takes that word, answers,
+and then takes the cleared word. Each round of the handshake takes at most
+50 ns plus three ``tck`` edges to the TAP and 33.3 ns back, and a capture on the
+edge after the take shows the new word, so the cleared word is readable at most
+7 ``tck`` cycles plus 133 ns after the reset is asserted (9.7 cycles at 20 MHz).
+A read therefore shows either the whole word from before the reset or the
+cleared word, and the cleared word from 10 ``tck`` cycles after the reset is
+asserted.
+
+A TAP reset clears ``status_req`` and ``status_ack`` together, along with the
+TAP's synchronizer and copy. The constraints hold the reset's path to the
+sender within half a ``tck`` period, so both ends are in reset together. At the
+release every sender flop already holds what its input gives, except the first
+settle stage, which synchronizes the release. The sender waits for the second
+stage before it sends, and the next word arrives well before a read can follow
+the IR scan that the reset makes necessary.
 
 SRAM wrappers
 -------------
@@ -333,7 +346,7 @@ both fault simulations. ``tb_status_crossing`` also runs in the sign-off bench.
    * - ``tb_tap_mbist``
      - IDCODE from the first edge after ``trst_n``, IR capture, BYPASS and unused codes, TDO edge and drive, a full run on one wrapper of each kind with the compare count, refusals, abort, core reset during a run, a command across core reset, ``trst_n`` during a shift and during a command
    * - ``tb_status_crossing``
-     - ``topo_tap`` and ``topo_mbist`` with every crossing bit delayed by its own random 0 to one period of the receiving clock, drawn afresh at each change. 64 runs are started and polled by the interface's procedure with the fastest host, the TAP clock's phase swept against the run's end and reads aimed at each ``tck`` edge from 0 to 9 after it, some at a slower ``tck`` or with ``trst_n`` before the end. Every read that shows busy clear or done must show done with the run's final fail bits, and the first read after a start must show busy. Then 24 core resets at swept points of the handshake, each followed by reads of the reset status, and a start while the core is held in reset
+     - ``topo_tap`` and ``topo_mbist`` with every crossing bit delayed by its own random 0 to one period of the receiving clock, drawn afresh at each change. 64 runs are started and polled by the interface's procedure with the fastest host, the TAP clock's phase swept against the run's end and reads aimed at each ``tck`` edge from 0 to 9 after it, some at a slower ``tck`` or with ``trst_n`` before the end. Every read that shows busy clear or done must show done with the run's final fail bits, and the first read after a start must show busy. Then 24 core resets at swept points of the handshake, each followed by reads of the reset status, a start while the core is held in reset, and 640 runs ending with fail bits 0xBA03, each followed by a core reset of one to eight core cycles at a swept point of the status handshake and by reads from the first ``tck`` cycles after the release. Every such read must show the whole word 0x2BA03 or the cleared word, and the cleared word once it is captured more than 10 ``tck`` cycles after the reset is asserted
    * - ``tb_mbist_fault``
      - a run against a 256x64 model with one stuck bit cell (stuck at one, then at zero) and a good 256x32 bank, and a clean run in between
    * - ``tb_bist_stuck_bits``

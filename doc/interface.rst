@@ -378,4 +378,4 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that resets to IDC
      - 1
      -
 
-The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. It makes 10 accesses to each of 512 addresses for each background, so a run stays busy for at least 10,240 core cycles (about 85 us) before done is set. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, an abort leaves refused as it was, and an aborted run ends without done. After a start, MBIST_STATUS shows busy, for up to about ten ``tck`` cycles with the previous run's done, refused and fail bits, and it shows busy clear only together with the run's final done, refused and fail bits. A core reset clears busy, done, refused and fail. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.
+The BIST runs March C- with all-zero and all-one backgrounds on every memory at once on ``core_clk``. It makes 10 accesses to each of 512 addresses for each background, so a run stays busy for at least 10,240 core cycles (about 85 us) before done is set. Software clears CTRL.enable and waits for STATUS.idle, loads MBIST_CTRL with start, reads MBIST_STATUS until busy is clear, checks done, refused and fail, and reloads both tables before it enables the block again. An accepted start clears refused and done, an abort leaves refused as it was, and an aborted run ends without done. After a start, MBIST_STATUS shows busy, for up to about ten ``tck`` cycles with the previous run's done, refused and fail bits, and it shows busy clear only together with the run's final done, refused and fail bits. A core reset clears busy, done, refused and fail. For up to about ten ``tck`` cycles after the reset is asserted, MBIST_STATUS can still show the whole word from before it, and after that the cleared word. A fail bit belongs to each memory: claim bank b at bit b, the FIFO of engine e at bit 8+e, the adjacency memories at bits 13 and 14, the noise table at bit 15. A run overwrites the tables, so it clears STATUS.tables_valid.

@@ -453,6 +453,7 @@ module nidd_topo (
   topo_mbist u_mbist (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .tap_rst_n       (trst_n),
     .cmd_req         (cmd_req),
     .cmd_start       (cmd_start),
     .cmd_abort       (cmd_abort),

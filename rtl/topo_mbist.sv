@@ -4,10 +4,12 @@
 // port A and reads on port B where it has two ports, and keeps its own sticky
 // fail bit. Commands come from the TAP by a four-phase handshake, and a start
 // is refused unless the block is idle. The TAP reads the status as one held
-// word, which we load again each time the TAP has answered the last one.
+// word, which we load again each time the TAP has answered the last one. The
+// sender of that word is reset with the TAP, never by a core reset.
 module topo_mbist (
   input  logic                core_clk,
   input  logic                core_rst_n,
+  input  logic                tap_rst_n,
 
   // Command from the TAP
   input  logic                cmd_req,
@@ -300,29 +302,40 @@ module topo_mbist (
   // Status word to the TAP
   // The word and its request change on the same edge, and only once the TAP
   // has answered the last request, so the word holds still while the TAP
-  // takes it. After a core reset we wait for the acknowledge synchronizer to
-  // refill before we send.
-  logic status_ack_sync;
-  logic status_send;
+  // takes it. The sender runs on the TAP's reset. A core reset only clears
+  // the bits that the next word carries, so it never withdraws a request that
+  // the TAP's synchronizer may already hold. The TAP reset clears the request
+  // and the TAP's acknowledge together. At its release every flop here
+  // already holds what its input gives, but the first settle stage, which
+  // synchronizes the release, so we send only once that has passed.
+  logic [1:0] status_settle_q;
+  logic       status_ack_sync;
+  logic       status_send;
+
+  always_ff @(posedge core_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n)
+      status_settle_q <= '0;
+    else
+      status_settle_q <= {status_settle_q[0], 1'b1};
+  end
 
   topo_sync #(.WIDTH(1)) u_status_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (tap_rst_n),
     .d     (status_ack),
     .q     (status_ack_sync)
   );
 
-  assign status_send = settled && (status_req == status_ack_sync);
+  assign status_send = status_settle_q[1] && (status_req == status_ack_sync);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk or negedge tap_rst_n) begin
+    if (!tap_rst_n)
       status_req <= 1'b0;
     else if (status_send)
       status_req <= !status_req;
   end
 
-  // Held word, without reset, so that a core reset never changes it while
-  // the TAP may be taking it
+  // Held word, without reset
   always_ff @(posedge core_clk) begin
     if (status_send)
       status_word <= {refused_q, done_q, busy_q, fail_q};

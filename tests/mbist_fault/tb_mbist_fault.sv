@@ -26,6 +26,7 @@ module tb_mbist_fault;
   topo_mbist u_mbist (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .tap_rst_n       (core_rst_n),
     .cmd_req         (cmd_req),
     .cmd_start       (cmd_start),
     .cmd_abort       (cmd_abort),

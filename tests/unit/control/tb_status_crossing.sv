@@ -43,6 +43,7 @@ module tb_status_crossing;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam int RUNS = 64;
   localparam int CORE_RESETS = 24;
+  localparam int RESETS_AFTER_RUN = 640;
   localparam int POLL_LIMIT = 200;
 
   // Clocks
@@ -155,6 +156,7 @@ module tb_status_crossing;
   topo_mbist u_mbist (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .tap_rst_n       (trst_n),
     .cmd_req         (cmd_req_skewed),
     .cmd_start       (cmd_start_skewed),
     .cmd_abort       (cmd_abort_skewed),
@@ -424,9 +426,128 @@ module tb_status_crossing;
     check(status == 19'h40000, $sformatf("start during core reset: refused once the core leaves reset (%05h)", status));
   endtask
 
+  // A core reset right after a run, at swept points of the status handshake.
+  // The run ends with fail bits BA03 and the core keeps sending that word.
+  // Every read after the fall must show either the whole word or the cleared
+  // one, and the cleared one once its capture is more than ten TAP clock
+  // periods after the fall.
+  localparam logic [18:0] RUN_WORD = 19'h2BA03;
+  localparam real OLD_WORD_PERIODS = 10.0;
+
+  int  old_word_reads = 0;
+  int  old_word_trials = 0;
+  real old_after_fall_periods = -1.0;
+  real old_after_fall_ns = 0.0;
+  real old_after_release_periods = -1.0;
+  real old_after_release_ns = 0.0;
+
+  task automatic core_reset_after_run(input int number);
+    logic [18:0] status;
+    realtime     captured_at;
+    realtime     toggled_at;
+    realtime     fall;
+    realtime     release_at;
+    real         after_fall;
+    real         after_release;
+    int          hold;
+    int          idles;
+    int          polls;
+    int          reads;
+    bit          old_seen;
+    string       where;
+
+    // Run to done with fail BA03, some trials on a slower TAP clock
+    for (int i = 0; i < 16; i++)
+      fail_at[i] = RUN_WORD[i] ? $urandom_range(1, 5120) : 0;
+    idle(1);
+    tck_period = (number % 3 == 2) ? 50.0 + 50.0 * sweep(number, 0.381966) : 50.0;
+    ir_scan(IR_MBIST_CTRL);
+    dr_scan(2, 19'd1, status, captured_at);
+    ir_scan(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      idle(40);
+      read_status(status, captured_at);
+      polls++;
+    end while (status[16] && polls < POLL_LIMIT);
+    check(status == RUN_WORD, $sformatf("core reset after run %0d: the run ends with %05h, read %05h",
+                                        number, RUN_WORD, status));
+    idle(1);
+
+    // Fall at a swept delay after a request toggle
+    // Half the trials fall one to three TAP clock periods after a rising
+    // toggle, where the TAP's synchronizer can hold a request that it has not
+    // answered yet. The others sweep one round of the handshake or the phase
+    // of a later TAP clock cycle.
+    case (number % 4)
+      0: begin
+        @(posedge u_mbist.status_req);
+        toggled_at = $realtime;
+        #((4.0 * tck_period + 5.0 * core_period) * sweep(number, 0.618034));
+      end
+      1: begin
+        @(u_mbist.status_req);
+        toggled_at = $realtime;
+        repeat ((number / 4) % 4) @(posedge tck);
+        #(tck_period * sweep(number, 0.618034));
+      end
+      default: begin
+        @(posedge u_mbist.status_req);
+        toggled_at = $realtime;
+        #(tck_period * (1.0 + 2.0 * sweep(number, 0.618034)));
+      end
+    endcase
+    fall = $realtime;
+    core_rst_n = 1'b0;
+
+    // Release after 1 to 8 core clock edges
+    hold = 1 + int'($floor(8.0 * sweep(number, 0.7548777)));
+    repeat (hold) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    release_at = $realtime;
+    where = $sformatf("core reset after run %0d (tck %0.2f ns, fall %0.3f ns, %0.3f ns after a status_req toggle, %0d core edges, release %0.3f ns)",
+                      number, tck_period, fall, fall - toggled_at, hold, release_at);
+
+    // Reads from the first TAP cycles after the release until the cleared word
+    case (number % 5)
+      0, 1:    idles = 0;
+      2:       idles = 1;
+      3:       idles = 2;
+      default: idles = 3 + int'($floor(10.0 * sweep(number, 0.5698403)));
+    endcase
+    idle(idles);
+    reads = 0;
+    old_seen = 1'b0;
+    do begin
+      read_status(status, captured_at);
+      reads++;
+      after_fall = (captured_at - fall) / tck_period;
+      after_release = (captured_at - release_at) / tck_period;
+      check(status == 19'd0 || (status == RUN_WORD && after_fall <= OLD_WORD_PERIODS),
+            $sformatf("%s: read %0d captured at %0.3f ns (%0.2f tck after the fall, %0.2f after the release) reads %05h",
+                      where, reads, captured_at, after_fall, after_release, status));
+      if (status == RUN_WORD) begin
+        old_seen = 1'b1;
+        old_word_reads++;
+        if (after_fall > old_after_fall_periods) begin
+          old_after_fall_periods = after_fall;
+          old_after_fall_ns = captured_at - fall;
+        end
+        if (after_release > old_after_release_periods) begin
+          old_after_release_periods = after_release;
+          old_after_release_ns = captured_at - release_at;
+        end
+      end
+    end while ((status != 19'd0 || after_fall <= OLD_WORD_PERIODS) && reads < 6);
+    if (old_seen)
+      old_word_trials++;
+    idle(1);
+  endtask
+
   // Watchdog
   initial begin
-    #40ms;
+    #100ms;
     $display("BENCH FAIL watchdog");
     $display("tb_status_crossing: %0d passed, %0d failed", passed, failed + 1);
     $finish;
@@ -447,6 +568,14 @@ module tb_status_crossing;
     for (int number = 0; number < CORE_RESETS; number++)
       core_reset_during_run(number);
     start_during_core_reset();
+    for (int number = 0; number < RESETS_AFTER_RUN; number++)
+      core_reset_after_run(number);
+    if (old_word_reads == 0)
+      $display("core reset after a run: %0d trials, no read of the old word", RESETS_AFTER_RUN);
+    else
+      $display("core reset after a run: %0d trials, %0d reads of the old word in %0d trials, latest capture %0.2f tck (%0.1f ns) after the fall and %0.2f tck (%0.1f ns) after the release",
+               RESETS_AFTER_RUN, old_word_reads, old_word_trials, old_after_fall_periods, old_after_fall_ns,
+               old_after_release_periods, old_after_release_ns);
     run(RUNS, 2, 1'b0);
 
     $display("tb_status_crossing: %0d passed, %0d failed", passed, failed);

@@ -56,6 +56,7 @@ module tb_tap_mbist;
   topo_mbist u_mbist (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .tap_rst_n       (trst_n),
     .cmd_req         (cmd_req),
     .cmd_start       (cmd_start),
     .cmd_abort       (cmd_abort),

@@ -49,7 +49,6 @@ Figures come from the run named in the column head unless the cell names a targe
 - The core clock's spread at the slow corner is 0.503 ns (run r14: 0.525 ns, run r13: 0.391 ns), with the same tree settings. It was not taken apart for this release.
 - The cost of grounded fill (`make fill-coupling`) was not measured for this release; on release 1.4 it was 105 ps.
 - The stuck-bit BIST bench and the BIST status crossing bench run in sign-off as extra benches of the top; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds (28 of 30 mutants caught).
-- A core reset can withdraw a BIST status word that the TAP is already taking, so a read within a few `tck` cycles after a core reset can return a word mixed from before and after it (control chapter). The reset has aborted any run in that case.
 - CI's `make test` on a clean clone of 91ae66c passed all 20 of its parts (15 minutes). The kit's extra DRC rules (`make drc-extra`) were not run on this layout.
 - Scan capture is simulated with 64 random patterns, so it gives no stuck-at coverage figure (netlist tests chapter).
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there. Run r15's `VSS` drop of 1.24% leaves the chip 0.45% at 1.25 times the power, more than the 0.4% of the example split in `doc/integration.rst`.
