@@ -503,14 +503,15 @@ model:
 		timeout 300 $(BUILD)/model/$$name; \
 	done
 
-# floorplan and scan targets on the placed design, and each target's fault case
+# floorplan and scan targets on the placed design, and each target's fault case; a target that
+# misses stands as a listed miss only under its floorplan_ key in the pending file
 floorplan-check: $(PLACE_DEF)
 	python3 flow/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) \
-		--chains $(BUILD)/place/scan_chains.tsv
+		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending
 
 floorplan-faults: $(PLACE_DEF)
 	python3 flow/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) \
-		--chains $(BUILD)/place/scan_chains.tsv --faults tests/cases/floorplan_faults
+		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending --faults tests/cases/floorplan_faults
 
 # Spare cells of a stage (placement unless SPARE_STAGE names another): their checks and table
 # for the floorplan chapter, each planted fault, and their picture. SPARE_RUN names the run in

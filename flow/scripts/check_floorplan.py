@@ -15,10 +15,11 @@ MEMORIES = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"
             "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 MACRO_COUNTS = {"RM_IHPSG13_2P_256x32_c2_bm_bist": (8, 8), "RM_IHPSG13_2P_256x16_c2_bm_bist": (3, 5),
                 "RM_IHPSG13_1P_512x64_c2_bm_bist": (2, 2), "RM_IHPSG13_1P_256x64_c2_bm_bist": (1, 1)}
-# The outline is sized for 52%, but never beyond the outline frozen with the RTL, which holds the
-# present netlist at about 54%.
 UTILIZATION = 52.0
-UTILIZATION_RANGE = (50.5, 55.0)
+UTILIZATION_RANGE = (50.5, 53.5)
+# A failing check may stand as a miss listed in the pending file under floorplan_<check>; it is
+# still printed as a failure, and a listed check that passes fails the run.
+LISTED_PREFIX = "floorplan_"
 FACING_CHANNEL = 100.0
 OTHER_GAP = 40.0
 TOWER_REACH = 400.0
@@ -560,7 +561,20 @@ def main():
     parser.add_argument("--floorplan", default="build/floorplan/nidd_topo.def")
     parser.add_argument("--chains", default="build/place/scan_chains.tsv")
     parser.add_argument("--faults", help="folder of fault cases, each of which must fail the check it names")
+    parser.add_argument("--listed", help="pending file whose floorplan_<check> keys list known misses")
     args = parser.parse_args()
+
+    listed = set()
+    if args.listed:
+        try:
+            for line in Path(args.listed).read_text().splitlines():
+                key = line.split(maxsplit=1)[0] if line.strip() else ""
+                if key.startswith(LISTED_PREFIX):
+                    listed.add(key[len(LISTED_PREFIX):])
+        except OSError as error:
+            print(f"FAIL read: {error}")
+            print("0 passed, 1 failed")
+            return 1
 
     try:
         results = judge(args.placed, args.floorplan, args.chains)
@@ -568,10 +582,24 @@ def main():
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
         return 1
-    failed = 0
+    failed = misses = 0
+    names = {name for name, _, _ in results}
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        failed += not passed
+        if passed:
+            print(f"PASS {name}: {detail}")
+        elif name in listed:
+            print(f"FAIL {name}: {detail} (listed miss {LISTED_PREFIX}{name})")
+            misses += 1
+        else:
+            print(f"FAIL {name}: {detail}")
+            failed += 1
+    for name in sorted(listed):
+        if name not in names:
+            print(f"FAIL listed: {LISTED_PREFIX}{name} names no check")
+            failed += 1
+        elif all(passed for check, passed, _ in results if check == name):
+            print(f"FAIL listed: {LISTED_PREFIX}{name} is listed as a miss, but the check passes")
+            failed += 1
 
     caught = missed = 0
     if args.faults:
@@ -595,8 +623,8 @@ def main():
                 print(f"FAIL fault {case_file.stem}: {case['fails']} did not fail")
                 missed += 1
 
-    passed = len(results) - failed + caught
-    print(f"{passed} passed, {failed + missed} failed")
+    passed = len(results) - failed - misses + caught
+    print(f"{passed} passed, {failed + missed} failed, {misses} listed misses")
     return 1 if failed + missed else 0
 
 
