@@ -68,9 +68,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # registers behind it still shift.
 set_clock_gating -cells sg13g2_slgcp_1
 
-# High effort also builds at medium and keeps the better netlist. On this block it takes about
-# 3% fewer cells and 1% less cell area than medium, for some two minutes more.
-synthesize -effort high -stages $out_dir/stages
+synthesize -stages $out_dir/stages
 
 # results
 # The equivalence proof needs the hints on gated registers, which include the stages.
