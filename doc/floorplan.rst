@@ -38,7 +38,7 @@ and we take the smallest H that is a whole number of row pairs and gives A at le
      - 52%
      - 51.8%
 
-First synthesis gave 132,000 cells and 23,166 flops, more than twice the planned cell area, so the outline grew by a quarter in each direction. If a netlist is small enough that the macro rows no longer fit at 52%, the floorplan script grows the outline to the smallest one that holds them and warns, and the floorplan check then fails on utilization. The outline never grows beyond the one frozen with the RTL (3,797.76 by 2,373.84 um, the largest die area that the specification allows), because the chip holds the block to it. A larger netlist raises the utilization instead. The floorplan check allows 50.5% to 53.5%, and the present netlist, with the cluster table's correction ports, fills the frozen outline to 53.7% at the floorplan, so the check fails on utilization. That miss is listed in ``signoff/pending`` under ``floorplan_utilization`` with its figure and cause.
+First synthesis gave 132,000 cells and 23,166 flops, more than twice the planned cell area, so the outline grew by a quarter in each direction. If a netlist is small enough that the macro rows no longer fit at 52%, the floorplan script grows the outline to the smallest one that holds them and warns, and the floorplan check then fails on utilization. The outline never grows beyond the one frozen with the RTL (3,797.76 by 2,373.84 um, the largest die area that the specification allows), because the chip holds the block to it. A larger netlist raises the utilization instead. The floorplan check allows 50.5% to 53.5%, and the present netlist, with the cluster table's correction ports, fills the frozen outline to 53.9% at the floorplan, so the check fails on utilization. That miss is listed in ``signoff/pending`` under ``floorplan_utilization`` with its figure and cause.
 
 The die is a polygon of six corners, made by ``initialize_floorplan`` with a polygon die and a polygon core. The rows are cut at the notch, so no cell can be placed there, and the DEF carries the true outline for chip integration. We chose this over a rectangle with placement and routing blockages over the notch, which would leave the notch inside the block's abstract and its pins off the block's edge. Note that signoff reads the die and core areas as the bounding boxes of the polygons, so its ``die_area_um2`` and ``core_area_um2`` include the notch and its ``utilisation_pct`` reads about three quarters of ours (39% for 52% at the floorplan). Its check that cells lie inside the die uses the box as well, so the floorplan check below tests the polygon.
 
