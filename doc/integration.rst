@@ -74,7 +74,7 @@ Clocks and resets
      - ``tck``
      - Released between 0 and 10.0 ns after the rising edge of ``tck``
 
-Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. In scan shift all three clocks run at 25 MHz.
+Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. ``trst_n`` also resets the BIST status sender on ``core_clk``, whose release needs no timing against ``core_clk``, so the chip must assert ``trst_n`` at power-up like the other two, even where it has no JTAG host. In scan shift all three clocks run at 25 MHz.
 
 The block's own ``core_clk`` tree has a mean insertion delay of 2.422 ns with a spread of 0.503 ns over its registers at the slow corner, and 1.070 ns with a spread of 0.212 ns at the fast corner (``make clock-report`` on run r15). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
