@@ -108,12 +108,14 @@ modes = ["func", "mbist"]
 reason = "core reset state sent to the AHB side through its synchronizer"
 
 # The TAP reset also resets the BIST status sender on core_clk, so that a core reset never
-# withdraws a status request. Its release is taken by the sender's settle chain.
+# withdraws a status request. It is no reset synchronizer: the sender's flops are reset together
+# with the TAP's end of the handshake, and at the release each of them already holds what its
+# input gives but the first stage of the settle chain, which the sender waits out.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
 to = ["u_mbist.status_settle_q", "u_mbist.u_status_ack_sync.stage_q", "u_mbist.u_status_ack_sync.sync_q", "u_mbist.status_req"]
-reason = "TAP reset of the status sender; at release every sender flop holds what its input gives but the first settle stage, and the sender waits for the second"
+reason = "TAP reset of the BIST status sender on core_clk; at release every sender flop holds what its input gives but the first settle stage, and the sender sends only from the second"
 
 # In test mode every reset comes straight from its pin, so core_rst_n also resets the AHB side.
 [[crossing]]
