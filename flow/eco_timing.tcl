@@ -123,6 +123,38 @@ if {$changed} {
   detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
 }
 
+# Register clock pins on long leaf wires
+# Sign-off holds every register clock pin to 150 ps at the typical corner, and the tree's own
+# repair never sees the routed wires. A register held at its macro's pins can end a long leaf
+# wire: in run r16 the noise table's rdata[54] sat 170 um from its leaf buffer, routed round the
+# notch corner's congestion, at 163 ps typical and 216 ps slow. So every register clock pin over
+# 0.19 ns at the slow corner (about 143 ps typical, by the ratio of 1.33 on that wire) gets a leaf
+# buffer of its own beside it. Hold is then repaired again, on the routed wires, to the same
+# 0.105 ns, which in run r16 also padded the paths that the routes had left between 0.098 ns and
+# that margin.
+set clock_sinks {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match "sg13g2_*df*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[get_property $pin slew_max] > 0.19} { lappend clock_sinks $pin }
+}
+puts "eco: [llength $clock_sinks] register clock pins over 0.19 ns at the slow corner"
+if {[llength $clock_sinks]} {
+  set before [cell_masters]
+  global_route -start_incremental
+  foreach pin $clock_sinks {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin -location [list [expr {$x / $micron}] \
+      [expr {$y / $micron}]] -buffer_name clock_sink_buf -net_name clock_sink_net]
+    puts "eco: [get_full_name $pin] driven by [get_full_name $buffer]"
+  }
+  repair_timing -hold -hold_margin 0.105 {*}$repair_options
+  legalize_changed $before
+  global_route -end_incremental
+  check_placement
+  detailed_route -output_drc $build_dir/eco/drc.rpt -verbose 1 {*}$route_options
+}
+
 # Filler and checks, as in the finishing stage
 place_filler
 set check_dir $build_dir/eco
