@@ -176,20 +176,25 @@ proc worst_path {ends} {
   if {$worst eq ""} { return "" }
   set start [get_property $worst startpoint]
   set input [$start is_top_level_port]
-  set clock [get_name [expr {$input ? [get_property $worst startpoint_clock] : [$worst target_clk]}]]
+  set launch_clock [get_name [get_property $worst startpoint_clock]]
+  set capture_clock [get_name [$worst target_clk]]
+  set clock [expr {$input ? $launch_clock : $capture_clock}]
+  # The register may run on another clock than the port, as trst_n's path to the BIST status
+  # sender on core_clk does.
+  set register_clock [expr {$input ? $capture_clock : $launch_clock}]
   set register [expr {$input ? [[$worst target_clk_path] pin] : [launch_clock_pin $start]}]
-  list [sta::time_sta_ui [$worst slack]] $start [$worst pin] $clock $register
+  list [sta::time_sta_ui [$worst slack]] $start [$worst pin] $clock $register $register_clock
 }
 
 # slack start end reference-pin reference-early reference-late register-pin register-early register-late
 proc path_facts {worst references corner} {
-  lassign $worst slack start end clock register
+  lassign $worst slack start end clock register register_clock
   if {![dict exists $references $clock]} { error "port_check: no reference pin was picked for $clock" }
   set reference [dict get $references $clock]
   set facts [list [format %.6f $slack] [get_full_name $start] [get_full_name $end] \
     [get_full_name $reference] {*}[clock_arrival $reference $clock $corner]]
   if {$register eq "NULL" || [$register is_top_level_port]} { return [concat $facts - - -] }
-  concat $facts [get_full_name $register] [clock_arrival $register $clock $corner]
+  concat $facts [get_full_name $register] [clock_arrival $register $register_clock $corner]
 }
 
 # Check: every session, then the comparison
