@@ -42,3 +42,7 @@ r15_trial_t2,2026-12-25,6db0ba4,timing ECO,0.221,0.0,0.116,64,,106212,,53.9,r15_
 r15_first_signoff,2026-12-25,523801c,sign-off (stopped on electrical),0.220,0.0,0.116,64,,106212,,53.9,r15_release.rst
 r15_signoff,2026-12-25,2b4c087,sign-off,0.220,0.0,0.116,64,33,106212,,53.9,r15_release.rst
 r15_release,2026-12-25,2b4c087,sign-off as a release,0.220,0.0,0.116,64,33,106212,,53.9,r15_release.rst
+r16_trial_high,2026-12-25,c12ce04,global route (high-effort synthesis),-1.031,-12.803,-0.123,4643,,104310,,53.7,r16_release.rst
+r16_trial_default,2026-12-25,c12ce04,timing ECO,0.150,0.0,0.098,710,,106332,,53.9,r16_release.rst
+r16_first_signoff,2026-12-25,3c2082a,sign-off (layout of c12ce04),0.153,0.0,0.098,710,34,106332,,53.9,r16_release.rst
+r16_signoff,2026-12-25,fe25c1f,sign-off,0.146,0.0,0.108,710,34,106332,,53.9,r16_release.rst
