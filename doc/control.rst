@@ -218,7 +218,11 @@ edge after the take shows the new word, so the cleared word is readable at most
 7 ``tck`` cycles plus 133 ns after the reset is asserted (9.7 cycles at 20 MHz).
 A read therefore shows either the whole word from before the reset or the
 cleared word, and the cleared word from 10 ``tck`` cycles after the reset is
-asserted.
+asserted. One hazard remains, which no simulation here shows: the
+word is loaded from registers that the core reset clears asynchronously, so a
+reset asserted within a setup time of a load edge can leave that one word with
+some bits cleared and others not. The bench's zero-delay resets cannot produce
+it, and the next word is the cleared one.
 
 A TAP reset clears ``status_req`` and ``status_ack`` together, along with the
 TAP's synchronizer and copy. The constraints hold the reset's path to the

@@ -53,6 +53,7 @@ Figures come from the run named in the column head unless the cell names a targe
 - The cost of grounded fill (`make fill-coupling`) was not measured for releases 1.5 and 1.6; on release 1.4 it was 105 ps.
 - The stuck-bit BIST bench and the BIST status crossing bench run in sign-off as extra benches of the top; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds (28 of 30 mutants caught).
 - CI's `make test` on a clean clone of c12ce04 passed all 20 of its parts (13 minutes). The kit's extra DRC rules (`make drc-extra`) were not run on this layout.
+- The BIST status word is loaded from registers that a core reset clears asynchronously, so a core reset asserted within a setup time of a load edge can still give one word mixed from before and after it (control chapter, status through the TAP). The status crossing bench, whose resets have no delay, cannot show it, and it was found by reasoning.
 - Scan capture is simulated with 64 random patterns, so it gives no stuck-at coverage figure (netlist tests chapter).
 - The drop limit is the whole 2% at 1.25 times the virus power, so the chip's own grid up to the taps adds to the block's drop there. Run r16's `VSS` drop of 1.20% leaves the chip 0.50% at 1.25 times the power, more than the 0.4% of the example split in `doc/integration.rst`.
 
