@@ -92,7 +92,10 @@ set_output_delay {*}$core_outside -min 0.0 $cluster_outputs
 
 # core_clk: reset
 # The chip releases core_rst_n from its own reset synchronizer on core_clk, as it sends the
-# tower words, so the release gets the tower input's window (0 to 3.0 ns).
+# tower words, so the release gets the tower input's window (0 to 3.0 ns). The BIST controller
+# takes the reset through a flop that it clears and two more, and clears its registers
+# synchronously. The paths from those registers to the status word for the TAP are therefore
+# ordinary core_clk paths, and no exception may cover them.
 set_input_delay {*}$core_outside -max 3.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 

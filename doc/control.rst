@@ -147,6 +147,21 @@ idle (enable set, an event in flight or a table access going on) or a run is
 already busy. An accepted start clears refused and done. done is set when a run
 completes, and an aborted run ends without done. A core reset aborts the run.
 
+Every register of the controller is cleared synchronously, so each changes only
+on a ``core_clk`` edge. The core reset clears one flop (``reset_seen_q``)
+asynchronously, however short the reset, and two more flops pass it on to the
+synchronous clears. That flop is set again only once the second flop shows the
+reset, so no reset is lost. The controller is therefore cleared on the third or
+fourth ``core_clk`` edge after ``core_rst_n`` falls, and runs again from the
+fourth edge after the release. A reset clears BIST_EN and the macro enables on
+that same edge, without the idle cycles of a normal exit, since the run is
+abandoned and the tables must be reloaded anyway. The command synchronizer
+has no reset, because the settle chain ignores it for two edges after the
+reset. The block's idle level comes from registers that the core reset clears
+between edges, so a start is accepted only when that level has also been high
+for two edges (``u_idle_sync``). A start that comes within two cycles of the
+block going idle is therefore refused.
+
 A BIST session from software runs as follows. Clear CTRL.enable and wait for
 STATUS.idle. Load MBIST_CTRL with start, then read MBIST_STATUS until busy is
 clear and check done, refused and fail. Reload both tables and write
@@ -209,20 +224,20 @@ sender on the core side (``status_req``, its acknowledge synchronizer and a
 two-flop settle chain) is reset by ``trst_n``, not by ``core_rst_n``. A core reset
 therefore never withdraws a request that the TAP's synchronizer may already
 hold, and the word changes only on the edge that toggles the request, as in
-normal operation. The reset clears busy, done, refused and fail at once, so the
-next word that the controller loads is the cleared one. At worst the TAP has
-just been sent the old word as the reset falls. It takes that word, answers,
-and then takes the cleared word. Each round of the handshake takes at most
-50 ns plus three ``tck`` edges to the TAP and 33.3 ns back, and a capture on the
-edge after the take shows the new word, so the cleared word is readable at most
-7 ``tck`` cycles plus 133 ns after the reset is asserted (9.7 cycles at 20 MHz).
-A read therefore shows either the whole word from before the reset or the
-cleared word, and the cleared word from 10 ``tck`` cycles after the reset is
-asserted. One hazard remains, which no simulation here shows: the
-word is loaded from registers that the core reset clears asynchronously, so a
-reset asserted within a setup time of a load edge can leave that one word with
-some bits cleared and others not. The bench's zero-delay resets cannot produce
-it, and the next word is the cleared one.
+normal operation. The reset clears busy, done, refused and fail together on one
+edge, so every word is loaded either before that edge, whole, or after it,
+cleared. Because the four registers and the word change only on ``core_clk``
+edges, the paths between them are ordinary register-to-register paths, which
+the constraints time at the core period with no exception. At worst the TAP
+has just been sent the old word when the controller clears, 25 ns (three core
+cycles) after the reset falls. It takes that word, answers, and then takes the
+cleared word. Each round of the handshake takes at most 50 ns plus three
+``tck`` edges to the TAP and 33.3 ns back, and a capture on the edge after the
+take shows the new word, so the cleared word is readable at most 7 ``tck``
+cycles plus 158 ns after the reset is asserted (10.2 cycles at 20 MHz). A
+read therefore shows either the whole word from before the reset or the
+cleared word, and the cleared word from about 10 ``tck`` cycles after the
+reset is asserted.
 
 A TAP reset clears ``status_req`` and ``status_ack`` together, along with the
 TAP's synchronizer and copy. The constraints hold the reset's path to the

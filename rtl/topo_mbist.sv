@@ -5,7 +5,9 @@
 // fail bit. Commands come from the TAP by a four-phase handshake, and a start
 // is refused unless the block is idle. The TAP reads the status as one held
 // word, which we load again each time the TAP has answered the last one. The
-// sender of that word is reset with the TAP, never by a core reset.
+// sender of that word is reset with the TAP, never by a core reset. The rest
+// of the controller takes the core reset on core_clk edges, so none of its
+// registers changes between edges.
 module topo_mbist (
   input  logic                core_clk,
   input  logic                core_rst_n,
@@ -47,7 +49,33 @@ module topo_mbist (
 
   state_t state_q;
 
+  // Core reset on core_clk edges
+  // A register that the core reset cleared between edges could be taken part
+  // old and part cleared by one loaded on the next edge, the status word among
+  // them. So every register below is cleared synchronously, from two flops
+  // that follow reset_seen_q. That flop is cleared by the reset itself, however
+  // short, and set again only once the second flop has passed the reset on.
+  // The controller is thus cleared on the third or fourth edge after
+  // core_rst_n falls, and runs again from the fourth edge after the release.
+  logic       reset_seen_q;
+  logic [1:0] reset_q;
+  logic       ctl_rst_n;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      reset_seen_q <= 1'b0;
+    else if (!reset_q[1])
+      reset_seen_q <= 1'b1;
+  end
+
+  always_ff @(posedge core_clk)
+    reset_q <= {reset_q[0], reset_seen_q};
+
+  assign ctl_rst_n = reset_q[1];
+
   // Command synchronizer and refill after core reset
+  // The synchronizer has no reset: the settle chain ignores its output for the
+  // two edges after the reset, by which time it follows cmd_req again.
   logic       req_sync;
   logic [1:0] settle_q;
   logic       settled;
@@ -55,13 +83,26 @@ module topo_mbist (
 
   topo_sync #(.WIDTH(1)) u_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (cmd_req),
     .q     (req_sync)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  // The block's idle level comes from registers that the core reset clears
+  // between edges, so it may rise at any time then. A start is accepted only
+  // when it has also been idle for two edges, so that level is never taken
+  // part old and part new. It falls only on an edge.
+  logic idle_sync;
+
+  topo_sync #(.WIDTH(1)) u_idle_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (block_idle),
+    .q     (idle_sync)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n)
       settle_q <= '0;
     else
       settle_q <= {settle_q[0], 1'b1};
@@ -69,8 +110,8 @@ module topo_mbist (
 
   assign settled = settle_q[1];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n)
       fresh_q <= 1'b1;
     else if (settled && !req_sync)
       fresh_q <= 1'b0;
@@ -84,13 +125,13 @@ module topo_mbist (
 
   assign command = settled && req_sync && !cmd_ack;
   assign abort   = command && !fresh_q && cmd_abort && (state_q != M_IDLE);
-  assign accept  = command && !fresh_q && !cmd_abort && cmd_start && (state_q == M_IDLE) && block_idle;
+  assign accept  = command && !fresh_q && !cmd_abort && cmd_start && (state_q == M_IDLE) && block_idle && idle_sync;
   assign refuse  = command && cmd_start && !accept && !abort;
 
   assign run_start = accept;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n)
       cmd_ack <= 1'b0;
     else if (command)
       cmd_ack <= 1'b1;
@@ -133,8 +174,8 @@ module topo_mbist (
 
   logic abort_seen_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n)
       abort_seen_q <= 1'b0;
     else if (accept)
       abort_seen_q <= 1'b0;
@@ -156,8 +197,8 @@ module topo_mbist (
   logic        busy_q;
   logic [15:0] fail_q;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n) begin
       state_q       <= M_IDLE;
       bist_enable_q <= 1'b0;
       men_q         <= 1'b0;
@@ -261,8 +302,8 @@ module topo_mbist (
     data_q <= op_value ^ background_q;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n) begin
       compare_q <= '0;
       expect_q  <= '0;
     end else begin
@@ -284,8 +325,8 @@ module topo_mbist (
   // The wrappers' fail bits have no reset and are cleared only as BIST_EN
   // rises, so we copy them only from then on. fail_q takes its last value on
   // the edge that clears busy and sets done.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge core_clk) begin
+    if (!ctl_rst_n)
       fail_q <= '0;
     else if (accept)
       fail_q <= '0;
