@@ -44,11 +44,67 @@ proc pin_inner_location {port master} {
   error "port_cells: no row beside the pin of [$port getName]"
 }
 
-# Each port gets exactly one buffer of the given master, set beside its pin and kept with its
-# port net, so that no repair resizes it, moves it or hangs another load on the port. The
-# legalization that follows puts it on the nearest free site.
+# The first free site next to a pin: the legal row position with the least distance from the
+# pin to the cell's centre, clear of fixed cells, port buffers already placed and every placement
+# blockage. Legalization treats the partial blockages as closed, and would otherwise push the
+# buffers of pins beside one into the rows behind their neighbours' (over 38 um in run r16).
+proc port_site {port master obstacles} {
+  set block [ord::get_db_block]
+  set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+  set box [$port getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {[$row_box getDY] != $height} continue
+    if {$row_y > $pin_y + $reach || $row_y + $height < $pin_y - $reach} continue
+    if {[$row_box xMin] > $pin_x + $reach || [$row_box xMax] < $pin_x - $reach} continue
+    set spans {}
+    foreach obstacle $obstacles {
+      lassign $obstacle x1 y1 x2 y2
+      if {$y2 > $row_y && $y1 < $row_y + $height} { lappend spans [list $x1 $x2] }
+    }
+    set wanted [list [expr {$pin_x - $width / 2}] [$row_box xMin] [expr {[$row_box xMax] - $width}]]
+    foreach span $spans { lappend wanted [lindex $span 1] [expr {[lindex $span 0] - $width}] }
+    set step [$row getSpacing]
+    set origin [$row_box xMin]
+    foreach x_wanted $wanted {
+      set site [expr {int(floor(double($x_wanted - $origin) / $step))}]
+      foreach x [list [expr {$origin + $site * $step}] [expr {$origin + ($site + 1) * $step}]] {
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set free 1
+        foreach span $spans {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
+        }
+        if {!$free} continue
+        set cost [expr {abs($x + $width / 2 - $pin_x) + abs($row_y + $height / 2 - $pin_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $row_y [$row getOrient]] }
+      }
+    }
+  }
+  if {$best eq ""} { error "port_cells: no free site within reach of [$port getName]" }
+  return [lrange $best 1 end]
+}
+
+# Each port gets exactly one buffer of the given master, fixed on the first free site next to its
+# pin and kept with its port net, so that no repair resizes it, moves it or hangs another load on
+# the port. The legalization that follows places the other cells around it.
 proc place_port_cells {input_master output_master} {
   set block [ord::get_db_block]
+  set obstacles {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set placed {}
   foreach port [signal_ports] {
     if {[$port getName] in $::clock_ports} continue
@@ -62,8 +118,11 @@ proc place_port_cells {input_master output_master} {
     }
     set master [[ord::get_db] findMaster [expr {$input ? $input_master : $output_master}]]
     if {[$cell getMaster] ne $master} { $cell swapMaster $master }
-    $cell setLocation {*}[pin_inner_location $port $master]
-    $cell setPlacementStatus PLACED
+    lassign [port_site $port $master $obstacles] x y orient
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    lappend obstacles [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
     lappend placed $cell
   }
   keep_port_cells
