@@ -112,7 +112,7 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 Keep-outs
 ---------
 
-Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, the left mouths of the bank channels, 30 um at each end of the bank channels and the pair gap beside the column gap, and the mouth of the adjacency channel on the engines' side. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them.
+Rows are cut 12 um around every macro, so no cell is placed against a macro's edge or over its pins' access. Partial placement blockages at 50% density cover the gap between the bank columns, both mouths of each bank channel towards the crossbar and the FIFOs, the left mouths of the bank channels, 30 um at each end of the bank channels and the pair gap beside the column gap, and the mouth of the adjacency channel on the engines' side. These carry the routes that turn into and out of the channels, and the placer would otherwise fill them. Global placement holds them to their density, but legalization treats every placement blockage as closed and moves all their cells out, so they are empty after placement. In run r16, 3,729 cells stood in them after global placement (2,203 in the gap between the bank columns) and none after legalization. The channels therefore carry more routing room than planned, and the cells moved out of them sit farther from their neighbours. This has not been changed.
 
 The gap between the bank pairs is held to 35% over its first 90 um on both sides of the column gap. Its end beside the right column carries the right column's steal and response buses towards the drain, which the placer puts in the column gap, and it was the tightest place of every global route (140% at (1037, 576) um with straps every four rows). Holding more of the gap, or the bank channels too, to 35%, widening the gap at the channels' expense, or widening the column gap at the crossbar's expense all moved the overflow to the channels' ends and made it larger (run record r08).
 
@@ -158,7 +158,7 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 Port cells
 ----------
 
-Every port has exactly one cell on its net: the buffer behind an input or ahead of an output. The place stage puts that buffer (``sg13g2_buf_4``) on the first free site inside the core next to its pin, right after the port buffers are made, and fixes it there from the first legalization to the end. The cell and the port's net are marked dont_touch, so that no repair resizes the cell, replaces it or hangs another load on the port, and the ECO stage moves only new and resized cells. Before this, repair had replaced some port buffers by its own cells deep inside the block. ``twr_valid`` then drove 821 um of wire to its first cell, and the chip would have seen 178 to 226 fF on the port where the hand-off timing model assumes one pin (run r13). The clock ports get a ``sg13g2_buf_16`` at the pin after the tree is built, which drives the wire to the tree's root buffer, so every sink sees the same added delay and the chip's clock driver sees one cell.
+Every port has exactly one cell on its net: the buffer behind an input or ahead of an output. The place stage puts that buffer (``sg13g2_buf_4``) on the first free site next to its pin, right after the port buffers are made: the legal site with the least distance from the pin to the cell's centre, clear of fixed cells, placement blockages and the buffers already placed. It is fixed there before the first legalization, which places the other cells around it, and stays to the end. The cell and the port's net are marked dont_touch, so that no repair resizes the cell, replaces it or hangs another load on the port, and the ECO stage moves only new and resized cells. Before this, repair had replaced some port buffers by its own cells deep inside the block. ``twr_valid`` then drove 821 um of wire to its first cell, and the chip would have seen 178 to 226 fF on the port where the hand-off timing model assumes one pin (run r13). The clock ports get a ``sg13g2_buf_16`` at the pin after the tree is built, which drives the wire to the tree's root buffer, so every sink sees the same added delay and the chip's clock driver sees one cell.
 
 A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9 um of their pin, and the farthest is 31 um, at the notch's inner corner, where the 66 buffers of the tower bus share the rows below the horizontal edge and left of the vertical one. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 640 to 790 um from their pins, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
 
@@ -882,4 +882,4 @@ The sign-off figures without spares are run r09's. Those of run p10 come from si
 Checks
 ------
 
-``flow/scripts/check_floorplan.py`` holds the placed DEF, the floorplan DEF, the chain order and the flow's settings to this chapter: utilization at the floorplan within 1.5 points of 52%, the macro counts, R0 or MX only, fixed and inside the outline, the channel widths, no cell within the halo or outside the polygon, blockages at the channel mouths, pin edges and layers, signal layers up to Metal5 and no TopMetal2, every flop a scan flop, balanced chains per clock, every chain connected from its ``scan_in`` to its ``scan_out`` and no chain ending on a synchronizer. Any missing file or section fails it. With ``--faults tests/cases/floorplan_faults`` it also plants each fault described there (a turned bank, a cell in a halo, a cluster pin on the bottom edge, a short chain, a chain ending on a synchronizer, signals on TopMetal1, an outline sized for a larger netlist) and passes only if each makes its check fail. With ``--listed signoff/pending`` a failing check whose name follows ``floorplan_`` among the pending file's keys is still printed as a failure but does not fail the run, and a listed check that passes fails it.
+``flow/scripts/check_floorplan.py`` holds the placed DEF, the floorplan DEF, the chain order and the flow's settings to this chapter: utilization at the floorplan within 1.5 points of 52%, the macro counts, R0 or MX only, fixed and inside the outline, the channel widths, no cell within the halo or outside the polygon, blockages at the channel mouths, pin edges and layers, signal layers up to Metal5 and no TopMetal2, every flop a scan flop, balanced chains per clock, every chain connected from its ``scan_in`` to its ``scan_out``, no chain ending on a synchronizer, and one cell on the net of every signal port but the clock ports and the unread ``ahb_htrans[0]``, within 35 um of its pin. The distance is measured as the port table measures it (Port cells above), along x plus along y from the centre of the pin to the mean of the centres of the shapes of the cell's pin, so a buffer placed too far out is found at placement and not only on the final layout. Any missing file or section fails it. With ``--faults tests/cases/floorplan_faults`` it also plants each fault described there (a turned bank, a cell in a halo, a cluster pin on the bottom edge, a short chain, a chain ending on a synchronizer, signals on TopMetal1, an outline sized for a larger netlist, the buffer of ``ahb_haddr[0]`` moved to 40 um from its pin) and passes only if each makes its check fail. Where a case names a port, the failure must name it too. With ``--listed signoff/pending`` a failing check whose name follows ``floorplan_`` among the pending file's keys is still printed as a failure but does not fail the run, and a listed check that passes fails it.

@@ -32,6 +32,14 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 SPARE = "spare_"
 # Each SRAM has its signal pins on the bottom edge of its own outline.
 PIN_EDGE = {"N": "bottom", "FS": "top"}
+PORT_BUFFER_REACH = 35.0
+# The clock ports get their buffer after the clock tree, and ahb_htrans[0] is not read, so it has no cell.
+CLOCK_PORTS = ("core_clk", "hclk", "tck")
+UNREAD_PORTS = {"ahb_htrans[0]"}
+# DEF orientations as turns of a point about the origin
+TURNS = {"N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+         "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (-y, -x),
+         "FW": lambda x, y: (y, x)}
 
 
 class Unreadable(Exception):
@@ -60,6 +68,26 @@ def lef_sizes():
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             sizes[name] = (float(size.group(1)), float(size.group(2)))
     return sizes
+
+
+@functools.lru_cache(maxsize=None)
+def lef_pins():
+    """Size, origin and pin rectangles of every kit macro, in microns."""
+    views = {}
+    for path in kit_lefs():
+        if not path.exists():
+            raise Unreadable(f"no LEF {path}")
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", path.read_text(), re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            origin = re.search(r"ORIGIN (-?[\d.]+) (-?[\d.]+) ;", body)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
+                pins[pin] = [tuple(float(value) for value in rect) for rect in
+                             re.findall(r"RECT (?:MASK \d+ )?(-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) ;", pin_body)]
+            views[name] = {"size": (float(size.group(1)), float(size.group(2))),
+                           "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
+                           "pins": pins}
+    return views
 
 
 def section(text, name):
@@ -106,10 +134,16 @@ def read_def(path):
             layout["pins"][name] = None
             continue
         x, y = float(place.group(1)), float(place.group(2))
-        box = [float(value) for value in layer.groups()[1:]]
+        turn = TURNS.get(place.group(3))
+        if turn is None:
+            raise Unreadable(f"pin {name} has the orientation {place.group(3)}")
+        corners = [turn(*point) for point in ((float(layer.group(2)), float(layer.group(3))),
+                                              (float(layer.group(4)), float(layer.group(5))))]
+        xs = sorted(corner[0] for corner in corners)
+        ys = sorted(corner[1] for corner in corners)
         layout["pins"][name] = {"layer": layer.group(1),
-                                "box": ((x + box[0]) / scale, (y + box[1]) / scale,
-                                        (x + box[2]) / scale, (y + box[3]) / scale)}
+                                "box": ((x + xs[0]) / scale, (y + ys[0]) / scale,
+                                        (x + xs[1]) / scale, (y + ys[1]) / scale)}
 
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
     if blockages:
@@ -124,10 +158,14 @@ def read_def(path):
     signal_routes = set(re.findall(r"(?:ROUTED|NEW) (\w+) ", section(text, "NETS")))
     layout["signal_layers"] = signal_routes
 
+    layout["port_nets"] = {}
     for block in re.split(r"\n\s*- ", section(text, "NETS"))[1:]:
-        head = block.split()[0]
+        head = block.split()[0].replace("\\", "")
         pins = re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0])
-        layout["nets"][head.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        layout["nets"][head] = [(inst.replace("\\", ""), pin) for inst, pin in pins]
+        for inst, pin in pins:
+            if inst == "PIN":
+                layout["port_nets"][pin] = head
     return layout
 
 
@@ -494,9 +532,87 @@ def check_chains(layout, chains, report):
     report("chain_ends", not ends, "; ".join(ends) or "no chain ends on a first synchronizer stage")
 
 
+def port_cells(layout, name):
+    return [member for member in layout["nets"].get(layout["port_nets"].get(name), []) if member[0] != "PIN"]
+
+
+def port_buffer(layout, views, name):
+    """The one cell on a port's net and its distance from the pin, or the reason it has none."""
+    scale = layout["scale"]
+    pin = layout["pins"].get(name)
+    if pin is None:
+        return None, "the pin is not placed"
+    cells = port_cells(layout, name)
+    if len(cells) != 1:
+        return None, f"{len(cells)} cells on its net"
+    instance, terminal = cells[0]
+    component = layout["components"].get(instance)
+    if component is None:
+        return None, f"its cell {instance} is not in the layout"
+    if component["status"] == "UNPLACED":
+        return None, f"its cell {instance} is not placed"
+    view = views.get(component["master"])
+    if view is None or terminal not in view["pins"]:
+        return None, f"no LEF view of pin {terminal} of {instance} ({component['master']})"
+
+    # Measured in database units as the port table measures it: Manhattan distance from the centre
+    # of the pin's box to the mean of the centres of the cell pin's shapes, both truncated.
+    def units(value):
+        return round(value * scale)
+
+    turn = TURNS[component["orient"]]
+    width, height = view["size"]
+    outline = [turn(x, y) for x, y in ((0, 0), (units(width), units(height)))]
+    shift = (units(component["x"]) - min(x for x, _ in outline), units(component["y"]) - min(y for _, y in outline))
+    rects = view["pins"][terminal]
+    if rects:
+        sums = [0, 0]
+        for rect in rects:
+            for x, y in ((rect[0], rect[1]), (rect[2], rect[3])):
+                x, y = turn(units(x + view["origin"][0]), units(y + view["origin"][1]))
+                sums[0] += x + shift[0]
+                sums[1] += y + shift[1]
+        cell_x, cell_y = int(sums[0] / (2 * len(rects))), int(sums[1] / (2 * len(rects)))
+    else:
+        corners = [(x + shift[0], y + shift[1]) for x, y in outline]
+        cell_x = (min(x for x, _ in corners) + max(x for x, _ in corners)) // 2
+        cell_y = (min(y for _, y in corners) + max(y for _, y in corners)) // 2
+    box = [units(value) for value in pin["box"]]
+    pin_x, pin_y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+    exact = (abs(cell_x - pin_x) + abs(cell_y - pin_y)) / scale
+    return {"instance": instance, "master": component["master"], "distance": float(f"{exact:.2f}"), "exact": exact,
+            "pin_y": pin_y / scale, "cell_y": cell_y / scale}, None
+
+
+def check_port_buffers(layout, views, report):
+    far, broken, near = [], [], []
+    for name in sorted(layout["pins"]):
+        if name in CLOCK_PORTS:
+            continue
+        if name in UNREAD_PORTS:
+            if port_cells(layout, name):
+                broken.append(f"{name}: not read, but has a cell")
+            continue
+        buffer, problem = port_buffer(layout, views, name)
+        if problem:
+            broken.append(f"{name}: {problem}")
+        elif buffer["distance"] > PORT_BUFFER_REACH:
+            far.append((buffer["distance"], f"{name} at {buffer['distance']:.2f} um "
+                                            f"({buffer['instance']}, {buffer['master']})"))
+        else:
+            near.append((buffer["distance"], name))
+    far.sort(reverse=True)
+    near.sort(reverse=True)
+    farthest = ", ".join(f"{name} {distance:.2f} um" for distance, name in near[:3])
+    summary = (f"{len(near)} of {len(near) + len(far) + len(broken)} ports within {PORT_BUFFER_REACH:g} um of "
+               f"their pins, the farthest {farthest or 'none'}")
+    report("port_buffers", not far and not broken,
+           "; ".join([text for _, text in far] + broken + [summary]))
+
+
 # Faults
 
-def apply_fault(case, layout, chains, settings, sizes):
+def apply_fault(case, layout, chains, settings, sizes, views):
     """Plants one deliberate fault, described by a case file, in what was read."""
     edit = case["edit"]
     if edit == "orient":
@@ -514,6 +630,14 @@ def apply_fault(case, layout, chains, settings, sizes):
         pin = layout["pins"][case["pin"]]
         x1, y1, x2, y2 = pin["box"]
         pin["box"] = (case["x"], 0.0, case["x"] + (x2 - x1), y2 - y1)
+    elif edit == "move_port_buffer":
+        buffer, problem = port_buffer(layout, views, case["port"])
+        if problem:
+            raise Unreadable(f"{case['port']} has {problem}")
+        step = case["distance"] - buffer["exact"]
+        if step <= 0:
+            raise Unreadable(f"the buffer of {case['port']} is already {buffer['distance']:.2f} um away")
+        layout["components"][buffer["instance"]]["y"] += step if buffer["cell_y"] >= buffer["pin_y"] else -step
     elif edit == "drop_chain_member":
         chains[case["chain"]].pop()
     elif edit == "end_on_sync":
@@ -538,13 +662,14 @@ def judge(placed_def, floorplan_def, chain_file, fault=None):
         results.append((name, passed, detail))
 
     sizes, settings, layout, chains, floorplan = copy.deepcopy(read_inputs(placed_def, floorplan_def, chain_file))
+    views = lef_pins()
     floorplan["macro_boxes"] = [box for _, _, box in macro_list(floorplan, sizes) if box]
     floorplan["cell_boxes"] = [component_box(component, sizes) if component["status"] != "UNPLACED" else
                                (0, 0, *sizes[component["master"]])
                                for component in floorplan["components"].values()
                                if component["master"] not in MEMORIES]
     if fault:
-        apply_fault(fault, layout if fault["edit"] != "utilization" else floorplan, chains, settings, sizes)
+        apply_fault(fault, layout if fault["edit"] != "utilization" else floorplan, chains, settings, sizes, views)
 
     check_utilization(floorplan, sizes, report)
     check_macros(layout, sizes, report)
@@ -552,6 +677,7 @@ def judge(placed_def, floorplan_def, chain_file, fault=None):
     check_pins(layout, settings, report)
     check_layers(layout, settings, report)
     check_chains(layout, chains, report)
+    check_port_buffers(layout, views, report)
     return results
 
 
@@ -610,15 +736,20 @@ def main():
         for case_file in cases:
             case = json.loads(case_file.read_text())
             try:
-                outcome = {name: passed for name, passed, _ in
+                outcome = {name: (passed, detail) for name, passed, detail in
                            judge(args.placed, args.floorplan, args.chains, case)}
             except (Unreadable, KeyError, ValueError, StopIteration) as error:
                 print(f"FAIL fault {case_file.stem}: could not be planted ({error})")
                 missed += 1
                 continue
-            if outcome.get(case["fails"]) is False:
-                print(f"PASS fault {case_file.stem}: {case['fails']} fails as it must")
+            passed, detail = outcome.get(case["fails"], (None, ""))
+            if passed is False and case.get("names", "") in detail:
+                print(f"PASS fault {case_file.stem}: {case['fails']} fails as it must"
+                      + (f", naming {case['names']}" if "names" in case else ""))
                 caught += 1
+            elif passed is False:
+                print(f"FAIL fault {case_file.stem}: {case['fails']} fails, but not on {case['names']}")
+                missed += 1
             else:
                 print(f"FAIL fault {case_file.stem}: {case['fails']} did not fail")
                 missed += 1
