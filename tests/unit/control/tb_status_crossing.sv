@@ -441,6 +441,24 @@ module tb_status_crossing;
   real old_after_release_periods = -1.0;
   real old_after_release_ns = 0.0;
 
+  // A run from the TAP whose fail bits end as fail_bits, polled until busy
+  // clears
+  task automatic run_to_end(input logic [15:0] fail_bits, output logic [18:0] status);
+    realtime captured_at;
+    int      polls;
+    for (int i = 0; i < 16; i++)
+      fail_at[i] = fail_bits[i] ? $urandom_range(1, 5120) : 0;
+    ir_scan(IR_MBIST_CTRL);
+    dr_scan(2, 19'd1, status, captured_at);
+    ir_scan(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      idle(40);
+      read_status(status, captured_at);
+      polls++;
+    end while (status[16] && polls < POLL_LIMIT);
+  endtask
+
   task automatic core_reset_after_run(input int number);
     logic [18:0] status;
     realtime     captured_at;
@@ -451,25 +469,14 @@ module tb_status_crossing;
     real         after_release;
     int          hold;
     int          idles;
-    int          polls;
     int          reads;
     bit          old_seen;
     string       where;
 
     // Run to done with fail BA03, some trials on a slower TAP clock
-    for (int i = 0; i < 16; i++)
-      fail_at[i] = RUN_WORD[i] ? $urandom_range(1, 5120) : 0;
     idle(1);
     tck_period = (number % 3 == 2) ? 50.0 + 50.0 * sweep(number, 0.381966) : 50.0;
-    ir_scan(IR_MBIST_CTRL);
-    dr_scan(2, 19'd1, status, captured_at);
-    ir_scan(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      idle(40);
-      read_status(status, captured_at);
-      polls++;
-    end while (status[16] && polls < POLL_LIMIT);
+    run_to_end(RUN_WORD[15:0], status);
     check(status == RUN_WORD, $sformatf("core reset after run %0d: the run ends with %05h, read %05h",
                                         number, RUN_WORD, status));
     idle(1);
@@ -545,6 +552,206 @@ module tb_status_crossing;
     idle(1);
   endtask
 
+  // Core reset just before a load edge
+  // Every source bit of the word reaches status_word through a path delay of
+  // its own, drawn per trial. We keep each bit's recent changes, and on every
+  // edge where status_send is true we force status_word to what the delayed
+  // copies hold at that edge, so the TAP takes the word that silicon could
+  // load. A change that lands on the edge itself is taken.
+  localparam int LOAD_RESETS = 320;
+  localparam int PATH_MIN_PS = 200;
+  localparam int PATH_MAX_PS = 800;
+  localparam int HISTORY = 4;
+
+  logic [18:0] source_word;
+  logic [18:0] delayed_word;
+  bit          model_on = 1'b0;
+  bit          model_forced = 1'b0;
+  bit          compare_due = 1'b0;
+  int          path_ps [19];
+  longint      changed_ps [19][HISTORY];
+  logic        changed_to [19][HISTORY];
+  int          newest [19];
+  longint      fall_ps = -1;
+  longint      first_load_ps = -1;
+  logic [18:0] first_load_word;
+  int          model_loads = 0;
+  int          model_settled_loads = 0;
+  int          register_compares = 0;
+  int          mixed_loads = 0;
+
+  assign source_word = {u_mbist.refused_q, u_mbist.done_q, u_mbist.busy_q, u_mbist.fail_q};
+
+  // $realtime is read into a variable first, because Verilator gives whole
+  // nanoseconds for it in a return expression.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'($floor(now * 1000.0 + 0.5));
+  endfunction
+
+  // Source history
+  task automatic model_start();
+    for (int i = 0; i < 19; i++) begin
+      path_ps[i] = PATH_MIN_PS;
+      newest[i] = 0;
+      for (int k = 0; k < HISTORY; k++) begin
+        changed_ps[i][k] = 0;
+        changed_to[i][k] = source_word[i];
+      end
+    end
+    delayed_word = u_mbist.status_word;
+    model_on = 1'b1;
+  endtask
+
+  always @(source_word) begin
+    if (model_on) begin
+      for (int i = 0; i < 19; i++) begin
+        if (source_word[i] !== changed_to[i][newest[i]]) begin
+          newest[i] = (newest[i] + 1) % HISTORY;
+          changed_ps[i][newest[i]] = now_ps();
+          changed_to[i][newest[i]] = source_word[i];
+        end
+      end
+    end
+  end
+
+  // Value of source bit i at time at_ps, X once the history is too short
+  function automatic logic source_at(input int i, input longint at_ps);
+    for (int k = 0; k < HISTORY; k++) begin
+      automatic int slot = (newest[i] - k + HISTORY) % HISTORY;
+      if (changed_ps[i][slot] <= at_ps)
+        return changed_to[i][slot];
+    end
+    return 1'bx;
+  endfunction
+
+  // Load edges
+  // Where no source has changed within the longest path delay before the
+  // edge, the delayed word must be the RTL's own. Outside the forced spans
+  // the RTL's register is also compared after the edge.
+  always @(posedge core_clk) begin
+    if (model_on && u_mbist.status_send) begin
+      automatic longint      edge_ps = now_ps();
+      automatic logic [18:0] word;
+      automatic bit          settled = 1'b1;
+      for (int i = 0; i < 19; i++) begin
+        word[i] = source_at(i, edge_ps - path_ps[i]);
+        for (int k = 0; k < HISTORY; k++)
+          if (changed_ps[i][k] > edge_ps - PATH_MAX_PS && changed_ps[i][k] < edge_ps)
+            settled = 1'b0;
+      end
+      model_loads++;
+      if (settled) begin
+        model_settled_loads++;
+        if (word !== source_word)
+          check(1'b0, $sformatf("load at %0.3f ns: the delayed word %05h differs from the RTL's %05h with settled sources",
+                                $realtime, word, source_word));
+      end
+      if (model_forced && word !== RUN_WORD && word !== 19'd0)
+        mixed_loads++;
+      if (fall_ps >= 0 && first_load_ps < fall_ps) begin
+        first_load_ps = edge_ps;
+        first_load_word = word;
+      end
+      delayed_word = word;
+      compare_due = !model_forced;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (compare_due) begin
+      compare_due = 1'b0;
+      register_compares++;
+      if (u_mbist.status_word !== delayed_word)
+        check(1'b0, $sformatf("load before %0.3f ns: the RTL loads %05h where the delayed word is %05h",
+                              $realtime, u_mbist.status_word, delayed_word));
+    end
+  end
+
+  // One trial: a run to the word 2BA03, then a reset asserted alone,
+  // lead_ps before a load edge, held for one to eight core edges and
+  // released 1 ps to 3 ns after an edge. Reads start from the first TAP
+  // cycles after the release and go on until the cleared word is read more
+  // than ten TAP periods after the fall.
+  int  load_old_reads = 0;
+  int  load_mixed_reads = 0;
+  real load_old_periods = -1.0;
+  real load_old_ns = 0.0;
+
+  task automatic core_reset_before_load(input int number);
+    logic [18:0] status;
+    realtime     captured_at;
+    realtime     fall;
+    realtime     release_at;
+    real         after_fall;
+    int          lead_ps;
+    int          release_ps;
+    int          hold;
+    int          reads;
+    string       where;
+
+    // Run to done with fail BA03
+    idle(1);
+    run_to_end(RUN_WORD[15:0], status);
+    check(status == RUN_WORD, $sformatf("core reset before load %0d: the run ends with %05h, read %05h",
+                                        number, RUN_WORD, status));
+    idle(1);
+
+    // Path delays and sweeps
+    for (int i = 0; i < 19; i++)
+      path_ps[i] = $urandom_range(PATH_MIN_PS, PATH_MAX_PS);
+    lead_ps = 1 + int'($floor(999.0 * sweep(number, 0.618034)));
+    hold = 1 + int'($floor(8.0 * sweep(number, 0.7548777)));
+    release_ps = 1 + int'($floor(2999.0 * sweep(number, 0.5698403)));
+
+    // Fall before the next edge with status_send
+    do
+      @(negedge core_clk);
+    while (!u_mbist.status_send);
+    force u_mbist.status_word = delayed_word;
+    model_forced = 1'b1;
+    #(core_period / 2.0 - lead_ps / 1000.0);
+    fall = $realtime;
+    fall_ps = now_ps();
+    core_rst_n = 1'b0;
+
+    // Release
+    repeat (hold) @(posedge core_clk);
+    #(release_ps / 1000.0);
+    core_rst_n = 1'b1;
+    release_at = $realtime;
+    where = $sformatf("core reset before load %0d (fall %0.3f ns, %0d ps before the edge, %0d core edges, release %0.3f ns, loaded %05h)",
+                      number, fall, lead_ps, hold, release_at, first_load_word);
+    check(first_load_ps == fall_ps + lead_ps,
+          $sformatf("%s: a load edge follows the fall (load %0d ps, fall %0d ps)", where, first_load_ps, fall_ps));
+
+    // Reads
+    idle(number % 3 == 2 ? 1 : 0);
+    reads = 0;
+    do begin
+      read_status(status, captured_at);
+      reads++;
+      after_fall = (captured_at - fall) / tck_period;
+      check(status == 19'd0 || (status == RUN_WORD && after_fall <= OLD_WORD_PERIODS),
+            $sformatf("%s: read %0d captured at %0.3f ns (%0.2f tck after the fall) reads %05h",
+                      where, reads, captured_at, after_fall, status));
+      if (status != 19'd0 && status != RUN_WORD)
+        load_mixed_reads++;
+      if (status == RUN_WORD) begin
+        load_old_reads++;
+        if (after_fall > load_old_periods) begin
+          load_old_periods = after_fall;
+          load_old_ns = captured_at - fall;
+        end
+      end
+    end while ((status != 19'd0 || after_fall <= OLD_WORD_PERIODS) && reads < 6);
+
+    release u_mbist.status_word;
+    model_forced = 1'b0;
+    fall_ps = -1;
+    idle(1);
+  endtask
+
   // Watchdog
   initial begin
     #100ms;
@@ -576,6 +783,17 @@ module tb_status_crossing;
       $display("core reset after a run: %0d trials, %0d reads of the old word in %0d trials, latest capture %0.2f tck (%0.1f ns) after the fall and %0.2f tck (%0.1f ns) after the release",
                RESETS_AFTER_RUN, old_word_reads, old_word_trials, old_after_fall_periods, old_after_fall_ns,
                old_after_release_periods, old_after_release_ns);
+
+    tck_period = 50.0;
+    model_start();
+    for (int number = 0; number < LOAD_RESETS; number++)
+      core_reset_before_load(number);
+    model_on = 1'b0;
+    check(model_settled_loads > 0 && register_compares > 0,
+          $sformatf("the delayed word was compared on %0d loads", model_settled_loads));
+    $display("core reset before a load edge: %0d trials, %0d mixed loads, %0d mixed reads, %0d reads of the old word, latest capture %0.2f tck (%0.1f ns) after the fall; delayed word checked against the RTL's on %0d of %0d loads and against its register on %0d",
+             LOAD_RESETS, mixed_loads, load_mixed_reads, load_old_reads, load_old_periods, load_old_ns,
+             model_settled_loads, model_loads, register_compares);
     run(RUNS, 2, 1'b0);
 
     $display("tb_status_crossing: %0d passed, %0d failed", passed, failed);

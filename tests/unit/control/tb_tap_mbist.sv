@@ -174,16 +174,45 @@ module tb_tap_mbist;
   end
 
   // BIST_EN moves only with idle macro cycles around it
+  // A core reset clears BIST_EN and the macro enables together, on the third
+  // or fourth core_clk edge after core_rst_n falls. So a fall of BIST_EN from
+  // the reset's fall up to and including the fourth edge after it is left
+  // unchecked, and every other change is checked. The window closes on the
+  // fifth edge, ahead of that edge's own changes.
   logic [2:0] en_history;
   logic [2:0] men_history;
+  logic [2:0] reset_fall_history;
+  bit         reset_window = 1'b1;
+  bit         reset_fall = 1'b0;
+  int         edges_after_reset = 0;
   int         enable_changes = 0;
+  int         reset_clears = 0;
+
+  always @(negedge core_rst_n) begin
+    reset_window = 1'b1;
+    edges_after_reset = 0;
+  end
+
+  always @(negedge bist.en)
+    if (reset_window)
+      reset_fall = 1'b1;
+
   always @(posedge core_clk) begin
-    en_history  <= {en_history[1:0], bist.en};
-    men_history <= {men_history[1:0], bist.men};
-    if (core_rst_n && en_history[2] != en_history[1]) begin
+    if (edges_after_reset < 5)
+      edges_after_reset++;
+    if (edges_after_reset == 5)
+      reset_window = 1'b0;
+    en_history         <= {en_history[1:0], bist.en};
+    men_history        <= {men_history[1:0], bist.men};
+    reset_fall_history <= {reset_fall_history[1:0], reset_fall};
+    reset_fall = 1'b0;
+    if (en_history[2] != en_history[1]) begin
       enable_changes++;
-      check(!men_history[2] && !men_history[1] && !men_history[0],
-            "BIST_EN changes with an idle cycle on each side");
+      if (reset_fall_history[1])
+        reset_clears++;
+      else
+        check(!men_history[2] && !men_history[1] && !men_history[0],
+              "BIST_EN changes with an idle cycle on each side");
     end
   end
 
@@ -395,6 +424,7 @@ module tb_tap_mbist;
     repeat (10) tms_step(1'b0);
     read_status(status);
     check(!status.busy && !status.done && !status.refused, "core reset aborts the run");
+    check(reset_clears == 1, $sformatf("the reset's fall of BIST_EN is the one left unchecked (%0d)", reset_clears));
   endtask
 
   // A command that is still raised when the core leaves reset predates it and
