@@ -160,9 +160,9 @@ Port cells
 
 Every port has exactly one cell on its net: the buffer behind an input or ahead of an output. The place stage puts that buffer (``sg13g2_buf_4``) on the first free site next to its pin, right after the port buffers are made: the legal site with the least distance from the pin to the cell's centre, clear of fixed cells, placement blockages and the buffers already placed. It is fixed there before the first legalization, which places the other cells around it, and stays to the end. The cell and the port's net are marked dont_touch, so that no repair resizes the cell, replaces it or hangs another load on the port, and the ECO stage moves only new and resized cells. Before this, repair had replaced some port buffers by its own cells deep inside the block. ``twr_valid`` then drove 821 um of wire to its first cell, and the chip would have seen 178 to 226 fF on the port where the hand-off timing model assumes one pin (run r13). The clock ports get a ``sg13g2_buf_16`` at the pin after the tree is built, which drives the wire to the tree's root buffer, so every sink sees the same added delay and the chip's clock driver sees one cell.
 
-A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9 um of their pin, and the farthest is 31 um, at the notch's inner corner, where the 66 buffers of the tower bus share the rows below the horizontal edge and left of the vertical one. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 640 to 790 um from their pins, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
+A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9.6 um of their pin, and the farthest is 13.8 um (run r17). At the notch's vertical edge the rows beside the lowest pins lie under the notch corner's placement blockage, so those buffers take the first rows above it. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 640 to 790 um from their pins, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
 
-.. list-table:: Port cells of run r14 by edge (``make port-table``)
+.. list-table:: Port buffers of run r17 by edge, clock ports aside (``make port-table``)
    :header-rows: 1
    :widths: 30 15 20 20
 
@@ -171,21 +171,21 @@ A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of
      - Median distance (um)
      - Largest (um)
    * - bottom
-     - 120
-     - 8.5
-     - 21.9
+     - 117
+     - 8.7
+     - 13.0
    * - left
      - 67
-     - 8.2
-     - 18.0
+     - 10.4
+     - 13.8
    * - notch, horizontal edge
      - 32
-     - 14.1
-     - 20.8
+     - 7.1
+     - 10.1
    * - notch, vertical edge
      - 34
      - 10.3
-     - 30.6
+     - 13.6
 
 ``ahb_htrans[0]`` has no cell because the logic does not read it (interface chapter), and the check is told so by name.
 

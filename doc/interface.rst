@@ -319,7 +319,7 @@ Requests that meet
      - The clear wins and the increment is lost
    * - A CTRL write that ends with ERROR
      - Changes nothing, so a clear_counters in it does not clear
-   * - BIST start while STATUS.idle is 0 or a run is busy
+   * - BIST start while STATUS.idle is 0, in the two core cycles after it rises, or while a run is busy
      - Refused: MBIST_STATUS.refused is set and no run starts
    * - BIST start and a table access or CTRL write decided in the same core cycle
      - The AHB access is performed and the start is refused
