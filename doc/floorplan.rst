@@ -833,9 +833,9 @@ Checks and views
 On the ECO layout of release 1.2 (``make spare-table SPARE_RUN=r12 SPARE_STAGE=eco``) every check passes, and the table below names no failed check. On that of release 1.1 the grouping check failed for the two cells of group 4 above.
 
 .. figure:: spares.png
-   :alt: Spare groups of run r12 over the placed logic
+   :alt: Spare groups of run r17 over the placed logic
 
-   Spare groups of release 1.2, run r12 (red squares, one for each group) over the logic of that run (grey, darker where denser), the macros (blue) and the partial blockages (orange outlines), drawn by ``make spare-picture SPARE_RUN=r12 SPARE_STAGE=eco`` from the ECO DEF.
+   Spare groups of release 1.7, run r17 (red squares, one for each group) over the logic of that run (grey, darker where denser), the macros (blue) and the partial blockages (orange outlines), drawn by ``make spare-picture SPARE_RUN=r17 SPARE_STAGE=eco`` from the ECO DEF.
 
 .. list-table:: Run p10 against the flow without spares (run r09's global routes and ECO, rebuilt at four threads)
    :header-rows: 1
