@@ -105,9 +105,9 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 
 .. figure:: layout_crossbar.png
    :width: 100%
-   :alt: Crossbar strip of the routed layout of run r16
+   :alt: Crossbar strip of the routed layout of run r17
 
-   The crossbar strip in the routed layout of run r16 (release 1.6) after the timing ECO, drawn by ``make picture PICTURE_RUN=r16`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+   The crossbar strip in the routed layout of run r17 (release 1.7) after the timing ECO, drawn by ``make picture PICTURE_RUN=r17`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
 
 Keep-outs
 ---------
@@ -151,9 +151,9 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 
 .. figure:: layout_notch.png
    :width: 100%
-   :alt: Notch corner of the routed layout of run r16
+   :alt: Notch corner of the routed layout of run r17
 
-   The notch's inner corner in the routed layout of run r16 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+   The notch's inner corner in the routed layout of run r17 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
 
 Port cells
 ----------
