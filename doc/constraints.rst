@@ -72,6 +72,12 @@ jtag_tdo                     tck       10.0       0.0        host samples on the
 scan_in, scan_out            chain     40%        0.0        16 ns of a 40 ns shift cycle
 ============================ ========= ========== ========== =====================================
 
+The release of ``core_rst_n`` is timed like the tower words, because the chip releases it from its own
+synchronizer on ``core_clk``. The BIST controller takes the reset through ``reset_seen_q``, which the
+reset clears, and two more flops, and clears its registers synchronously (control chapter, memory
+BIST). The paths from those registers to the status word for the TAP are therefore ordinary
+``core_clk`` paths, and no exception covers them.
+
 The JTAG pins follow IEEE 1149.1. The host changes TMS and TDI after the falling
 edge of TCK and the TAP samples them on the rising edge, while the TAP launches
 TDO on the falling edge and the host samples it on the next rising edge. Each
