@@ -46,3 +46,5 @@ r16_trial_high,2026-12-25,c12ce04,global route (high-effort synthesis),-1.031,-1
 r16_trial_default,2026-12-25,c12ce04,timing ECO,0.150,0.0,0.098,710,,106332,,53.9,r16_release.rst
 r16_first_signoff,2026-12-25,3c2082a,sign-off (layout of c12ce04),0.153,0.0,0.098,710,34,106332,,53.9,r16_release.rst
 r16_signoff,2026-12-25,fe25c1f,sign-off,0.146,0.0,0.108,710,34,106332,,53.9,r16_release.rst
+r17_signoff,2026-12-25,2fef3f3,sign-off (layout of 6b59efe),0.314,0.0,0.105,34,34,106094,,53.8,r17_release.rst
+r17_release,2026-12-25,2fef3f3,sign-off as a release,0.314,0.0,0.105,34,34,106094,,53.8,r17_release.rst
