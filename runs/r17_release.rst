@@ -155,7 +155,6 @@ One ``make signoff THREADS=8`` at 2fef3f3 on that build folder ran the sign-off 
 project's clock report, port check, port table, netlist simulations, notch pin check, density
 check and hand-off views (54 minutes)::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    OPEN  size         1 of 2 items passed, 19 s
            fail cells: 1.0074e+05 cells (at most 96000), buffers and ties aside; 64000 planned [open: ...]
    PASS  crossings    14 of 14 items passed, 288 s
