@@ -161,6 +161,8 @@ PORT_MAX_WIRE_UM := 40
 PORT_UNREAD := ahb_htrans[0]
 PORT_TABLE_CHECK = python3 scripts/check_port_table.py --netlist $(BUILD)/eco/$(TOP).v \
 	--max-distance $(PORT_MAX_DISTANCE_UM) --max-wire $(PORT_MAX_WIRE_UM) $(addprefix --unread ,$(PORT_UNREAD))
+# The floorplan check holds the port buffers of the placed layout to the same limit.
+FLOORPLAN_PORTS = --port-reach $(PORT_MAX_DISTANCE_UM) $(addprefix --clock-port ,$(CLOCKS)) $(addprefix --unread ,$(PORT_UNREAD))
 # router session on $(2) writing its table into folder $(1)
 port_table_run = BUILD=$(abspath $(BUILD)) PORT_TABLE_OUT=$(abspath $(1)) THREADS=$(THREADS) $(route) $(2) \
 	> $(1)/port_table.log 2>&1 || { tail -30 $(1)/port_table.log; exit 1; }
@@ -507,11 +509,11 @@ model:
 # misses stands as a listed miss only under its floorplan_ key in the pending file
 floorplan-check: $(PLACE_DEF)
 	python3 flow/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) \
-		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending
+		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending $(FLOORPLAN_PORTS)
 
 floorplan-faults: $(PLACE_DEF)
 	python3 flow/scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan $(FLOORPLAN_DEF) \
-		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending --faults tests/cases/floorplan_faults
+		--chains $(BUILD)/place/scan_chains.tsv --listed signoff/pending $(FLOORPLAN_PORTS) --faults tests/cases/floorplan_faults
 
 # Spare cells of a stage (placement unless SPARE_STAGE names another): their checks and table
 # for the floorplan chapter, each planted fault, and their picture. SPARE_RUN names the run in

@@ -882,4 +882,4 @@ The sign-off figures without spares are run r09's. Those of run p10 come from si
 Checks
 ------
 
-``flow/scripts/check_floorplan.py`` holds the placed DEF, the floorplan DEF, the chain order and the flow's settings to this chapter: utilization at the floorplan within 1.5 points of 52%, the macro counts, R0 or MX only, fixed and inside the outline, the channel widths, no cell within the halo or outside the polygon, blockages at the channel mouths, pin edges and layers, signal layers up to Metal5 and no TopMetal2, every flop a scan flop, balanced chains per clock, every chain connected from its ``scan_in`` to its ``scan_out``, no chain ending on a synchronizer, and one cell on the net of every signal port but the clock ports and the unread ``ahb_htrans[0]``, within 35 um of its pin. The distance is measured as the port table measures it (Port cells above), along x plus along y from the centre of the pin to the mean of the centres of the shapes of the cell's pin, so a buffer placed too far out is found at placement and not only on the final layout. Any missing file or section fails it. With ``--faults tests/cases/floorplan_faults`` it also plants each fault described there (a turned bank, a cell in a halo, a cluster pin on the bottom edge, a short chain, a chain ending on a synchronizer, signals on TopMetal1, an outline sized for a larger netlist, the buffer of ``ahb_haddr[0]`` moved to 40 um from its pin) and passes only if each makes its check fail. Where a case names a port, the failure must name it too. With ``--listed signoff/pending`` a failing check whose name follows ``floorplan_`` among the pending file's keys is still printed as a failure but does not fail the run, and a listed check that passes fails it.
+``flow/scripts/check_floorplan.py`` holds the placed DEF, the floorplan DEF, the chain order and the flow's settings to this chapter: utilization at the floorplan within 1.5 points of 52%, the macro counts, R0 or MX only, fixed and inside the outline, the channel widths, no cell within the halo or outside the polygon, blockages at the channel mouths, pin edges and layers, signal layers up to Metal5 and no TopMetal2, every flop a scan flop, balanced chains per clock, every chain connected from its ``scan_in`` to its ``scan_out``, no chain ending on a synchronizer, and one cell on the net of every signal port but the clock ports and the unread ``ahb_htrans[0]``, within 35 um of its pin, the limit, clock ports and unread ports being the Makefile's, which the port table uses too. The distance is measured as the port table measures it (Port cells above), along x plus along y from the centre of the pin to the mean of the centres of the shapes of the cell's pin, so a buffer placed too far out is found at placement and not only on the final layout. Any missing file or section fails it. With ``--faults tests/cases/floorplan_faults`` it also plants each fault described there (a turned bank, a cell in a halo, a cluster pin on the bottom edge, a short chain, a chain ending on a synchronizer, signals on TopMetal1, an outline sized for a larger netlist, the buffer of ``ahb_haddr[0]`` moved to 40 um from its pin) and passes only if each makes its check fail. Where a case names a port, the failure must name it too. With ``--listed signoff/pending`` a failing check whose name follows ``floorplan_`` among the pending file's keys is still printed as a failure but does not fail the run, and a listed check that passes fails it.

@@ -32,10 +32,6 @@ PLAIN_FLOPS = re.compile(r"^sg13g2_df")
 SPARE = "spare_"
 # Each SRAM has its signal pins on the bottom edge of its own outline.
 PIN_EDGE = {"N": "bottom", "FS": "top"}
-PORT_BUFFER_REACH = 35.0
-# The clock ports get their buffer after the clock tree, and ahb_htrans[0] is not read, so it has no cell.
-CLOCK_PORTS = ("core_clk", "hclk", "tck")
-UNREAD_PORTS = {"ahb_htrans[0]"}
 # DEF orientations as turns of a point about the origin
 TURNS = {"N": lambda x, y: (x, y), "W": lambda x, y: (-y, x), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
          "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (-y, -x),
@@ -58,18 +54,6 @@ def kit_lefs():
     return lefs
 
 
-def lef_sizes():
-    sizes = {}
-    for path in kit_lefs():
-        if not path.exists():
-            raise Unreadable(f"no LEF {path}")
-        text = path.read_text()
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
-            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            sizes[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes
-
-
 @functools.lru_cache(maxsize=None)
 def lef_pins():
     """Size, origin and pin rectangles of every kit macro, in microns."""
@@ -88,6 +72,10 @@ def lef_pins():
                            "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
                            "pins": pins}
     return views
+
+
+def lef_sizes():
+    return {name: view["size"] for name, view in lef_pins().items()}
 
 
 def section(text, name):
@@ -584,19 +572,19 @@ def port_buffer(layout, views, name):
             "pin_y": pin_y / scale, "cell_y": cell_y / scale}, None
 
 
-def check_port_buffers(layout, views, report):
+def check_port_buffers(layout, views, ports, report):
     far, broken, near = [], [], []
     for name in sorted(layout["pins"]):
-        if name in CLOCK_PORTS:
+        if name in ports["clocks"]:
             continue
-        if name in UNREAD_PORTS:
+        if name in ports["unread"]:
             if port_cells(layout, name):
                 broken.append(f"{name}: not read, but has a cell")
             continue
         buffer, problem = port_buffer(layout, views, name)
         if problem:
             broken.append(f"{name}: {problem}")
-        elif buffer["distance"] > PORT_BUFFER_REACH:
+        elif buffer["distance"] > ports["reach"]:
             far.append((buffer["distance"], f"{name} at {buffer['distance']:.2f} um "
                                             f"({buffer['instance']}, {buffer['master']})"))
         else:
@@ -604,7 +592,7 @@ def check_port_buffers(layout, views, report):
     far.sort(reverse=True)
     near.sort(reverse=True)
     farthest = ", ".join(f"{name} {distance:.2f} um" for distance, name in near[:3])
-    summary = (f"{len(near)} of {len(near) + len(far) + len(broken)} ports within {PORT_BUFFER_REACH:g} um of "
+    summary = (f"{len(near)} of {len(near) + len(far) + len(broken)} ports within {ports['reach']:g} um of "
                f"their pins, the farthest {farthest or 'none'}")
     report("port_buffers", not far and not broken,
            "; ".join([text for _, text in far] + broken + [summary]))
@@ -655,7 +643,7 @@ def read_inputs(placed_def, floorplan_def, chain_file):
     return lef_sizes(), read_settings(), read_def(placed_def), read_chains(chain_file), read_def(floorplan_def)
 
 
-def judge(placed_def, floorplan_def, chain_file, fault=None):
+def judge(placed_def, floorplan_def, chain_file, ports, fault=None):
     results = []
 
     def report(name, passed, detail):
@@ -677,7 +665,7 @@ def judge(placed_def, floorplan_def, chain_file, fault=None):
     check_pins(layout, settings, report)
     check_layers(layout, settings, report)
     check_chains(layout, chains, report)
-    check_port_buffers(layout, views, report)
+    check_port_buffers(layout, views, ports, report)
     return results
 
 
@@ -688,7 +676,12 @@ def main():
     parser.add_argument("--chains", default="build/place/scan_chains.tsv")
     parser.add_argument("--faults", help="folder of fault cases, each of which must fail the check it names")
     parser.add_argument("--listed", help="pending file whose floorplan_<check> keys list known misses")
+    parser.add_argument("--port-reach", type=float, required=True, help="largest distance of a port buffer from its pin, um")
+    parser.add_argument("--clock-port", action="append", required=True,
+                        help="a clock port, whose buffer comes after the clock tree")
+    parser.add_argument("--unread", action="append", default=[], help="an input that the logic does not read")
     args = parser.parse_args()
+    ports = {"reach": args.port_reach, "clocks": set(args.clock_port), "unread": set(args.unread)}
 
     listed = set()
     if args.listed:
@@ -703,7 +696,7 @@ def main():
             return 1
 
     try:
-        results = judge(args.placed, args.floorplan, args.chains)
+        results = judge(args.placed, args.floorplan, args.chains, ports)
     except (Unreadable, KeyError, ValueError, OSError) as error:
         print(f"FAIL read: {error}")
         print("0 passed, 1 failed")
@@ -737,7 +730,7 @@ def main():
             case = json.loads(case_file.read_text())
             try:
                 outcome = {name: (passed, detail) for name, passed, detail in
-                           judge(args.placed, args.floorplan, args.chains, case)}
+                           judge(args.placed, args.floorplan, args.chains, ports, case)}
             except (Unreadable, KeyError, ValueError, StopIteration) as error:
                 print(f"FAIL fault {case_file.stem}: could not be planted ({error})")
                 missed += 1
