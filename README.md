@@ -69,7 +69,7 @@ Figures come from the run named in the column head unless the cell names a targe
 | 1.1 | 1919269 | r10 (`runs/r10_release.rst`) | SIGNOFF OPEN, density only; as a release FAIL on the same density rules | spare cells, the block's own fill, density and the kit's extra rules run |
 | 1.0 | f8d85ec | r09 (`runs/r09_release.rst`) | SIGNOFF PASS, and PASS as a release | no fill or spares; density and the extra rules not run at sign-off |
 
-Release 1.7 is the RTL and layout of commit 2fef3f3, declared with its open items listed above, each a row of `signoff/pending` with its figure. It is not signed off: the whole sign-off run is SIGNOFF OPEN on the cell count and on the notch's density rows, and a release allows nothing open. The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) were built from that layout in the same `make signoff`, and `doc/integration.rst` tells the chip how to use them. The layout is a new run of the flow, not an ECO on release 1.6's database, because the RTL change moves 54 flops of the BIST controller from the core reset's asynchronous clear to a synchronous one and adds five; no functional ECO or metal change of an earlier release exists, so none stands in the tree, and the timing ECO is a stage of the flow. Later commits change documents, records, pictures, generated tables and pending rows; the layout was not rebuilt after them.
+Release 1.7 is the RTL and layout of commit 2fef3f3, declared with its open items listed above, each a row of `signoff/pending` with its figure. It is not signed off: the whole sign-off run is SIGNOFF OPEN on the cell count and on the notch's density rows, and a release allows nothing open. The hand-off views (`make views`: filled GDS, scan-inserted netlist with and without supply ports, L-shaped abstract, a timing model and SPEF for each corner, the mode SDCs) were built from that layout in the same `make signoff`, and `doc/integration.rst` tells the chip how to use them. The layout is a new run of the flow, not an ECO on release 1.6's database, because the RTL change moves 54 flops of the BIST controller from the core reset's asynchronous clear to a synchronous one and adds five; no functional ECO or metal change of an earlier release exists, so none stands in the tree, and the timing ECO is a stage of the flow. Later commits change documents, records, pictures, generated tables and pending rows, and 2d735cf has the floorplan check read one LEF parse and take its port limit, clock ports and unread ports from the Makefile, none of them an input of the layout; the layout was not rebuilt after them.
 
 Each release stays buildable from its commit: `git checkout 2fef3f3` (1.7), `fe25c1f` (1.6), `2b4c087` (1.5), `f879d64` (1.4), `cb9836d` (1.3), `62e2f5f` (1.2), `f511271` (1.2's first layout), `1919269` (1.1) or `f8d85ec` (1.0), then `make signoff` in that checkout with an empty build folder rebuilds its layout and figures (runs r17, r16, r15, r14, r13, r12, r11, r10 and r09), and `make drc-extra` there runs the kit's extra rules on it. At 62e2f5f the `record` check fails on the wire length recorded for release 1.1; at commit b9bf27a, sign-off on release 1.2's rebuilt layout ended OPEN with `record` passing (record r12). Give the machine about 48 GB and run the extra rules after the whole sign-off, not beside it: beside it, the two together ran the machine out of memory in run r13. At commit 39bdb0f or later `make drc-extra` uses four cores, while at an earlier commit it runs the extra deck whole on one core for hours.
 
