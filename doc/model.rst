@@ -135,6 +135,9 @@ Every case uses the default lattice and events at the 288-cycle spacing unless s
    * - backlog
      - One event on its own neighbour table. Engines 0, 2 and 3 grow one large region on the default lattice for the whole window, and engine 1 takes every other seed. Its first cluster ends with 12 claims that all win, so the seed it takes next waits 12 cycles for its claim behind the FIFO backlog, and the seed's neighbour list waits in expansion slot 2 meanwhile
      - 26 records, 5 truncated, EXPANDED 255. An expansion claim issued before the seed claim gives 254
+   * - branching
+     - One event on its own neighbour table, with one tree of 256 towers for each engine. Each tower lists up to six towers of its own tree that no other tower lists, so every claim wins, both lanes push, and the backlog count holds the claims of every engine again and again (734 lane cycles in all)
+     - 4 records, all truncated, EXPANDED 147. An engine that ignores the backlog count gives 323
    * - steal_burst
      - One event of five regions of full-energy towers whose seeds steal from each other, so that the drain gives two corrections for two different even ranks in one cycle
      - 3 records (seeds 79, 266 and 654), each holding its whole group

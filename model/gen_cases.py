@@ -585,6 +585,36 @@ def case_backlog(directory, engines, seed=101):
     return model
 
 
+def case_branching(directory, engines, seed=121):
+    """One tree of towers per engine on its own neighbour table. Every tower lists only towers of its
+    own tree that nothing else lists, so every claim wins, both lanes push, and the backlog count
+    holds the claims of every engine again and again until the window ends."""
+    rng = random.Random(seed)
+    adjacency = [neighbour_word([], index) for index in range(1024)]
+    energies = [0] * 1024
+    towers = list(range(1024))
+    rng.shuffle(towers)
+    size = 1024 // engines
+
+    # Members in breadth-first order: member i lists members 6i+1 to 6i+6.
+    for number in range(engines):
+        members = towers[number * size:(number + 1) * size]
+        for index, member in enumerate(members):
+            adjacency[member] = neighbour_word(members[6 * index + 1:6 * index + 7], member)
+            energies[member] = rng.randint(1500, 4000)
+        energies[members[0]] = 50000 - 1000 * number
+
+    stimulus = Stimulus()
+    stimulus.idle(3)
+    stimulus.event(energies)
+    model = write_case(directory, "branching", flat_noise(), adjacency, stimulus, 10000, 1000, engines)
+    held = [engine.usage["backlog"] for engine in model.engines]
+    if min(held) == 0:
+        raise SystemExit("branching: the backlog count never holds the claims of some engine")
+    print("branching: lane cycles held by the backlog count, by engine: " + " ".join(str(value) for value in held))
+    return model
+
+
 def listed_towers(text):
     """Towers given as tower:energy or tower:energy:reciprocal, one to a word."""
     towers = {}
@@ -764,7 +794,8 @@ def main():
 
     builders = dict(basic=case_basic, dense=case_dense, adjacent=case_adjacent, truncation=case_truncation,
                     malformed=case_malformed, seam=case_seam, sweep=case_sweep, heavy=case_heavy,
-                    backlog=case_backlog, steal_burst=case_steal_burst, steal_traffic=case_steal_traffic)
+                    backlog=case_backlog, branching=case_branching, steal_burst=case_steal_burst,
+                    steal_traffic=case_steal_traffic)
     if not wanted or "virus" in wanted:
         model = case_virus(arguments.out, arguments.engines)
         efficiency_report(model, arguments.engines, os.path.join(TRACES, "virus_efficiency.txt"))

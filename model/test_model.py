@@ -389,6 +389,23 @@ def test_backlog_case_holds_a_seed_in_slot_2(tmp_path, monkeypatch):
     assert model.counters["EXPANDED"] == 255
 
 
+# Claims held by the backlog count
+
+def test_branching_case_changes_without_the_backlog_limit(tmp_path, monkeypatch):
+    monkeypatch.setattr(gc, "TRACES", str(tmp_path / "traces"))
+    model = gc.case_branching(str(tmp_path / "held"), 4)
+    assert model.counters["EXPANDED"] == 147
+    noise, adjacency, stimulus, config, _ = nm.load_case(str(tmp_path / "held" / "branching"))
+    monkeypatch.setattr(nm, "BACKLOG_LIMIT", 1 << 20)
+    free = nm.Model(noise, adjacency, config[0], config[1], 4)
+    free.run(stimulus)
+    assert free.counters["EXPANDED"] == 323
+    held_records = [record["data"] for record in model.events[0].records]
+    free_records = [record["data"] for record in free.events[0].records]
+    assert len(held_records) == len(free_records) == 4
+    assert all(held != free for held, free in zip(held_records, free_records))
+
+
 # Dense event
 
 def test_dense_event_reports_every_cluster(tmp_path, monkeypatch):

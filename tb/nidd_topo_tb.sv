@@ -1285,9 +1285,15 @@ module nidd_topo_tb;
     bench.bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID after reset");
 
     case (test)
-      "basic", "virus", "dense", "lowhalf", "truncation", "malformed", "seam", "heavy", "backlog",
-      "steal_burst", "steal_traffic":
+      "basic", "virus", "dense", "lowhalf", "truncation", "malformed", "seam", "heavy",
+      "steal_burst", "steal_traffic", "branching":
         bench.run_case(test);
+      // The branching case follows after every reset, to keep within twelve runs
+      "backlog": begin
+        bench.run_case("backlog");
+        bench.reset_all();
+        bench.run_case("branching");
+      end
       // The steal correction cases follow, each after every reset, to keep within twelve runs
       "adjacent": begin
         bench.run_case("adjacent");
