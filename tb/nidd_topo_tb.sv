@@ -32,6 +32,11 @@ module nidd_topo_tb;
   // March C- makes 10 accesses to each of 512 addresses with each of two backgrounds
   localparam int BIST_MIN_CYCLES = 10 * 512 * 2;
 
+  // BIST starts among register accesses: six kinds of access, each begun at eight
+  // hclk offsets from the start
+  localparam int BIST_SWEEP_OFFSETS = 8;
+  localparam int BIST_SWEEP_STARTS = 6 * BIST_SWEEP_OFFSETS;
+
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_UNUSED = 4'b0101;
@@ -1123,6 +1128,71 @@ module nidd_topo_tb;
         check_table_word(ADJACENCY_BASE, adjacency_words_checked[i], '1, "adjacency after BIST");
     endtask
 
+    // One access of the register traffic that meets the BIST starts. None of them is a
+    // table access or a CTRL write, so none may refuse a start.
+    task start_traffic_access(input int kind);
+      case (kind)
+        0: bus_check(ADDR_STATUS, 32'h22, 32'h0, "STATUS among BIST starts");
+        1: bus_check(ADDR_ID, 32'hFFFF_FFFF, BLOCK_ID, "ID among BIST starts");
+        2: bus_check(ADDR_CTRL, 32'h7, 32'h0, "CTRL among BIST starts");
+        3: bus_check(ADDR_SEED_THR, 32'hFFFF, 32'hFFFF, "SEED_THR among BIST starts");
+        4: bus_refused(ADDR_ID, 1'b1, 3'd2, 32'h0, "ID write among BIST starts");
+        default: bus_check(ADDR_EVENTS, 32'hFFFF_FFFF, 32'h0, "EVENTS among BIST starts");
+      endcase
+    endtask
+
+    // BIST starts on an idle block while the bus repeats one register access. Each
+    // start is aborted at once and must show as taken. For each kind of access the
+    // traffic begins 0 to 7 hclk cycles into the TAP sequence. An access takes 7 or 8
+    // cycles here, so the decisions of the accesses walk across the start's own.
+    task bist_starts_in_register_traffic();
+      logic [3:0] unused_ir;
+      logic [63:0] captured;
+      logic [18:0] status;
+      bit traffic_done;
+      int refused;
+      int polls;
+
+      refused = 0;
+      for (int start = 0; start < BIST_SWEEP_STARTS; start++) begin
+        jtag_ir(IR_MBIST_CTRL, unused_ir);
+        @(posedge tck);
+        traffic_done = 0;
+        fork
+          begin
+            repeat (start % BIST_SWEEP_OFFSETS) @(posedge hclk);
+            while (!traffic_done)
+              start_traffic_access(start / BIST_SWEEP_OFFSETS);
+          end
+          begin
+            jtag_idle(2);
+            jtag_dr(2, 64'h1, captured);
+            jtag_idle(2);
+            traffic_done = 1;
+          end
+        join
+
+        // Abort, then wait for busy to clear
+        jtag_dr(2, 64'h2, captured);
+        jtag_ir(IR_MBIST_STATUS, unused_ir);
+        polls = 0;
+        do begin
+          jtag_dr(19, 64'h0, captured);
+          status = captured[18:0];
+          polls++;
+        end while (status[16] !== 1'b0 && polls < 20);
+
+        // An accepted start clears refused and done, and an aborted run sets no done
+        if (status[18] === 1'b1)
+          refused++;
+        if (status[18:16] !== 3'b000 || status[15:0] !== 16'h0)
+          fail($sformatf("%s: BIST start %0d among register accesses (offset %0d hclk): refused %b done %b busy %b fail 0x%04h after the abort, expected all clear",
+                         test_name, start, start % BIST_SWEEP_OFFSETS, status[18], status[17], status[16],
+                         status[15:0]));
+      end
+      note($sformatf("%0d BIST starts among register accesses, %0d refused", BIST_SWEEP_STARTS, refused));
+    endtask
+
     // A BIST start while an event is in flight is refused, then trst_n falls in the
     // middle of a DR shift and the TAP is driven from the first edge after it
     task tap_in_traffic();
@@ -1211,6 +1281,7 @@ module nidd_topo_tb;
       tap_checks();
       idle_register_checks();
       bist_run();
+      bist_starts_in_register_traffic();
 
       load_case("basic");
       if (!case_ready)
