@@ -21,17 +21,17 @@ set tree_options {}
 run_hook clock_options
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 300 {*}$tree_options
+
 run_hook clock_tree
 buffer_clock_ports sg13g2_buf_16
 keep_port_cells 1
 
-# Clock gate outputs
-# The gates are one-times cells that stay beside their enable logic, and the tree builder puts
-# the first buffer of a gate's branch amid its registers. Where the gate's wire to its loads is
-# long its edge was 0.37 to 0.38 ns at the slow corner, against the constraints' 0.3 ns on clock
-# paths. Where a gate's loads see more than 0.2 ns on estimated wires, that buffer moves beside
-# the gate, so that the long wire hangs on a strong driver; a gate that drives its registers
-# itself gets a new buffer there.
+# Trunk drivers
+# On routed wires the root net of a large gated tree, a buf_8 driving four to six buffers up to
+# 600 um apart, had 1.4 times the slew estimated after placement: 0.27 ns estimated became
+# 0.38 ns at the slow corner in run r17, against the constraints' 0.3 ns on clock paths. The tree
+# builder holds those nets to the limit on its own estimate, so every tree buffer whose loads see
+# more than 0.19 ns on estimated wires is given the strongest buffer once the tree is evened.
 proc max_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -41,6 +41,33 @@ proc max_load_slew {net} {
   }
   return $worst
 }
+set trunk_slew_aim 0.19
+estimate_parasitics -placement
+set upsized {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [lsearch -inline -all -not [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] {}]
+  if {[llength $driver] != 1} continue
+  set master [[$driver getMaster] getName]
+  if {$master ni {sg13g2_buf_4 sg13g2_buf_8}} continue
+  set slew [max_load_slew $net]
+  if {$slew <= $trunk_slew_aim} continue
+  lappend upsized [list [$driver getName] $master $slew]
+}
+foreach entry $upsized {
+  lassign $entry name master slew
+  replace_cell [get_cells $name] sg13g2_buf_16
+  puts [format "clock: %s %s to sg13g2_buf_16 (%.3f ns)" $name $master $slew]
+}
+puts "clock: [llength $upsized] tree buffers upsized"
+
+# Clock gate outputs
+# The gates are one-times cells that stay beside their enable logic, and the tree builder puts
+# the first buffer of a gate's branch amid its registers. Where the gate's wire to its loads is
+# long its edge was 0.37 to 0.38 ns at the slow corner, against the constraints' 0.3 ns on clock
+# paths. Where a gate's loads see more than 0.2 ns on estimated wires, that buffer moves beside
+# the gate, so that the long wire hangs on a strong driver; a gate that drives its registers
+# itself gets a new buffer there.
 set gate_slew_aim 0.2
 estimate_parasitics -placement
 set mended {}
