@@ -115,7 +115,8 @@ $(ECO_DEF): $(FINISH_DEF) $(addprefix flow/,setup.tcl eco_timing.tcl extract.tcl
 	$(LAYOUT_ENV) $(route) flow/eco_timing.tcl > $(BUILD)/eco/eco.log 2>&1 \
 		|| { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 
-# insertion delay and skew of every clock at both corners, from the extracted parasitics
+# insertion delay and skew of every clock at both corners, from the extracted parasitics, and the
+# transition at every clock net pin against the constraints' clock path limit, which fails the target
 clock-report: $(ECO_DEF)
 	python3 flow/scripts/clock_report.py $(ECO_DEF) --sdc constraints/func.sdc \
 		--spef '$(BUILD)/eco/$(TOP).{corner}.spef' --out $(BUILD)/clock_report --threads $(THREADS)

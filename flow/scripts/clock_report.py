@@ -5,9 +5,14 @@ Every register and macro clock pin gets its clock arrival, midway between the ea
 (derated) one, as sign-off counts it. For each clock the table gives the sinks, the least, mean
 and largest arrival, their spread, and how far the registers at each port group and the macro
 clock pins lie from the mean.
+
+It also gives the transition at every pin of the clock nets (those the layout marks as clock
+nets, from the tree's root to the register and macro pins) against the constraints' limit on
+clock paths, and fails where one is over it.
 """
 import argparse
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -33,7 +38,7 @@ def kit_view(memory, kind, suffix):
     sys.exit(f"clock_report: no {kind} view of {memory}")
 
 
-def session_script(args, corner, table):
+def session_script(args, corner, table, slew_table):
     cell_corner, macro_corner = CORNERS[corner]
     lines = [f"set_thread_count {args.threads}",
              f"read_lef {PLATFORM}/lef/sg13g2_tech.lef",
@@ -107,20 +112,34 @@ def session_script(args, corner, table):
               "  set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? \"macro\" : \"register\"}]",
               "  puts $out \"[get_full_name $pin]\\t[get_full_name [lindex $clocks 0]]\\t$kind\\t$early\\t$late\\t$groups\"",
               "}",
-              "close $out"]
+              "close $out",
+              # Every pin of the clock nets with its worst transition; a pin that the timer can't
+              # find is written as such, and the report fails on it
+              f"set slews [open {slew_table} w]",
+              "foreach net [[ord::get_db_block] getNets] {",
+              "  if {[$net getSigType] ne \"CLOCK\"} continue",
+              "  foreach iterm [$net getITerms] {",
+              "    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]",
+              "    set pin [get_pins -quiet $name]",
+              "    set slew [expr {[llength $pin] == 1 ? [get_property $pin slew_max] : \"missing\"}]",
+              "    puts $slews \"$name\\t[$net getName]\\t$slew\"",
+              "  }",
+              "}",
+              "close $slews"]
     return "\n".join(lines) + "\n"
 
 
 def measure(args, corner, folder):
     table = os.path.join(folder, f"arrivals_{corner}.tsv")
+    slew_table = os.path.join(folder, f"clock_slews_{corner}.tsv")
     script = os.path.join(folder, f"arrivals_{corner}.tcl")
     with open(script, "w") as handle:
-        handle.write(session_script(args, corner, table))
+        handle.write(session_script(args, corner, table, slew_table))
     log = os.path.join(folder, f"arrivals_{corner}.log")
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_splash", "-threads", str(args.threads), "-exit", script],
                                 stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.exists(table):
+    if result.returncode != 0 or not os.path.exists(table) or not os.path.exists(slew_table):
         sys.exit(f"clock_report: the {corner} session failed, see {log}")
     rows = []
     with open(table) as handle:
@@ -129,7 +148,32 @@ def measure(args, corner, folder):
             rows.append((pin, clock, kind, float(early), float(late), [g for g in groups.split(",") if g]))
     if not rows:
         sys.exit(f"clock_report: no clock pin has an arrival at the {corner} corner, see {log}")
-    return rows
+    slews = []
+    with open(slew_table) as handle:
+        for line in handle:
+            pin, net, slew = line.rstrip("\n").split("\t")
+            if slew == "missing":
+                sys.exit(f"clock_report: the timer has no pin {pin} of clock net {net} at the {corner} corner")
+            slews.append((pin, net, float(slew)))
+    if not slews:
+        sys.exit(f"clock_report: no clock net in {args.def_file}")
+    return rows, slews
+
+
+def clock_path_limit(sdc):
+    """The constraints' transition limit on clock paths, following the files they source."""
+    found = []
+    with open(sdc) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["source"] and "[file dirname [info script]]" in line:
+                name = re.search(r"\]\s+(\S+?)\]", line)
+                if name:
+                    found += [clock_path_limit(os.path.join(os.path.dirname(sdc), name.group(1)))]
+            elif words[:2] == ["set_max_transition", "-clock_path"]:
+                found.append(float(words[2]))
+    found = [value for value in found if value is not None]
+    return found[-1] if found else None
 
 
 def summarize(corner, rows):
@@ -165,9 +209,17 @@ def main():
     args.threads = min(args.threads, 8)
 
     os.makedirs(args.out, exist_ok=True)
+    limit = clock_path_limit(args.sdc)
+    if limit is None:
+        sys.exit(f"clock_report: no set_max_transition -clock_path in {args.sdc} or the files it sources")
     lines = []
+    over = []
     for corner in CORNERS:
-        lines += summarize(corner, measure(args, corner, args.out))
+        rows, slews = measure(args, corner, args.out)
+        lines += summarize(corner, rows)
+        worst = max(slews, key=lambda entry: entry[2])
+        failing = sorted((entry for entry in slews if entry[2] > limit), key=lambda entry: -entry[2])
+        over.append((corner, len(slews), worst, failing))
     header = ("corner", "clock", "sinks", "count", "least_ns", "mean_ns", "largest_ns", "spread_ns", "off_mean_ns")
     report = os.path.join(args.out, "clock_report.tsv")
     with open(report, "w") as handle:
@@ -182,6 +234,23 @@ def main():
         print(f"{line[0]:<6} {line[1]:<9} {line[2]:<{width}} {line[3]:>6} {line[4]:>7.3f} {line[5]:>7.3f} "
               f"{line[6]:>7.3f} {line[7]:>7.3f} {line[8]:>8.3f}")
 
+    # Transitions on the clock nets
+    print()
+    status = 0
+    with open(os.path.join(args.out, "clock_slews_over.tsv"), "w") as handle:
+        handle.write("corner\tpin\tnet\tslew_ns\tlimit_ns\n")
+        for corner, count, worst, failing in over:
+            for pin, net, slew in failing:
+                handle.write(f"{corner}\t{pin}\t{net}\t{slew:.4f}\t{limit:.3f}\n")
+            verdict = "FAIL" if failing else "PASS"
+            print(f"{verdict} clock transitions at the {corner} corner: {len(failing)} of {count} clock net pins over "
+                  f"{limit:.3f} ns, worst {worst[0]} {worst[2]:.4f} ns")
+            for pin, net, slew in failing[:5]:
+                print(f"     {pin} {slew:.4f} ns on {net}")
+            if failing:
+                status = 1
+    return status
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
