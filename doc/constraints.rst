@@ -149,9 +149,17 @@ typical corner. Release 1.2's first layout (run r11) measured the ratio of the
 two corners on one clock net: 0.37 ns at the slow corner was 214.6 ps at the
 typical one, a ratio of 0.58, so 0.3 ns at the slow corner is about 174 ps at
 the typical one and does not by itself hold the bar. The constraints keep
-0.3 ns, the limit that the electrical check reads at every corner, and the tree
-builder holds the registers' clock pins to 0.26 ns at the slow corner, which is
-150 ps by that ratio.
+0.3 ns on every pin of the clock nets at every corner, and the tree builder
+holds the registers' clock pins to 0.26 ns at the slow corner, which is 150 ps
+by that ratio.
+
+Sign-off's electrical check does not report the clock path limit. It passed
+release 1.7's layout (run r17) with 32 pins of the trees over 0.3 ns at the
+slow corner, worst 0.3775 ns at the input of ``clkbuf_3_5__f__001117_``. The
+clock report (``make clock-report``, a step of ``make signoff``) therefore
+times every pin of the nets that the layout marks as clock nets at both
+corners, with the flow's extraction, and fails where one is over the limit
+that the mode's constraints set.
 
 Constant nets
 ^^^^^^^^^^^^^
@@ -177,6 +185,16 @@ the tree builder put a branch's first buffer far away, the gate's output edge
 was 0.37 ns at the slow corner. After the trees are built, the flow moves that
 buffer beside the gate, or adds one there, wherever a gate's loads see more
 than 0.2 ns on estimated wires.
+
+Those 32 pins of run r17 lay on the root nets of the large gated trees, where
+one sg13g2_buf_8 drives four to six buffers up to 600 um apart, and on one
+trunk net of ``core_clk``. The tree builder held them to the limit on its
+placement estimate, and the routed wires gave up to 1.4 times that (0.271 ns
+estimated and 0.378 ns routed on the worst net). So once the trees are evened,
+every tree buffer whose loads see more than 0.19 ns on estimated wires takes
+sg13g2_buf_16. In run r18 that took 30 buffers, and the worst clock net pin
+read 0.287 ns at the slow corner, on a net whose driver was a sg13g2_buf_16
+already and whose routed edge was 1.6 times its estimate.
 
 The timing ECO repairs with a 20% margin below these limits, to 0.8 ns on data
 nets, because the nets it reroutes and the metal fill, which the extraction

@@ -176,13 +176,23 @@ Release 1.1 (run r10) was read again before tape-out. Release 1.2 is the same RT
    * - X4
      - No constraint set a maximum transition, so repair worked to the library's 2.507 ns.
      - medium
-     - 1.0 ns on data nets and 0.3 ns on clock nets in every mode, derived in the constraints chapter, and ``max_slew_ns`` in the configuration. Repair after placement, after the trees, at global routing and in the ECO works to them. On the first layout (run r11) 287 pins stayed over 1.0 ns: every one lay on a net that the functional mode holds constant (the one tie-high of 20,924 register resets, grown by repair into chains of one-times buffers, and the scan enable tree), which the router's timing gives no edge. Each constant pin now gets a tie cell of its own beside it, every slew repair runs with ``scan_en`` and ``test_mode`` free, clock gates with a slow output get their first buffer beside them, and the tree builder holds register clock pins to 0.26 ns at the slow corner (constraints chapter, Constant nets).
-     - Run r12: sign-off's electrical and clocks checks pass with no pending row; the five worst setup and hold paths are in record r12.
+     - 1.0 ns on data nets and 0.3 ns on clock nets in every mode, derived in the constraints chapter, and ``max_slew_ns`` in the configuration. Repair after placement, after the trees, at global routing and in the ECO works to them. On the first layout (run r11) 287 pins stayed over 1.0 ns: every one lay on a net that the functional mode holds constant (the one tie-high of 20,924 register resets, grown by repair into chains of one-times buffers, and the scan enable tree), which the router's timing gives no edge. Each constant pin now gets a tie cell of its own beside it, every slew repair runs with ``scan_en`` and ``test_mode`` free, clock gates with a slow output get their first buffer beside them, and the tree builder holds register clock pins to 0.26 ns at the slow corner (constraints chapter, Constant nets). Sign-off's electrical check does not report the clock limit, and run r17 had 32 tree pins over it at the slow corner, so tree buffers whose loads see over 0.19 ns on estimated wires take the strongest buffer, and the clock report fails on any clock net pin over the limit at either corner.
+     - Run r12: sign-off's electrical and clocks checks pass with no pending row; the five worst setup and hold paths are in record r12. Run r18: the clock report passes at both corners (worst 0.287 ns at the slow corner) and fails on run r17's layout with 32 pins over (record r18).
    * - X5
      - Mutants 20 and 22 survived because sign-off never ran the stuck-bit BIST bench.
      - low
      - The stuck-bit bench runs as an extra bench of the top (``tests/mbist_fault/tb_bist_one_run.sv``, five runs), with the two-port SRAM stand-ins in place of the kit's models in that bench alone. An extra bench counts for coverage and mutants, not at a release.
      - ``signoff run --only bench,mutants``: 30 of 30 caught in the general draw (28 before), 20 of 20 in control logic; with its faults switched off the two survive again. Runs r11 and r12.
+   * - X6
+     - An engine that ignored the backlog count inside its window passed every bench run, because no case held a claim back long enough for an early claim to change a record or counter.
+     - medium
+     - The case ``branching`` (trees in which every claim wins) runs in ``+test=backlog`` after a reset. Outside the window an engine has no slot or seed to issue from, so a claim gate that also opened there changes no output.
+     - On an engine whose gate ignores the count, four records and EXPANDED (330 against 147) differ in both simulators; the model without the limit gives 323. Run r18's bench passes.
+   * - X7
+     - A BIST controller that took any decided register access as a reason to refuse a start passed every bench run, because no run made a start meet an ordinary access.
+     - medium
+     - ``+test=control`` makes 48 starts while the bus repeats one of six accesses that must not refuse a start, at eight offsets each, and requires every start to be taken. That a start meeting a table access or a CTRL write is refused cannot be forced from the ports and has no bench run.
+     - On that controller 8 of 48 starts are refused in both simulators; the RTL takes all 48. Run r18's bench passes.
 
 Review of release 1.2
 ---------------------
