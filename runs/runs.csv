@@ -48,3 +48,6 @@ r16_first_signoff,2026-12-25,3c2082a,sign-off (layout of c12ce04),0.153,0.0,0.09
 r16_signoff,2026-12-25,fe25c1f,sign-off,0.146,0.0,0.108,710,34,106332,,53.9,r16_release.rst
 r17_signoff,2026-12-25,2fef3f3,sign-off (layout of 6b59efe),0.314,0.0,0.105,34,34,106094,,53.8,r17_release.rst
 r17_release,2026-12-25,2fef3f3,sign-off as a release,0.314,0.0,0.105,34,34,106094,,53.8,r17_release.rst
+r17_rebuild,2026-12-26,70b432c,eco (clock report only),0.313,0.0,0.105,,,106094,,53.8,r18_clock_trunks.rst
+t1_trunk_drivers,2026-12-26,,eco (trial from r17's placement),0.288,0.0,0.106,36,,106094,,53.8,r18_clock_trunks.rst
+r18_signoff,2026-12-26,bd08e66,sign-off,0.288,0.0,0.106,36,34,106094,,53.8,r18_clock_trunks.rst
