@@ -105,9 +105,9 @@ With these figures the bank channels are 189 um high, the gap between pairs 84.5
 
 .. figure:: layout_crossbar.png
    :width: 100%
-   :alt: Crossbar strip of the routed layout of run r17
+   :alt: Crossbar strip of the routed layout of run r18
 
-   The crossbar strip in the routed layout of run r17 (release 1.7) after the timing ECO, drawn by ``make picture PICTURE_RUN=r17`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
+   The crossbar strip in the routed layout of run r18 (release 1.7's RTL) after the timing ECO, drawn by ``make picture PICTURE_RUN=r18`` from x = 1,688.0 to 2,202.6 um and y = 175.8 to 463.9 um. The crossbar gap runs from the right bank column's edge at x = 1,707.95 um to the growth FIFOs at x = 2,182.56 um. The window is centred on the channel between claim banks 4 and 5 on the left and the FIFOs of engines 0 and 1 on the right, so the pins of all four macros face into it. Standard cells are outlined in blue and the signal wires are added at about half strength in the layout viewer's layer colours. Metal5 straps are orange bands and TopMetal1 straps cyan outlines. SRAM signal pins are green squares.
 
 Keep-outs
 ---------
@@ -151,18 +151,18 @@ Pins are 1.2 um long, touch the die edge and sit on every fifth track (2.4 um ap
 
 .. figure:: layout_notch.png
    :width: 100%
-   :alt: Notch corner of the routed layout of run r17
+   :alt: Notch corner of the routed layout of run r18
 
-   The notch's inner corner in the routed layout of run r17 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
+   The notch's inner corner in the routed layout of run r18 after the timing ECO, drawn by ``make picture`` in the same way as the crossbar strip, from x = 1,648.9 to 1,998.9 um and y = 1,076.9 to 1,311.9 um. The tower pins run up the vertical notch edge (white, Metal3) and along the horizontal one (magenta, Metal2), each with a tick out of the die. The lower right corner of the noise table, with its pins, is at the top left and the upper right corner of claim bank 7 at the bottom left.
 
 Port cells
 ----------
 
 Every port has exactly one cell on its net: the buffer behind an input or ahead of an output. The place stage puts that buffer (``sg13g2_buf_4``) on the first free site next to its pin, right after the port buffers are made: the legal site with the least distance from the pin to the cell's centre, clear of fixed cells, placement blockages and the buffers already placed. It is fixed there before the first legalization, which places the other cells around it, and stays to the end. The cell and the port's net are marked dont_touch, so that no repair resizes the cell, replaces it or hangs another load on the port, and the ECO stage moves only new and resized cells. Before this, repair had replaced some port buffers by its own cells deep inside the block. ``twr_valid`` then drove 821 um of wire to its first cell, and the chip would have seen 178 to 226 fF on the port where the hand-off timing model assumes one pin (run r13). The clock ports get a ``sg13g2_buf_16`` at the pin after the tree is built, which drives the wire to the tree's root buffer, so every sink sees the same added delay and the chip's clock driver sees one cell.
 
-A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9.6 um of their pin, and the farthest is 13.8 um (run r17). At the notch's vertical edge the rows beside the lowest pins lie under the notch corner's placement blockage, so those buffers take the first rows above it. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 640 to 790 um from their pins, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
+A buffer is 3.84 um wide and the pins are 2.1 to 2.4 um apart, so the buffers of a dense pin group stand in two or three ranks. Half of them are within 9.6 um of their pin, and the farthest is 13.8 um (run r18). At the notch's vertical edge the rows beside the lowest pins lie under the notch corner's placement blockage, so those buffers take the first rows above it. ``make port-table`` lists every port with its cell, distance, routed wire and its load (inputs) or transition (outputs) at the three corners, and fails where a port has another cell than its one buffer, or the buffer is not fixed, not dont_touch, more than 35 um from its pin or on more than 40 um of wire. The clock tree roots stand 496 to 884 um from their pins in run r18, at the middle of their sinks. ``make port-table-faults`` moves ``twr_valid``'s buffer 300 um away and cuts the table short, and both must fail.
 
-.. list-table:: Port buffers of run r17 by edge, clock ports aside (``make port-table``)
+.. list-table:: Port buffers of run r18 by edge, clock ports aside (``make port-table``)
    :header-rows: 1
    :widths: 30 15 20 20
 

@@ -41,7 +41,7 @@ Pins
 
 Every signal pin is a rectangle 0.2 um wide and 1.2 um long that touches the die edge, on every fifth track of its layer (2.4 um apart on Metal2 and 2.1 um on Metal3). The tower input sits on both inner edges of the notch and ends exactly on the notch edge, where the chip's wires join it. The table below gives the centre of each pin. A bus whose bits are evenly spaced takes one row, with the centre of its first bit and the step from each bit to the next. For example, ``twr_data[5]`` is at x = 1,983.28 - 5 x 2.40 = 1,971.28 um and y = 1,186.32 um. The supply pins are the TopMetal1 straps of the grid, described under Power.
 
-``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r17, the layout of release 1.7, built from commit 6b59efe. Its whole sign-off run ended SIGNOFF OPEN, with the cell count over its limit and the density windows that reach into the notch and TopMetal2's minimum open as pending rows. Its other 27 checks passed, and ``lock``, which had no lock folder to compare against in that run, passed in a run of its own on the same build (record r17). ``doc/generated/port_loads.rst`` gives every port's load (inputs) and transition at 15 fF (outputs) at the three corners, from ``make port-table`` on the same layout. Every port has one buffer beside its pin, so in run r17 a data input carries that buffer's pin and 5 to 15 um of wire, 4.2 to 7.0 fF at the slow corner (``twr_valid`` 5.3 fF), and a clock input the pin of a drive 16 buffer and 9 to 27 um of wire, 17.2 to 19.5 fF.
+``make integration-tables SIGNOFF_RUN=NAME`` writes the table with ``flow/scripts/pin_table.py`` from the layout that the last sign-off run read. The tables below come from run r18, the layout of commit bd08e66, which is release 1.7's RTL with the clock stage's trunk drivers mended. Its whole sign-off run ended SIGNOFF OPEN, with the cell count over its limit and the density windows that reach into the notch and TopMetal2's minimum open as pending rows. Its other 28 checks passed, ``lock`` and ``record`` among them (record r18). ``doc/generated/port_loads.rst`` gives every port's load (inputs) and transition at 15 fF (outputs) at the three corners, from ``make port-table`` on the same layout. Every port has one buffer beside its pin, so in run r18 a data input carries that buffer's pin and 5 to 15 um of wire, 4.2 to 7.1 fF at the slow corner (``twr_valid`` 5.15 fF), and a clock input the pin of a drive 16 buffer and 9 to 27 um of wire, 17.2 to 19.3 fF.
 
 .. include:: generated/pins.rst
 
@@ -76,14 +76,14 @@ Clocks and resets
 
 Each reset is used directly inside the block, so the release window above is the block's recovery and removal budget. A reset released outside it can leave registers a cycle apart. The three resets can be asserted in any order and alone. What each does is described in the interface chapter. ``trst_n`` also resets the BIST status sender on ``core_clk``, whose release needs no timing against ``core_clk``, so the chip must assert ``trst_n`` at power-up like the other two, even where it has no JTAG host. In scan shift all three clocks run at 25 MHz.
 
-The block's own ``core_clk`` tree has a mean insertion delay of 2.359 ns with a spread of 0.368 ns over its registers at the slow corner, and 1.037 ns with a spread of 0.180 ns at the fast corner (``make clock-report`` on run r17). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
+The block's own ``core_clk`` tree has a mean insertion delay of 2.281 ns with a spread of 0.406 ns over its registers at the slow corner, and 1.005 ns with a spread of 0.164 ns at the fast corner (``make clock-report`` on run r18). The timing models carry the insertion delay of every clock, so the chip balances its tree against the models.
 
 Ports and budgets
 -----------------
 
 Every budget counts from the mean clock arrival at the block's port registers, as the timing models do, and every window opens at 0 ns. An input must not change before the clock edge, and an output holds its value until the edge.
 
-The block's constraints take for that mean the register whose clock arrives nearest it, once the parasitics are read, as sign-off does. On run r17 the tower input registers sit on the block's root tree 0.086 ns before to 0.074 ns after that register at the slow corner, and the cluster output registers 0.157 ns to 0.087 ns before it. The margins left inside the block at the fast corner are +0.148 ns of hold at the tower inputs and +0.199 ns at the cluster outputs, and at the slow corner +3.303 ns and +2.126 ns of setup (``make port-check``). The flow times every port group within 5 ps of sign-off but one. It reads the AHB inputs' hold at the fast corner as +0.128 ns where sign-off reads +0.119 ns, because at that corner sign-off takes as its ``hclk`` reference a register whose clock arrives 9 ps earlier than the flow's, so the port check fails on run r17 (record r17). The timing models are within 15 ps of flat timing, plus the rounding of the flat report, on every arc at every corner.
+The block's constraints take for that mean the register whose clock arrives nearest it, once the parasitics are read, as sign-off does. On run r18 the tower input registers sit on the block's root tree 0.117 ns to 0.014 ns before that register at the slow corner, and the cluster output registers 0.163 ns to 0.023 ns before it. The margins left inside the block at the fast corner are +0.160 ns of hold at the tower inputs and +0.169 ns at the cluster outputs, and at the slow corner +3.219 ns and +2.050 ns of setup (``make port-check``). The flow times every port group within 5 ps of sign-off but one. It reads the AHB inputs' hold at the fast corner as +0.122 ns where sign-off reads +0.116 ns, because at that corner sign-off takes as its ``hclk`` reference a register whose clock arrives about 6.5 ps earlier than the flow's, so the port check fails on run r18 (record r18). The timing models are within 15 ps of flat timing, plus the rounding of the flat report, on every arc at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +124,13 @@ Power
 
 The block has two supply nets, ``VDD`` and ``VSS``, and the chip feeds each from its grid by five taps: at the bottom-left, bottom-right and top-left corners, at the notch's inner corner and in the middle of the bottom edge. Every TopMetal1 strap of the block is a pin of its net (the supply table under Pins), and TopMetal2 is left to the chip over the whole block. The chip joins its TopMetal2 grid to the straps through TopVia2.
 
-Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r17 keeps the points used since run r07.
+Sign-off's drop analysis holds each tap as an ideal source over a square of the strap's width (12 by 12 um on TopMetal1), centred on the feed point and moved along the strap where the point lies near its end. That square is the chip's requirement at each tap: an array of TopVia2 that covers at least the square, on the block's TopMetal1 strap of that net. The array may run further along the strap. The feed points are those of the floorplan (``power_sources.tsv`` in its build folder), and run r18 keeps the points used since run r07.
 
-``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r17 at the virus workload, whose power is 146.7 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries the largest share of the rail (40.6 mA), so the chip's grid must be strongest there.
+``flow/scripts/tap_currents.py`` takes each tap's current from the run's current table: it adds up the current of every segment that leaves a node of the tap, so the five taps of a rail add up to the rail's whole current. The figures below are those of run r18 at the virus workload, whose power is 146.3 mW at the typical corner (1.2 V, 25 C). The notch corner's ``VDD`` tap carries the largest share of the rail (40.4 mA), so the chip's grid must be strongest there.
 
 .. include:: generated/taps.rst
 
-Of the 146.7 mW of run r17, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
+Of the 146.3 mW of run r18, 58.6 mW is the SRAMs' share, which rests on the kit's Liberty power tables of the typical corner alone, so the tap currents and the drop below are estimates to that extent.
 
 Drop budget
 ~~~~~~~~~~~
@@ -148,6 +148,11 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - ``VSS`` (mV)
      - ``VDD`` at 1.25 times
      - ``VSS`` at 1.25 times
+   * - Run r18, sign-off
+     - 13.7 (1.15%)
+     - 15.7 (1.31%)
+     - 17.2 (1.43%)
+     - 19.6 (1.63%)
    * - Run r17, sign-off
      - 13.9 (1.16%)
      - 16.5 (1.38%)
@@ -184,9 +189,9 @@ Sign-off holds the block alone to 1.6% at the virus power, which is exactly the 
      - 17.3 (1.44%)
      - 19.5 (1.63%)
 
-Run r17 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.9 mV is at ``rebuffer61940`` at (2,822.0, 521.9) um, in the long leg's right part near where run r12's worst ``VDD`` pin lay, and its worst ``VSS`` drop of 16.5 mV at the ``core_clk`` tree buffer ``clkbuf_3_0_0_core_clk`` at (1,133.2, 616.4) um, in the gap between the bank pairs beside the right column, on the row where the worst ``VSS`` pins of runs r12 to r14 lay (``make ir-maps``). The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 6.7 mV (0.56%) on ``VDD`` and 3.4 mV (0.28%) on ``VSS``. ``VDD`` meets the example split above (c = 0.4%), but ``VSS`` does not, since the block's 1.38% at the virus power is above the 1.28% that the split allows. On run r17 the chip's own ``VSS`` grid up to the taps may therefore drop at most 3.4 mV at 1.25 times the virus power, where run r16 left 6.0 mV.
+Run r18 meets sign-off's 1.6% on both rails. Its worst ``VDD`` drop of 13.7 mV is at ``hold81959`` at (2,844.9, 498.8) um, in the long leg's right part near where run r12's worst ``VDD`` pin lay, and its worst ``VSS`` drop of 15.7 mV at the ``core_clk`` tree buffer ``clkbuf_3_0_0_core_clk`` at (1,123.9, 616.5) um, in the gap between the bank pairs beside the right column, on the row where the worst ``VSS`` pins of runs r12 to r14 lay (``make ir-maps``). The columns at 1.25 times are taken from these unrounded drops. At 1.25 times the virus power the chip therefore keeps 6.8 mV (0.57%) on ``VDD`` and 4.4 mV (0.37%) on ``VSS``. ``VDD`` meets the example split above (c = 0.4%), but ``VSS`` does not, since the block's 1.31% at the virus power is above the 1.28% that the split allows. On run r18 the chip's own ``VSS`` grid up to the taps may therefore drop at most 4.4 mV at 1.25 times the virus power, where run r16 left 6.0 mV.
 
-The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 50.8 mA of run r17 at 1.25 times the virus power drops 3.1 mV in such an array alone, close to half of the chip's 6.7 mV on that rail, so a longer array along the strap is advised there. On ``VSS``, where run r17 leaves the chip 3.4 mV, the same array drops 2.5 mV at the notch corner's 41.1 mA and 2.3 mV at the bottom middle tap's 38.2 mA, so longer arrays are advised at those two taps as well.
+The chip's share includes the TopVia2 arrays. The kit's rules fit 6 by 6 cuts in the 12 um square (0.9 um cuts 1.06 um apart, 0.5 um inside TopMetal1), which at the kit's 2.2 ohm per cut is 0.061 ohm. At the notch corner's ``VDD`` tap, the 50.6 mA of run r18 at 1.25 times the virus power drops 3.1 mV in such an array alone, close to half of the chip's 6.8 mV on that rail, so a longer array along the strap is advised there. On ``VSS``, where run r18 leaves the chip 4.4 mV, the same array drops 2.5 mV at the notch corner's 40.9 mA and 2.3 mV at the bottom middle tap's 38.1 mA, so longer arrays are advised at those two taps as well.
 
 Fill
 ----
@@ -201,20 +206,20 @@ The block's GDS carries its own fill on Activ, GatPoly, Metal1 to Metal5 and Top
 - The chip's wires join the signal pins from outside the L. Nothing of the block's fill lies within 3 um of a pin.
 - A window of the chip's density check that reaches into the notch sees the block's part at the densities below and the chip's part at the chip's own. The chip's fill of the notch must keep each such window within the kit's limits.
 
-The block meets the kit's density rules over the L by itself (``make density-check`` on run r17, windows of 800 by 800 um at a 400 um step, clipped to the L):
+The block meets the kit's density rules over the L by itself (``make density-check`` on run r18, windows of 800 by 800 um at a 400 um step, clipped to the L):
 
 ========== ======== ============ ============
 Layer      Global   Lowest       Highest
                     window       window
 ========== ======== ============ ============
-Activ      36.49%   32.00%       39.60%
-GatPoly    21.95%   16.98%       27.36%
-Metal1     45.35%   43.04%       48.90%
-Metal2     39.05%   27.13%       53.14%
-Metal3     38.79%   29.25%       52.56%
-Metal4     43.38%   27.79%       60.78%
-Metal5     48.56%   33.81%       62.26%
-TopMetal1  59.69%   58.80%       60.00%
+Activ      36.50%   31.97%       39.84%
+GatPoly    21.94%   16.92%       27.37%
+Metal1     45.34%   43.02%       48.89%
+Metal2     39.03%   27.01%       53.04%
+Metal3     38.69%   29.22%       51.99%
+Metal4     43.40%   28.09%       61.14%
+Metal5     48.49%   33.85%       62.32%
+TopMetal1  59.69%   58.79%       60.00%
 ========== ======== ============ ============
 
 .. list-table:: Density rules of the kit that the filled chip must meet over the block
@@ -237,7 +242,7 @@ TopMetal1  59.69%   58.80%       60.00%
      - TM1.c, TM1.d, TM2.c, TM2.d (global)
      - 25 to 70%
 
-The TopMetal1 grid and its fill cover 59.7% of the L in run r17, within TM1.c and TM1.d.
+The TopMetal1 grid and its fill cover 59.7% of the L in run r18, within TM1.c and TM1.d.
 
 Test
 ----
@@ -333,6 +338,6 @@ The chip must treat the models as follows:
 
 The flat figures are the worst path from each input and to each output, for each edge and for setup and hold, written as JSON lines to ``build/views/CORNER/ports.jsonl``. The setup of an input at the clock port is the data path delay plus the library setup time, less the capture clock's latency and its reconvergence credit, and the hold follows in the same way. The clock-to-output time is the arrival at the port less the launching edge. The model's tables are read at the clock port's slew, at each input's own slew and at each output's 15 fF load, and its clock-to-output times are scaled by the derates of the session's constraints. Arcs under a path exception are left out of the comparison and listed.
 
-Results of ``make views`` on the ECO database of run r17 (``make signoff``). Every corner passes. The worst setup or hold arc is 18.5 ps from flat timing at the slow corner, 12.0 ps at the typical corner and 13.1 ps at the fast corner, all at inputs, and the clock-to-output arcs are within 6.4 ps. The slow corner's 18.5 ps, on the setup of ``ahb_hsize[0]`` against ``hclk``, is over 15 ps but inside the check's bound for that arc, which adds 10.55 ps for the rounding of its flat figures. With every port's buffer beside its pin (floorplan chapter, Port cells) no input drives a long wire to its first cell, as ``twr_valid`` did in run r13.
+Results of ``make views`` on the ECO database of run r18 (``make signoff``). Every corner passes. The worst setup or hold arc is 18.3 ps from flat timing at the slow corner, 12.4 ps at the typical corner and 8.5 ps at the fast corner, all at inputs, and the clock-to-output arcs are within 5.8 ps. The slow corner's 18.3 ps, on the setup of ``ahb_hsize[0]`` against ``hclk``, is over 15 ps but inside the check's bound for that arc, which adds 10.55 ps for the rounding of its flat figures. With every port's buffer beside its pin (floorplan chapter, Port cells) no input drives a long wire to its first cell, as ``twr_valid`` did in run r13.
 
 Each corner leaves out two arcs under path exceptions: from ``core_rst_n`` to the data input of ``u_ahb_slave.u_sync.stage_q[1]``, a register of the AHB slave's reset synchronizer, and from ``trst_n`` to the reset of ``u_mbist.status_req``, the request flop of the BIST status sender. In the same run the ``ports`` check found the LEF's 254 signal pins equal to the netlist's ports, and ``pin_edges`` found 121 pins on the bottom edge, 67 on the left edge and 66 on the notch. ``make views-faults`` plants each case of ``tests/cases/views_faults`` in the views it has read, and every case must make its check fail: a tower pin on the bottom edge, a missing cluster pin, blockage in the notch and on TopMetal2, a tap without its strap, an input without its gate area, a setup arc 50 ps late, the router's model with its load axis unmoved, and the slow model handed over as the fast one. On the views of run r10 all nine fail as they must. They were not planted in the views of run r11.
