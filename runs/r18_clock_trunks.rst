@@ -120,5 +120,7 @@ simulation for the twelve runs, coverage of 98.5% of lines and 96.2% of branches
 benches (98.3% and 95.9% by the design's own bench), and 30 of 30 mutants caught with the extra
 benches (28 of 30 by the design's own bench).
 
-Not run for this layout: the release run and ``make fill-coupling``. ``make drc-extra`` is
-recorded below if it ended.
+``make drc-extra`` on the filled GDS after the whole sign-off ran the kit's 862 rules in 77
+minutes at four cores and found no marker beyond the same 33 density windows and TopMetal2's
+minimum (``OPEN  drc  3 of 10 items passed``). ``make spare-table SPARE_STAGE=eco`` passed every
+check on the ECO layout. Not run for this layout: the release run and ``make fill-coupling``.
