@@ -54,7 +54,7 @@ Figures come from the run named in the column head unless the cell names a targe
 - The worst `VSS` drop of run r18, 1.31% at the `core_clk` tree buffer `clkbuf_3_0_0_core_clk` in the gap between the bank pairs near the column gap (1.38% in run r17, at the same buffer), meets the 1.6% limit, but at 1.25 times the virus power it leaves the chip about 0.37% of the 2%, less than the 0.4% of the example split in `doc/integration.rst`. Its cause was not taken apart.
 - The stuck-bit BIST bench and the BIST status crossing bench run in sign-off as extra benches of the top; sign-off counts an extra bench for coverage and mutants but not at a release, where the design's own bench binds (28 of 30 mutants caught).
 - The status crossing bench models the path from each source register to the status word as a delay; reset skew across the word's own flops and the resolution of the new reset synchronizer are not simulated. The bound of about ten `tck` cycles rests on the control chapter's derivation (7 cycles plus 158 ns), and the latest old-word read in the bench was 5.7 cycles after the reset fell.
-- CI's `make test` on a clean clone of 2fef3f3, the release commit, passed all 20 of its parts (12 minutes).
+- CI's `make test` on a clean clone of bd08e66, the commit of run r18, passed all 20 of its parts (16 minutes, beside the whole sign-off run).
 - Scan capture is simulated with 64 random patterns, so it gives no stuck-at coverage figure (netlist tests chapter).
 - Sign-off's electrical check does not report the constraints' 0.3 ns limit on clock paths. It passed run r17 with 32 pins of the clock trees over it at the slow corner (worst 0.3775 ns at `clkbuf_3_5__f__001117_/A`). `make clock-report`, a step of `make signoff`, stands in: it times every pin of the clock nets at both corners and fails where one is over the limit.
 - No bench run in CI makes a memory BIST start meet a table access or a CTRL write in the same core cycle, which must refuse the start, because the ports give no way to force that meeting. The control entry's sweep of starts among other register accesses counts on an access taking 7 or 8 `hclk` cycles to walk its decisions across the start's.
